@@ -1,0 +1,400 @@
+Interfaces of the timing-error detector
+========================================
+
+The detector has two levels. ``ted_top`` owns the clocks, resets, scan ports and
+every pin that the chip sees. It holds six copies of the hardened partition
+``ted_partition`` (``u_partition_0`` to ``u_partition_5``), which meet the top
+only through the partition pins listed below. Everything here is stated at the
+pins, so that a testbench can be written from it. Timing of the data path inside
+the levels is in the plan's pipeline section.
+
+Conventions
+-----------
+
+A *pin cycle* is one period of ``core_clk`` as seen at the top's pins. A value
+presented in pin cycle *t* is captured by the rising edge that ends cycle *t*,
+which we call edge *t+1*. All buses are little-endian and every signed value is
+two's complement. Active-low signals end in ``_n``.
+
+Top ports (``ted_top``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock / edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - south, centre
+     - Core clock, 677.97 ps (1.475 GHz).
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - Register-ring clock, 8 ns, asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west, async
+     - Core-domain reset. Asserted asynchronously, released through a
+       synchronizer.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west, async
+     - Ring-domain reset, likewise.
+   * - ``bin_data``
+     - in
+     - 768
+     - ``core_clk``
+     - 24 bins per cycle. Bin *k* is ``bin_data[32k+31:32k]`` with X in the low
+       half and Y in the high half. Each polarization is I in the low byte and
+       Q in the high byte.
+   * - ``bin_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - High on each of the 12 rows of a block.
+   * - ``bin_start``
+     - in
+     - 1
+     - ``core_clk``
+     - High with row 0 of a block, together with ``bin_valid``.
+   * - ``coef_data``
+     - in
+     - 96
+     - ``core_clk``
+     - Two Jones matrices: group 2i in ``[47:0]`` and group 2i+1 in
+       ``[95:48]``.
+   * - ``coef_group``
+     - in
+     - 6
+     - ``core_clk``
+     - Pair index i, 0 to 35. Larger values are ignored.
+   * - ``coef_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - Qualifies ``coef_data`` and ``coef_group``. May be high in any cycle.
+   * - ``tcorr_data``
+     - out
+     - 16
+     - ``core_clk``
+     - Signed timing correction for one block, an increment that the
+       interpolator adds to its phase.
+   * - ``tcorr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - One cycle for each accepted block.
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ``ring_clk``
+     - Register ring input.
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - Register ring output.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - see below
+     - Chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - async
+     - Shift enable. Low in functional operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - High in scan test. Low in functional operation.
+
+Partition pins (``ted_partition``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Pin
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - 1, 1
+     - Clocks, from the top's trees.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - 1, 1
+     - Synchronous resets from the top's reset registers, registered again
+       inside the partition.
+   * - ``partition_index``
+     - in
+     - 3
+     - Strap tied at the top, 0 to 5. Selects the coefficient groups and the
+       ring node address.
+   * - ``bin_data``
+     - in
+     - 128
+     - Bins 4p to 4p+3 of the top's bus, in the same order.
+   * - ``bin_valid``, ``bin_start``
+     - in
+     - 1, 1
+     - The top's pins, unregistered.
+   * - ``coef_data``, ``coef_group``, ``coef_valid``
+     - in
+     - 96, 6, 1
+     - The coefficient bus after the top's two registers.
+   * - ``corr_data``
+     - out
+     - 208
+     - Correlation matrix of one block, eight 26-bit signed words: C_XX real
+       in ``[25:0]``, C_XX imaginary, C_YY real, C_YY imaginary, C_XY real,
+       C_XY imaginary, C_YX real, and C_YX imaginary in ``[207:182]``.
+   * - ``corr_full``
+     - out
+     - 1
+     - The block used a table in which all 12 of the partition's groups had
+       been written since its core reset.
+   * - ``corr_valid``
+     - out
+     - 1
+     - One cycle for each closed block. ``corr_data`` and ``corr_full`` hold
+       their value until the next ``corr_valid``.
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - Ring input (west edge).
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - Ring output (east edge).
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - in/out
+     - 9, 9, 1, 1
+     - Scan, as at the top. ``test_mode`` also holds the SRAM enables low.
+
+Bin port
+--------
+
+A block is 12 consecutive pin cycles with ``bin_valid`` high, the first of them
+with ``bin_start`` high. Rows 0 to 5 carry the lower band edge and rows 6 to 11
+the upper. Bin *k* of row *r* is bin 24r+k of its edge, and its partner is bin
+*k* of row r+6. Blocks may follow each other with no gap or with any gap.
+``bin_valid`` without a block in progress is ignored. Shorter blocks, a
+``bin_start`` inside a block, and a gap inside a block are outside the protocol:
+the outputs for that block and the next one are then undefined, and the
+detector is back in step from the next block whose ``bin_start`` comes at least
+24 cycles after the last ``bin_start``.
+
+Coefficient port
+----------------
+
+Each ``coef_valid`` cycle writes two groups. Group *g* is a 2x2 complex matrix
+of 6-bit signed values in units of 1/16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the 48-bit group
+     - Entry
+   * - ``[5:0]``, ``[11:6]``
+     - m00 real, imaginary
+   * - ``[17:12]``, ``[23:18]``
+     - m01 real, imaginary
+   * - ``[29:24]``, ``[35:30]``
+     - m10 real, imaginary
+   * - ``[41:36]``, ``[47:42]``
+     - m11 real, imaginary
+
+A group presented in pin cycle *t* applies to block *n* if t <= T(n) + 4, where
+T(n) is the pin cycle of block *n*'s ``bin_start``, and to every later block
+until it is written again. Only a whole group is replaced: a block's table can
+hold groups of different refresh rounds. A write in pin cycle T(n)+4 and a
+write in T(n)+5 therefore fall on opposite sides of block *n*.
+
+Correction port
+---------------
+
+``tcorr_valid`` rises once for each block that was accepted, in block order,
+whatever the data. The loop latency, from the pin cycle of a block's row 11 to
+the pin cycle in which its ``tcorr_valid`` is high, is a fixed number of cycles
+(the plan gives the figure), at most 45. A block is never withheld by a pause
+in the input. ``tcorr_data`` is the loop filter's increment and holds until the
+next ``tcorr_valid``.
+
+Register ring
+-------------
+
+The ring is a byte stream on ``ring_clk``. A frame is three bytes in
+consecutive cycles: a header with ``ring_in_frame`` high, then the low and the
+high data byte with the frame bit low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 7
+     - 1 for a write, 0 for a read
+   * - 6:4
+     - Node: partitions 0 to 5, the top 6. Node 7 addresses nobody.
+   * - 3:0
+     - Register
+
+Every node passes the stream on with one ``ring_clk`` cycle of delay. The
+order is the top's node, then partitions 0 to 5, then an output register, so a
+byte entering at ``ring_in`` in ring cycle *r* leaves at ``ring_out`` in ring
+cycle r+8. On a write to itself a node takes the two data bytes and writes the
+register when the high byte passes; the frame passes on unchanged. On a read
+from itself it replaces the two data bytes with the register value, low byte
+first. Reads of an unused register return 0, and writes to it or to a
+read-only register change nothing. A header inside a frame starts a new frame,
+and the node drops the one in progress without writing.
+
+Top registers (node 6)
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 12 60
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - bit 0 ``enable``: close the loop. Bits 15:1 are stored and read back.
+   * - 1
+     - ``GAIN``
+     - RW
+     - 0x0A04
+     - bits 3:0 ``kp_shift``, bits 11:8 ``ki_shift``. Other bits are stored.
+   * - 2
+     - ``FLOOR``
+     - RW
+     - 0x0004
+     - Qualification floor on the determinant (plan, loop filter).
+   * - 3
+     - ``ERROR``
+     - RO
+     - 0x0000
+     - Last phase error, snapshot.
+   * - 4
+     - ``INTEG``
+     - RO
+     - 0x0000
+     - Integrator bits 23:8, snapshot.
+   * - 5
+     - ``STATUS``
+     - RO
+     - 0x0000
+     - bit 0 last block qualified, bit 1 all tables full, bits 15:8 count of
+       corrections sent (modulo 256), snapshot.
+
+Partition registers (node 0 to 5)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 12 60
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CTRL``
+     - RW
+     - 0x0001
+     - bit 0 ``include``: when 0 the partition reports zero correlations.
+       Bits 15:1 are stored.
+   * - 1
+     - ``STATUS``
+     - RO
+     - 0x0000
+     - bit 0 shadow table full, bits 15:8 count of blocks closed (modulo
+       256), snapshot.
+
+Master copies and snapshots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RW registers live in the ring domain and are the master copy. The core
+domain works from its own copy, which a node reloads in full after every write
+and after either domain leaves reset. A reload reaches the core about six ring
+cycles after the high byte of the write passes the node. The RO registers are
+snapshots that the core domain takes on request, so a value read back is never
+a mix of two samples; it can be a few ring cycles old.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A ring write arrives while a reload is in flight
+     - The reload finishes with the old value, and a second reload follows
+       with the new one. The core never sees a mix.
+   * - A ring write while the core domain is in reset
+     - The master copy takes it, and the core gets it by the reload that
+       follows the end of the core reset.
+   * - A core reset of any length, even shorter than a ring cycle
+     - The core copy returns to its reset value and requests a reload, which
+       it holds until the reload arrives.
+   * - A ring reset
+     - The master copies return to their reset values, and the core copy
+       follows by the reload after the ring reset ends.
+   * - A frame while the ring domain is in reset
+     - Dropped. Nodes in reset send zero bytes with the frame bit low.
+   * - A read of a snapshot while the core domain is in reset
+     - Returns the last snapshot taken before the reset.
+   * - A coefficient write in the cycle of the lane-side block start
+     - Decided by the pin-cycle rule of the coefficient port.
+   * - Bins or coefficients while the core domain is in reset
+     - Ignored. See the reset section.
+
+Resets
+------
+
+Let E be the first rising edge of ``core_clk`` at which ``core_rst_n`` is seen
+high. Coefficient pairs are accepted from the pin cycle that ends at edge E+3,
+and blocks whose ``bin_start`` is in the cycle ending at edge E+4 or later.
+While ``core_rst_n`` is low, ``tcorr_valid`` is low within three cycles, and a
+block whose correction has not left by then is lost. A core reset clears the
+coefficient tables' written flags, the accumulators, the loop filter and the
+core copies of the registers; the ring domain and the ring registers carry on.
+
+Likewise let R be the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is seen high. A frame whose header is presented in the ring
+cycle ending at edge R+3 or later is accepted by every node. A ring reset
+returns the RW registers to their reset values and clears the snapshots; the
+core domain carries on, and takes the reset values by the reload.
+
+Scan
+----
+
+In scan test ``test_mode`` is high, which bypasses the reset synchronizers so
+that both resets come straight from their pins, and holds the SRAM enables
+low. With ``scan_en`` high every chain shifts one bit per clock from
+``scan_in[i]`` to ``scan_out[i]``. The chains run from the west edge through
+the top's south-strip registers, partitions 0 to 5, and the top's north-strip
+registers, back to the west edge. Chain lengths are in the layout records.

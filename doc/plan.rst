@@ -1,0 +1,324 @@
+Band-edge timing-error detector: specification and plan
+=======================================================
+
+The detector sits beside the frequency-domain dispersion equalizer of a
+long-haul coherent receiver, one per carrier. For every 2,048-point block the
+equalizer forwards the 144 lowest and 144 highest bins of both polarizations.
+We demultiplex each bin by a small Jones matrix from the MIMO equalizer,
+correlate each lower-edge bin with its upper-edge partner, and sum the four
+cross-polarization correlations over the block. The phase of the determinant
+of the summed 2x2 correlation matrix is the timing error. Unlike the phase of
+a single polarization's tone, it does not vanish when differential group delay
+cancels that tone. A proportional-integral loop filter turns it into one
+timing correction per block for the interpolator.
+
+The ports, registers and protocols are in the interface document
+(*Interfaces of the timing-error detector*). This document gives the
+arithmetic, bit for bit, the pipeline, and the floorplan and clocking. The
+Python reference model (``model/ted_model.py``) follows this text exactly.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Holds
+   * - Partition
+     - ``ted_partition``
+     - ``u_partition_0`` to ``u_partition_5``, all R0
+     - bin store (three ``fakeregfile_32x46``), coefficient tables, ``LANES``
+       lanes, lane sum, ring node
+   * - Top
+     - ``ted_top``
+     - one
+     - clock and reset, coefficient fan-out, combiner, determinant, phase,
+       loop filter, ring node
+
+``LANES`` is 2 (1 is allowed) and is set in ``ted_pkg``. It is never
+overridden at the instance, since a hardened block has one netlist.
+
+Data flow
+---------
+
+A block is 12 rows in 12 pin cycles. Partition *p* takes bins 4p to 4p+3 of
+each row, so in row *r* it sees the four-bin group 6r+p. Over a block it owns
+12 of the 72 groups (slots 0 to 11, slot *s* being group 6s+p) and 24 bin
+pairs. The lower bin of a pair is bin *j* (0 to 3) of row *c* (0 to 5) and its
+partner is bin *j* of row c+6.
+
+Bin store
+^^^^^^^^^
+
+The partition registers each row at its pins and writes it, 128 bits, into the
+three SRAMs, which act as one 138-bit by 32-word memory (bits 128 to 137 are
+written as 0). Row *r* of an even block goes to word *r* and of an odd block
+to word 16+r, which is the double buffer. Even and odd count blocks since the
+core reset, the first being even. Read and write ports both run on
+``core_clk``. Our SRAM model overwrites a word on a write (the kit's model ORs
+new data into it) and returns unknown data after a cycle without a read, which
+the lanes never use.
+
+Read sequencer
+^^^^^^^^^^^^^^
+
+Once row 6 is written, the read sequencer reads row 0, row 6, row 1, row 7 and
+so on, one row a cycle, 12 reads in 12 cycles. Each row pair gives four bin
+pairs. At full rate the reads of block *n* overlap the writes of block n+1's
+rows 0 to 5 into the other half, and the last of them falls in the cycle in
+which block n+1's row 6 is written.
+
+The read of row 0 is the *lane-side block start*. At the edge that ends that
+cycle the partition copies its shadow coefficient table into the active table
+and selects the read half. The read of row 11 carries a *last* mark down the
+lane pipeline; the lanes close their accumulators when the products of that
+read reach them, and the partition then raises ``corr_valid``. Nothing closes
+a block except its own last mark, so a pause in the input never holds back a
+correction.
+
+Lane arithmetic
+^^^^^^^^^^^^^^^
+
+Each sample is 8-bit I and Q. The Jones matrix entries are 6-bit signed
+complex values in units of 1/16. For a bin (X, Y) and matrix M of its group,
+
+* S_X = m00 X + m01 Y and S_Y = m10 X + m11 Y, exact complex integer sums
+  (each real and imaginary part lies within +-16384);
+* X' = sat10((S_X + 8) >> 4) and Y' likewise, separately for the real and the
+  imaginary part, where ``>>`` is an arithmetic shift and sat10 clamps to
+  [-512, 511].
+
+The lower bin uses its own group's matrix (slot *c*) and the upper bin its own
+(slot c+6). For lower bin L = (X_L', Y_L') and upper bin U = (X_U', Y_U'), with
+``*`` the complex conjugate, the four products are exact:
+
+* P_XX = X_L' * conj(X_U')
+* P_YY = Y_L' * conj(Y_U')
+* P_XY = X_L' * conj(Y_U')
+* P_YX = Y_L' * conj(X_U')
+
+Each part of a product lies within 2^19. The partition adds its pairs' products
+over the block, exactly, into eight 26-bit signed sums (24 pairs reach at most
+24 x 2^19). With ``LANES`` = 2 every pair counts. With ``LANES`` = 1 only bins
+0 and 2 of each row pair count, 12 pairs a block. When the partition's
+``include`` bit is 0 every product counts as zero, and ``corr_valid`` still
+comes.
+
+``corr_full`` is 1 when all 12 slots of the table that the block used had been
+written since the partition's core reset.
+
+Coefficient tables
+^^^^^^^^^^^^^^^^^^
+
+The top registers the coefficient bus at its pins and again in each half of
+the south strip, and sends it to all six partitions. Partition *p* registers
+it once more and keeps the groups with g mod 6 equal to *p* in its shadow
+table: an even partition takes the low group of pair i = 3s + p/2, an odd one
+the high group of the same pair, into slot *s* (p/2 rounds down). A group is
+written whole. The active table is a copy of the shadow table taken at the
+lane-side block start. Counting the stages, a group presented in pin cycle *t*
+is in the shadow table from cycle t+4, and block *n*'s copy is taken at the
+edge that ends pin cycle T(n)+8, so the group applies to block *n* if
+t <= T(n)+4.
+
+Combiner, determinant and phase
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top adds the partitions' matrices when ``corr_valid`` is high from all six
+in the same cycle: neighbours in pairs above them, then the three pair sums at
+the centre, giving eight 28-bit sums C_XX, C_YY, C_XY and C_YX.
+
+*Normalization.* Let m be the OR, over the eight words, of each word XORed with
+its own sign extension, and k the index of m's highest set bit (k = 0 if m is
+0). The shift is s = max(0, k-10), and each word becomes N = C >> s, which fits
+in 12 bits signed. One shift serves all eight words, so the determinant's phase
+is unchanged.
+
+*Determinant.* D = N_XX N_YY - N_XY N_YX, exact, 26-bit signed real and
+imaginary parts.
+
+*Qualification.* A block is *qualified* when every partition reported
+``corr_full`` = 1 and max(|D_re|, |D_im|) >> 10 >= ``FLOOR`` (the top's
+register, reset value 4).
+
+*Second normalization.* As above over the two parts of D, with s2 =
+max(0, k2-14), giving 16-bit signed A = D >> s2.
+
+*Quadrant fold.* If A_re < 0 the vector is negated and the angle starts at
+-32768, otherwise at 0. The folded x and y are 18-bit signed.
+
+*CORDIC.* Twelve vectoring iterations, i = 0 to 11. If y >= 0:
+x' = x + (y >> i), y' = y - (x >> i), z' = z + a_i. Otherwise x' = x - (y >> i),
+y' = y + (x >> i), z' = z - a_i. x and y are 18-bit signed (they cannot
+overflow), z is 16-bit and wraps. The angle unit is 2^-16 of a turn, so
+-32768 is -pi. The constants a_i = round(atan(2^-i) x 65536 / (2 pi)) are
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+
+The phase error e is the final z, a 16-bit signed angle. D = (0, 0) gives
+e = 8192 + 4836 + ... + 5 = 18181 from the iterations, but such a block is
+never qualified.
+
+Loop filter
+^^^^^^^^^^^
+
+The integrator I is 24-bit signed, reset to 0. With ``enable`` = 0 the
+integrator is held at 0 and every correction is 0. Otherwise, for each block:
+
+* qualified: I = sat24(I + ((e << 8) >> ki_shift)), and the proportional term
+  is e >> kp_shift;
+* not qualified: I holds and the proportional term is 0;
+* ``tcorr_data`` = sat16(proportional + (I >> 8)), using the new I.
+
+``tcorr_data`` is therefore a per-block increment. Through a fade the
+interpolator keeps turning at the integrator's rate, and a stale proportional
+term never drives it. sat24 and sat16 clamp to the signed range.
+
+Latency
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles (pin cycle of row 11 = 0)
+   * - partition input register, SRAM write
+     - 2
+   * - reads to row 11 (row 11 is read 7 cycles after it is written)
+     - 7
+   * - SRAM read, staging of the row pair
+     - 2
+   * - lane: Jones multiply and rounding
+     - 3
+   * - lane: correlation products
+     - 3
+   * - lane: accumulate and close, lane sum, ``corr_*`` register
+     - 3
+   * - top: pair sums, centre sum
+     - 2
+   * - top: normalization, determinant, qualification
+     - 5
+   * - top: second normalization, fold, CORDIC at 2 iterations a cycle
+     - 7
+   * - top: loop filter, ``tcorr_*`` register
+     - 3
+   * - total
+     - 37, against a bound of 45
+
+The RTL's count is the one that the testbench measures and prints as
+``FIGURE loop_latency_cycles``. Every stage is sized for about 500 ps of logic
+at SS, after clock-to-output, setup, uncertainty and derates.
+
+Register ring and the two domains
+---------------------------------
+
+The ring runs on ``ring_clk`` through the top's node (node 6), partitions 0 to
+5, and an output register at the top. Its frames and registers are in the
+interface document.
+
+Each node holds the master copy of its RW registers in the ring domain. Core
+logic never reads them directly. It works from a core copy, which the node
+reloads whole by a four-phase handshake: the ring side loads a holding
+register, raises a request through a ``ted_sync`` synchronizer, and the core
+side copies the holding register when the synchronized request is high and its
+acknowledge is low, then raises its acknowledge. The holding register does not
+change while the request is high, so the core copy never tears. A write during
+a reload marks the copy dirty, and a second reload follows.
+
+A reload is started by a write to the node, by the end of a ring reset (the
+dirty mark resets to 1), and by the core domain's reload request. That request
+is a core-domain flop that resets to 1 and clears only when a reload lands, so
+a core reset of any length, even one that the ring clock never samples, gets a
+full reload.
+
+Snapshots go the other way with a second four-phase handshake. The ring side
+requests continuously; the core side captures its status words into a holding
+register when the synchronized request is high and its acknowledge low, and
+the ring side copies them when it sees the acknowledge. The core-side holding
+register has no reset, since the ring side copies it only after a completed
+capture.
+
+Resets
+^^^^^^
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at the west edge
+and released by two-flop reset synchronizers (``ted_reset_sync``) at the top.
+The top registers each synchronized reset once and sends the result to every
+partition, which registers it again. Every functional flop uses a synchronous
+reset, since the kit's scan flops have none. A clock gate passes its clock
+while its domain is in reset, so that every gated register sees its reset. In
+scan test, ``test_mode`` bypasses the synchronizers.
+
+The interface document states when each port accepts transfers after a reset,
+and what a reset of one domain does to the other.
+
+Scan and clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+Scan is full scan with 8 chains on ``core_clk`` and one on ``ring_clk``. The
+flops are replaced by scan flops after the floorplan and stitched by location
+after the first placement. A lockup latch ends each chain inside a partition,
+so the shift path from one partition to the next gains half a cycle of hold.
+No chain ends on a synchronizer's first stage.
+
+Clock gates (``ted_clock_gate`` around the kit's ICG) serve the coefficient
+tables, the accumulators and the ring registers. Their test enable is
+``scan_en``. Port registers, ``corr_*`` among them, are not gated, because a
+gate's delay would pull them off the mean arrival of the other port registers.
+
+Floorplan
+---------
+
+The die is about three times as wide as it is tall. The six partitions stand in
+a row along the south edge with channels of at most 12 um between them. A
+south strip about 8 um tall holds the coefficient fan-out and the clock trunk,
+and a north strip about 20 um tall holds the combiner, determinant, phase and
+loop filter, with the top's ring node at its west end. The core clock pin is
+at the centre of the south edge.
+
+Inside a partition the three SRAMs are stacked along the east edge in the
+lower half, flush with the edge, their pins facing the logic. Input registers
+and the coefficient tables sit along the south edge, the lanes above them, and
+the accumulators and ``corr_*`` registers along the north edge.
+
+Partitions route on M1 to M6, with M1 rails and M5 and M6 straps, and are
+pinned on M6. The top routes up to M7, reaches the partitions' M6 pins with M7
+straps, and carries its own grid on M8 and M9. The specification's IR-drop
+limit of 3% is shared as 1% in the partition and 2% at the top, and each SRAM
+counts as 1.5 mW.
+
+The outline follows from the first synthesis at 64% partition utilization; the
+layout records give the figures and the run that made them.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Partition
+     - Top
+     - Limit
+   * - Insertion delay
+     - 250 ps from its ``core_clk`` pin
+     - 300 ps to the partition pins
+     - 640 ps
+   * - Skew, SRAM clock pins included
+     - 50 ps
+     - 50 ps
+     - 120 ps
+
+Every register and SRAM clock pin of both levels is clocked at about the same
+time, about 550 ps after the pin at SS. The top's tree shares its first levels
+and then splits: one branch along the south strip to the six partition clock
+pins, and branches for the top's own registers, delayed to the partitions'
+internal latency so that no top register talks to a partition 250 ps early.
+Port registers at each level stay within 34 ps of their mean arrival. The SRAM
+clock pins are taken off the tree builder's macro tree and hung on the
+register tree. ``ring_clk`` has its own tree along the north strip.
+
+Vt use is LVT by default, SLVT only where a path needs it (at most 35% of
+cells), and RVT for hold buffers.
