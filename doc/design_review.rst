@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan added three cases (R2-1 to R2-3). Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A run named in the last column is a testbench run
+(*Verification plan*, Runs) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The shadow table was copied at the input's block start, which reaches
+       the partition at edge 13 while block *n* is read at edges 8 to 19, so
+       16 of 24 pairs used the next block's matrices.
+     - serious
+     - The read of row 0 is the lane-side block start. It copies the table
+       and selects the read half. Only per-group atomicity is promised.
+     - ``coef_update``
+   * - DR-2
+     - Gated registers never saw their synchronous reset, and a gate-level
+       run from all ones kept ``enable`` and the gains set.
+     - serious
+     - Every clock gate's enable is ORed with its domain's reset.
+     - four-state reset run and gate-level runs from all ones (sign-off
+       gatesim); open until the first netlist run
+   * - DR-3
+     - After a reset of one domain the ring and core copies disagreed, and a
+       toggle qualifier could fire falsely depending on the parity of earlier
+       writes.
+     - serious
+     - Ring registers are the master copy. Four-phase reload handshake,
+       started by every write, by the end of a ring reset and by the core's
+       held reload request. Readback by a four-phase snapshot.
+     - ``core_reset_odd``, ``core_reset_even``, ``ring_reset_odd``,
+       ``ring_reset_even``
+   * - DR-4
+     - With empty tables or zero bins det = 0, a vectoring CORDIC returned
+       about 1.74 rad every block and the integrator ran to its rail.
+     - serious
+     - Qualification (all tables full, |det| above ``FLOOR``), integrator and
+       proportional term held, saturating integrator, quadrant fold.
+     - ``zero_bins``
+   * - DR-5
+     - ``scan_en`` was held by case analysis in both modes, leaving its
+       fan-out and the shift-to-capture transition untimed.
+     - serious
+     - Case analysis on ``scan_en`` only in ``func``; in ``shift`` it is a
+       timed input.
+     - sign-off timing in both modes; scan shift simulation (open)
+   * - DR-6
+     - South-strip registers clocked at the trunk, 250 ps ahead of the
+       partitions' registers, would need about 1,850 hold buffers.
+     - serious
+     - Top registers on branches delayed to the partitions' internal latency.
+     - flat timing run and clock table (open until the clock trees exist)
+   * - DR-7
+     - Top port registers spread by about 250 ps against a window of
+       +-34 ps.
+     - serious
+     - All port registers at the partitions' arrival; budgets counted from
+       that mean.
+     - sign-off clock check at both levels (open)
+   * - DR-8
+     - One feed point per bump gave 2.5 to 2.9% drop at the top against its
+       2% share.
+     - serious
+     - Feed points along the M9 straps under each 16 um pad.
+     - sign-off ir check at both levels (open)
+   * - DR-9
+     - OCV on the split clock branches cost about 1.5 hold buffers on every
+       ``corr_*`` bit at the top.
+     - serious
+     - Long common clock path, and minimum delays on ``corr_*`` and
+       ``coef_*`` in the partition budgets so hold buffers sit inside the
+       partition.
+     - flat hold at SS and FF, hold-buffer area (open)
+   * - DR-10
+     - The latency recount reached 45 to 46 cycles.
+     - serious
+     - Stages set from synthesized slack, with at least 3 cycles spare.
+     - ``workload`` prints the measured latency
+   * - DR-11
+     - ``bin_valid`` and ``bin_start`` had no place on the floorplan.
+     - minor
+     - Pins at the centre, fanned out unregistered, with the partition's
+       input budget for the farthest copy.
+     - sign-off timing of the bin inputs
+   * - DR-12
+     - Scan chains skipped the south strip.
+     - minor
+     - Chains take the south strip before partition 0.
+     - scan shift simulation (open)
+   * - DR-13
+     - Core-to-ring readback could tear.
+     - minor
+     - Snapshot by request and acknowledge (DR-3).
+     - ``ring_access``, ``workload``
+   * - DR-14
+     - The kit's SRAM model ORs writes and returns X after an idle read.
+     - minor
+     - Our wrapper's model overwrites; lanes ignore read data after an idle
+       cycle.
+     - ``workload`` (every word written many times with new data)
+   * - DR-15
+     - A clock gate on the ``corr_*`` registers adds 27 to 42 ps against the
+       34 ps window.
+     - minor
+     - Port registers are not gated.
+     - sign-off clock check at the partition (open)
+   * - DR-16
+     - The area arithmetic of the partition.
+     - minor
+     - SRAMs counted at their LEF area.
+     - first synthesis, reported in the layout records
+   * - R2-1
+     - Accumulators closed only when the next block started, so a block
+       followed by a pause had no correction until the next block.
+     - serious
+     - The read of row 11 carries a last mark through the lane pipeline,
+       which closes the accumulators and raises ``corr_valid``.
+     - ``pause``
+   * - R2-2
+     - A core reset shorter than a ring cycle went unseen by the ring domain,
+       and the core kept its reset settings.
+     - serious
+     - The core's reload request resets to 1 and holds until a reload lands.
+     - ``short_core_reset``
+   * - R2-3
+     - Holding the proportional term on unqualified blocks made an
+       accumulating interpolator drift through a fade.
+     - serious
+     - ``tcorr_data`` is a per-block increment; on an unqualified block the
+       proportional term is zero and the integrator holds.
+     - ``fade``
