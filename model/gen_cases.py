@@ -1,0 +1,549 @@
+"""Writes the testbench vectors of every run from the reference model."""
+
+import argparse
+import cmath
+import math
+import random
+from pathlib import Path
+
+from ted_model import (
+    CORE_PERIOD_NS, CORRECTION_LATEST, CTRL, ERROR, FLOOR, GAIN, INTEG, PAIRS, PARTITION_STATUS,
+    PARTITIONS, REGISTER_SETTLE_RING_CYCLES, RESYNC_CYCLES, RING_PASS_CYCLES, RING_PERIOD_NS, ROWS,
+    SNAPSHOT_SETTLE_RING_CYCLES, STATUS, TOP_NODE, CoreCycle, RingCycle, TedModel, core_time,
+    encode_group, ring_time,
+)
+
+ROOT = Path(__file__).resolve().parent.parent
+FFT_SIZE = 2048
+EDGE_BINS = 144
+LOWER_EDGE_FIRST = -1024
+UPPER_EDGE_FIRST = 880
+BINS_PER_CYCLE = 24
+
+FIRST_COEFFICIENT = 13
+FIRST_BLOCK = 14
+FIRST_FRAME = 6
+FRAME_CYCLES = 3
+READ_FILLER = 0xA55A
+NOBODY = 7
+
+
+# Line conversions
+
+def ring_line_after(cycle):
+    return math.ceil(core_time(cycle) / RING_PERIOD_NS)
+
+
+def core_cycle_after(line):
+    return math.floor(ring_time(line) / CORE_PERIOD_NS) + 1
+
+
+def settled_cycle(line):
+    """First core cycle that a write framed at this ring line can no longer disturb."""
+    return core_cycle_after(line + FRAME_CYCLES + REGISTER_SETTLE_RING_CYCLES)
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+# Channel and equalizer
+
+class Channel:
+    """Band-edge bins after a channel with DGD and a slowly turning polarization."""
+
+    def __init__(self, seed, level=40.0, noise=4.0, dgd=2.5, rotation=0.7, rotation_rate=2e-4):
+        self.seed = seed
+        self.random = random.Random(seed)
+        self.level = level
+        self.noise = noise
+        self.dgd = dgd
+        self.rotation = rotation
+        self.rotation_rate = rotation_rate
+
+    def jones(self, frequency, cycle):
+        angle = self.rotation + self.rotation_rate * cycle
+        cosine, sine = math.cos(angle), math.sin(angle)
+        phase = math.pi * frequency * self.dgd / FFT_SIZE
+        fast, slow = cmath.exp(-1j * phase), cmath.exp(1j * phase)
+        cross = cosine * sine * (fast - slow)
+        return ((cosine * cosine * fast + sine * sine * slow, cross),
+                (cross, sine * sine * fast + cosine * cosine * slow))
+
+    @staticmethod
+    def group_frequency(group):
+        row, partition = divmod(group, PARTITIONS)
+        centre = BINS_PER_CYCLE * (row % 6) + 4 * partition + 1.5
+        return centre + (LOWER_EDGE_FIRST if row < 6 else UPPER_EDGE_FIRST)
+
+    def matrix(self, group, cycle, rotation=0.0):
+        """Inverse Jones matrix of one group in units of 1/16."""
+        jones = self.jones(self.group_frequency(group), cycle)
+        turn = cmath.exp(1j * rotation)
+        entries = []
+        for row in range(2):
+            entries.append(tuple(jones[column][row].conjugate() * turn * 16 for column in range(2)))
+        return tuple(
+            tuple((clamp(round(value.real), -32, 31), clamp(round(value.imag), -32, 31)) for value in row)
+            for row in entries)
+
+    def pair_data(self, pair, cycle, rotation=0.0):
+        low = encode_group(self.matrix(2 * pair, cycle, rotation))
+        high = encode_group(self.matrix(2 * pair + 1, cycle, rotation))
+        return low | high << 48
+
+    def sample(self, value, gain):
+        value += complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
+        value *= gain
+        return clamp(round(value.real), -128, 127), clamp(round(value.imag), -128, 127)
+
+    def block_rows(self, cycle, delay, gain=1.0):
+        """Twelve rows of bin_data for a block with the given timing offset in samples."""
+        rows = [0] * ROWS
+        for index in range(EDGE_BINS):
+            row, position = divmod(index, BINS_PER_CYCLE)
+            symbol = [complex(self.random.gauss(0, self.level), self.random.gauss(0, self.level))
+                      for _ in range(2)]
+            shape = math.pi / 2 * (index + 0.5) / EDGE_BINS
+            for edge, frequency, amplitude in (
+                    (0, LOWER_EDGE_FIRST + index, math.sin(shape)),
+                    (1, UPPER_EDGE_FIRST + index, math.cos(shape))):
+                jones = self.jones(frequency, cycle)
+                turn = amplitude * cmath.exp(-2j * math.pi * frequency * delay / FFT_SIZE)
+                word = 0
+                for polarization in range(2):
+                    matrix_row = jones[polarization]
+                    received = turn * (matrix_row[0] * symbol[0] + matrix_row[1] * symbol[1])
+                    real, imaginary = self.sample(received, gain)
+                    word |= ((real & 0xFF) | (imaginary & 0xFF) << 8) << (16 * polarization)
+                rows[row + 6 * edge] |= word << (32 * position)
+        return rows
+
+
+# Stimulus
+
+class Stimulus:
+    def __init__(self, channel):
+        self.channel = channel
+        self.core = []
+        self.ring = []
+        self.last_row11 = 0
+        self.last_frame = 0
+
+    def core_at(self, cycle):
+        while len(self.core) <= cycle:
+            self.core.append(CoreCycle())
+        return self.core[cycle]
+
+    def ring_at(self, line):
+        while len(self.ring) <= line:
+            self.ring.append(RingCycle())
+        return self.ring[line]
+
+    def core_reset(self, start, length):
+        for cycle in range(start, start + length):
+            self.core_at(cycle).reset_n = 0
+
+    def ring_reset(self, start, length):
+        for line in range(start, start + length):
+            self.ring_at(line).reset_n = 0
+
+    def block(self, start, delay=0.0, gain=1.0, zero=False):
+        rows = [0] * ROWS if zero else self.channel.block_rows(start, delay, gain)
+        for row, data in enumerate(rows):
+            line = self.core_at(start + row)
+            line.bin_valid = 1
+            line.bin_start = int(row == 0)
+            line.bin_data = data
+        self.last_row11 = max(self.last_row11, start + ROWS - 1)
+        return start + ROWS
+
+    def coefficients(self, cycle, pair, data=None):
+        line = self.core_at(cycle)
+        line.coef_valid = 1
+        line.coef_group = pair
+        line.coef_data = self.channel.pair_data(pair, cycle) if data is None else data
+
+    def stream(self, first, end):
+        """Rounds of all pairs from the MIMO equalizer, one pair a cycle."""
+        for index, cycle in enumerate(range(first, end)):
+            self.coefficients(cycle, index % PAIRS)
+
+    def frame(self, line, header, value):
+        self.ring_at(line).frame = 1
+        self.ring_at(line).data = header
+        self.ring_at(line + 1).data = value & 0xFF
+        self.ring_at(line + 2).data = value >> 8
+        self.last_frame = max(self.last_frame, line)
+        return line + FRAME_CYCLES
+
+    def write(self, line, node, register, value):
+        return self.frame(line, 0x80 | node << 4 | register, value)
+
+    def read(self, line, node, register):
+        return self.frame(line, node << 4 | register, READ_FILLER)
+
+    def finish(self, margin=60):
+        """Pad both streams to the same span, past the last correction and frame."""
+        cycles = max(len(self.core), self.last_row11 + margin,
+                     core_cycle_after(self.last_frame + FRAME_CYCLES + RING_PASS_CYCLES + 4))
+        self.core_at(cycles - 1)
+        self.ring_at(math.ceil(core_time(cycles) / RING_PERIOD_NS))
+
+        # Idle buses carry random bits, which must be ignored without their valid
+        idle = random.Random(self.channel.seed ^ 0x5EED)
+        for line in self.core:
+            if not line.bin_valid:
+                line.bin_data = idle.getrandbits(768)
+            if not line.coef_valid:
+                line.coef_group = idle.getrandbits(6)
+                line.coef_data = idle.getrandbits(96)
+
+
+def start_run(seed, writes):
+    stimulus = Stimulus(Channel(seed))
+    stimulus.core_reset(0, 10)
+    stimulus.ring_reset(0, 3)
+    line = FIRST_FRAME
+    for node, register, value in writes:
+        line = stimulus.write(line, node, register, value)
+    settled = settled_cycle(line - FRAME_CYCLES) if writes else FIRST_BLOCK
+    return stimulus, settled
+
+
+def drift(index, base=0.03, swing=0.04, period=90.0):
+    return base + swing * math.sin(2 * math.pi * index / period)
+
+
+# Runs
+
+def run_workload():
+    stimulus, settled = start_run(101, [(TOP_NODE, GAIN, 0x0803), (TOP_NODE, CTRL, 0x0001)])
+    blocks = 150
+    end = settled + ROWS * blocks
+    stimulus.stream(FIRST_COEFFICIENT, end)
+    for index in range(blocks):
+        stimulus.block(settled + ROWS * index, drift(index))
+
+    # readback under traffic
+    line = ring_line_after(settled + 600)
+    for node, register in ((TOP_NODE, GAIN), (TOP_NODE, STATUS), (0, PARTITION_STATUS),
+                           (5, PARTITION_STATUS), (TOP_NODE, CTRL)):
+        line = stimulus.read(line, node, register)
+    stimulus.finish()
+    return stimulus
+
+
+def run_core_reset(seed, writes, reset_row, pair_before, pair_first):
+    stimulus, settled = start_run(seed, writes)
+    assertion = settled + ROWS * 8 + reset_row
+    length = 36
+    release = assertion + length
+    first_accepted = release + 4
+
+    # traffic up to and into the reset
+    stimulus.stream(FIRST_COEFFICIENT, assertion + 8)
+    start = settled
+    while start + RESYNC_CYCLES <= first_accepted:
+        start = stimulus.block(start, drift(start / ROWS))
+    stimulus.core_reset(assertion, length)
+
+    # first accepted cycles
+    ignored = stimulus.channel.pair_data(pair_before, release, rotation=2.0)
+    stimulus.coefficients(release + 2, pair_before, ignored)
+    stimulus.coefficients(release + 3, pair_first)
+    reloaded = core_cycle_after(ring_line_after(release) + FRAME_CYCLES + REGISTER_SETTLE_RING_CYCLES)
+    rest = [pair for pair in range(PAIRS) if pair not in (pair_before, pair_first)]
+    for index, pair in enumerate(rest):
+        stimulus.coefficients(reloaded + index, pair)
+    last_pair = reloaded + len(rest) + 2 * ROWS
+    stimulus.coefficients(last_pair, pair_before)
+    start = first_accepted
+    while start < last_pair + 9 * ROWS:
+        start = stimulus.block(start, drift(start / ROWS))
+
+    # readback
+    line = ring_line_after(release) + 2
+    for register in (CTRL, GAIN, FLOOR):
+        line = stimulus.read(line, TOP_NODE, register)
+    line = ring_line_after(stimulus.last_row11)
+    for node, register in ((TOP_NODE, STATUS), (TOP_NODE, INTEG), (2, PARTITION_STATUS)):
+        line = stimulus.read(line, node, register)
+    stimulus.finish()
+    return stimulus
+
+
+def run_ring_reset(seed, writes):
+    stimulus, settled = start_run(seed, writes)
+    assertion = ring_line_after(settled + ROWS * 6 + 5)
+    release = assertion + 3
+    first_frame = release + 3
+    stimulus.ring_reset(assertion, 3)
+
+    # traffic through the reset until the reset values are certain in the core
+    start = settled
+    while start < settled_cycle(first_frame) + 2 * ROWS:
+        start = stimulus.block(start, drift(start / ROWS, base=0.07))
+
+    # first accepted ring cycle, then readback
+    line = stimulus.write(first_frame, 5, CTRL, 0xA501)
+    for node, register in ((5, CTRL), (TOP_NODE, GAIN), (TOP_NODE, FLOOR), (TOP_NODE, CTRL)):
+        line = stimulus.read(line, node, register)
+
+    # close the loop again at the reset gains, with zero bins while the write settles
+    line = stimulus.write(ring_line_after(stimulus.last_row11 + CORRECTION_LATEST), TOP_NODE, CTRL, 0x0001)
+    while start < settled_cycle(line - FRAME_CYCLES):
+        start = stimulus.block(start, zero=True)
+    for _ in range(6):
+        start = stimulus.block(start, drift(start / ROWS, base=0.07))
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.read(ring_line_after(stimulus.last_row11), TOP_NODE, INTEG)
+    stimulus.finish()
+    return stimulus
+
+
+def run_short_core_reset():
+    stimulus, settled = start_run(404, [(TOP_NODE, GAIN, 0x0703), (TOP_NODE, CTRL, 0x0001)])
+
+    # a three-cycle reset that no ring edge falls into, at row 5 of a block
+    index = 9
+    while True:
+        assertion = settled + ROWS * index + 5
+        ring_cycle = math.floor(core_time(assertion) / RING_PERIOD_NS)
+        if ring_cycle == math.floor(core_time(assertion + 4) / RING_PERIOD_NS):
+            break
+        index += 1
+    release = assertion + 3
+    stimulus.core_reset(assertion, 3)
+
+    stimulus.stream(FIRST_COEFFICIENT, assertion)
+    reloaded = core_cycle_after(ring_line_after(release) + FRAME_CYCLES + REGISTER_SETTLE_RING_CYCLES)
+    end = reloaded + PAIRS + ROWS * 8
+    stimulus.stream(reloaded, end)
+    start = settled
+    while start < end:
+        start = stimulus.block(start, drift(start / ROWS, base=-0.07))
+    stimulus.finish()
+    return stimulus
+
+
+def run_coef_update():
+    stimulus, settled = start_run(505, [(TOP_NODE, GAIN, 0x0800), (TOP_NODE, CTRL, 0x0001)])
+    tested = settled + ROWS * 4
+    stimulus.stream(FIRST_COEFFICIENT, tested)
+
+    # one write in every cycle of two blocks, each turning a group in use
+    turn = random.Random(55)
+    for offset in range(2 * ROWS):
+        pair = (5 * offset + 3) % PAIRS
+        rotation = turn.choice((-1, 1)) * turn.uniform(0.3, 0.7)
+        data = stimulus.channel.pair_data(pair, tested + offset, rotation=rotation)
+        stimulus.coefficients(tested + offset, pair, data)
+    for index in range(10):
+        stimulus.block(settled + ROWS * index, 0.03)
+    stimulus.finish()
+    return stimulus
+
+
+def run_ring_access():
+    stimulus, _ = start_run(606, [])
+    stimulus.stream(FIRST_COEFFICIENT, FIRST_COEFFICIENT + PAIRS)
+    for index in range(8):
+        stimulus.block(60 + ROWS * index, 0.06)
+
+    # top node
+    line = FIRST_FRAME
+    for register in (CTRL, GAIN, FLOOR, 15):
+        line = stimulus.read(line, TOP_NODE, register)
+    for register, value in ((CTRL, 0xFFFE), (GAIN, 0x5A3C), (FLOOR, 0x1234), (ERROR, 0xFFFF),
+                            (INTEG, 0x8001), (STATUS, 0x7FFF), (9, 0xBEEF)):
+        line = stimulus.write(line, TOP_NODE, register, value)
+    for register in (CTRL, GAIN, FLOOR, 9):
+        line = stimulus.read(line, TOP_NODE, register)
+
+    # partitions
+    for partition in (0, 5):
+        line = stimulus.read(line, partition, CTRL)
+    for partition in range(PARTITIONS):
+        line = stimulus.write(line, partition, CTRL, 0x1001 | partition << 9 | (partition & 1) << 14)
+    for partition in range(PARTITIONS):
+        line = stimulus.read(line, partition, CTRL)
+    for partition in range(PARTITIONS):
+        line = stimulus.write(line, partition, PARTITION_STATUS, 0xFFFF ^ partition)
+    line = stimulus.write(line, 3, 7, 0x1111)
+    line = stimulus.read(line, 3, 7)
+
+    # nobody, and a header inside a frame
+    line = stimulus.read(line, NOBODY, CTRL)
+    line = stimulus.write(line, NOBODY, GAIN, 0x7777)
+    stimulus.frame(line, 0x80 | TOP_NODE << 4 | FLOOR, 0x00FF)
+    line = stimulus.read(line + 2, TOP_NODE, FLOOR)
+
+    # snapshots once settled
+    settled_line = ring_line_after(stimulus.last_row11 + CORRECTION_LATEST) + SNAPSHOT_SETTLE_RING_CYCLES
+    line = max(line, settled_line)
+    for register in (ERROR, INTEG, STATUS):
+        line = stimulus.read(line, TOP_NODE, register)
+    for partition in range(PARTITIONS):
+        line = stimulus.read(line, partition, PARTITION_STATUS)
+    stimulus.finish()
+    return stimulus
+
+
+def run_zero_bins():
+    stimulus, settled = start_run(707, [(TOP_NODE, GAIN, 0x0604), (TOP_NODE, CTRL, 0x0001)])
+    start = FIRST_BLOCK
+    for _ in range(20):
+        start = stimulus.block(start, zero=True)
+
+    # signal, with the first coef_valid only once the gains are certain
+    while start < settled + PAIRS:
+        start = stimulus.block(start, 0.05)
+    for _ in range(8):
+        start = stimulus.block(start, 0.05)
+    for _ in range(6):
+        start = stimulus.block(start, zero=True)
+    for _ in range(4):
+        start = stimulus.block(start, 0.05)
+    stimulus.stream(settled, start)
+
+    line = ring_line_after(stimulus.last_row11 + CORRECTION_LATEST) + SNAPSHOT_SETTLE_RING_CYCLES
+    for register in (INTEG, STATUS, ERROR):
+        line = stimulus.read(line, TOP_NODE, register)
+    stimulus.finish()
+    return stimulus
+
+
+def run_fade():
+    stimulus, settled = start_run(808, [(TOP_NODE, GAIN, 0x0301), (TOP_NODE, CTRL, 0x0001)])
+    start = settled
+    for _ in range(20):
+        start = stimulus.block(start, 0.12)
+    for index in range(12):
+        start = stimulus.block(start, 0.12, gain=0.02 if 1 < index < 10 else 0.1)
+    for _ in range(8):
+        start = stimulus.block(start, -0.12)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_pause():
+    stimulus, settled = start_run(909, [(TOP_NODE, CTRL, 0x0001)])
+    stimulus.block(FIRST_BLOCK, 0.04)
+    start = settled
+    for _ in range(2):
+        start = stimulus.block(start, 0.04)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+
+    # single blocks with pauses, and pair indices beyond 35 in the pauses
+    start = stimulus.block(start, 0.04)
+    for offset, pair in enumerate((36, 40, 63)):
+        stimulus.coefficients(start + 10 + offset, pair, stimulus.channel.pair_data(pair % PAIRS, start, 3.0))
+    start = stimulus.block(start + 100, 0.04)
+    start = stimulus.block(start + 100, 0.04)
+    stimulus.block(start, 0.04)
+    stimulus.finish()
+    return stimulus
+
+
+def run_include():
+    writes = [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0604), (1, CTRL, 0x0000), (4, CTRL, 0x0000)]
+    stimulus, settled = start_run(1010, writes)
+    start = settled
+    for _ in range(6):
+        start = stimulus.block(start, 0.05)
+
+    # switch while only zero bins flow
+    line = ring_line_after(start + CORRECTION_LATEST)
+    for partition, value in ((1, 0x0001), (4, 0x0001), (0, 0x0000)):
+        line = stimulus.write(line, partition, CTRL, value)
+    resume = settled_cycle(line - FRAME_CYCLES)
+    while start < resume:
+        start = stimulus.block(start, zero=True)
+    for _ in range(6):
+        start = stimulus.block(start, 0.05)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+RUNS = {
+    "workload": run_workload,
+    "core_reset_odd": lambda: run_core_reset(
+        202, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602), (TOP_NODE, FLOOR, 0x0010)], 5, 5, 17),
+    "core_reset_even": lambda: run_core_reset(
+        203, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602)], 9, 30, 2),
+    "ring_reset_odd": lambda: run_ring_reset(
+        302, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602), (TOP_NODE, FLOOR, 0x0010)]),
+    "ring_reset_even": lambda: run_ring_reset(
+        303, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602)]),
+    "short_core_reset": run_short_core_reset,
+    "coef_update": run_coef_update,
+    "ring_access": run_ring_access,
+    "zero_bins": run_zero_bins,
+    "fade": run_fade,
+    "pause": run_pause,
+    "include": run_include,
+}
+
+
+# Files
+
+def core_word(line):
+    word = line.reset_n << 873 | line.bin_valid << 872 | line.bin_start << 871 | line.coef_valid << 870
+    return word | line.coef_group << 864 | line.coef_data << 768 | line.bin_data
+
+
+def write_file(path, header, lines):
+    with open(path, "w") as handle:
+        handle.write(header + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_run(name, stimulus, result, lanes, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// generated by model/gen_cases.py (run {name}, LANES {lanes})"
+    write_file(folder / "counts.hex", header, [
+        f"{len(stimulus.core):08x}", f"{len(stimulus.ring):08x}",
+        f"{len(result.corrections):08x}", f"{len(result.frames):08x}"])
+    write_file(folder / "core.hex", header, [f"{core_word(line):0219x}" for line in stimulus.core])
+    write_file(folder / "ring.hex", header, [
+        f"{line.reset_n << 9 | line.frame << 8 | line.data:03x}" for line in stimulus.ring])
+    expect = []
+    for correction in result.corrections:
+        flags = int(correction.optional) | int(not correction.checked) << 1
+        expect.append(f"{flags << 40 | correction.row11 << 16 | correction.value & 0xFFFF:011x}")
+    write_file(folder / "expect.hex", header, expect)
+    frames = []
+    for frame in result.frames:
+        flags = 2 if frame.mask == 0 else 0
+        frames.append(f"{flags << 40 | frame.header << 32 | frame.mask << 16 | frame.value:011x}")
+    write_file(folder / "ring_expect.hex", header, frames)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    print(f"{'run':18} {'core':>6} {'ring':>5} {'corrections':>11} {'optional':>8} {'unchecked':>9} "
+          f"{'frames':>6} {'masked':>6} {'core.hex':>9}")
+    for name in arguments.runs:
+        stimulus = RUNS[name]()
+        result = TedModel(arguments.lanes).run(stimulus.core, stimulus.ring)
+        folder = arguments.out / name
+        write_run(name, stimulus, result, arguments.lanes, folder)
+        optional = sum(correction.optional for correction in result.corrections)
+        unchecked = sum(not correction.checked for correction in result.corrections)
+        masked = sum(frame.mask != 0xFFFF for frame in result.frames)
+        size = (folder / "core.hex").stat().st_size
+        print(f"{name:18} {len(stimulus.core):6} {len(stimulus.ring):5} {len(result.corrections):11} "
+              f"{optional:8} {unchecked:9} {len(result.frames):6} {masked:6} {size:9}")
+
+
+if __name__ == "__main__":
+    main()

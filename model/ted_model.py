@@ -1,0 +1,701 @@
+"""Bit-exact reference model of the band-edge timing-error detector."""
+
+import itertools
+import math
+from dataclasses import dataclass, field
+
+CORE_PERIOD_NS = 0.678
+RING_PERIOD_NS = 8.0
+
+PARTITIONS = 6
+ROWS = 12
+ROW_PAIRS = 6
+BINS_PER_ROW = 4
+SLOTS = 12
+PAIRS = 36
+GROUP_BITS = 48
+
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+
+TOP_NODE = 6
+CTRL = 0
+GAIN = 1
+FLOOR = 2
+ERROR = 3
+INTEG = 4
+STATUS = 5
+PARTITION_STATUS = 1
+TOP_RESET_VALUES = {CTRL: 0x0000, GAIN: 0x0A04, FLOOR: 0x0004}
+PARTITION_RESET_VALUES = {CTRL: 0x0001}
+
+# Port acceptance, counted from a reset's release line
+COEFFICIENT_ACCEPT_OFFSET = 3
+BLOCK_ACCEPT_OFFSET = 4
+FRAME_ACCEPT_OFFSET = 3
+RESYNC_CYCLES = 24
+
+# Last pin cycle after bin_start at which a coefficient group applies to the block
+COEFFICIENT_APPLY_OFFSET = 4
+
+# The loop latency is at most 45 cycles and a reload lands about six ring
+# cycles after a write. These windows are wider on purpose, so that a vector is
+# checked only where every design that keeps those bounds agrees.
+REGISTER_SETTLE_RING_CYCLES = 40
+SNAPSHOT_SETTLE_RING_CYCLES = 50
+IN_FLIGHT_CYCLES = 60
+CORRECTION_EARLIEST = 20
+CORRECTION_LATEST = 47
+CLOSE_EARLIEST = 5
+RESET_SETTLE_CYCLES = 6
+SHADOW_EARLIEST = 1
+SHADOW_LATEST = 10
+RING_PASS_CYCLES = 8
+INTEGRATOR_LIMIT = 64
+
+
+# Fixed-point helpers
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def complex_multiply(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conjugate_multiply(a, b):
+    """a times the conjugate of b."""
+    return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
+
+
+# Lanes
+
+def decode_group(word):
+    fields = [wrap(word >> (6 * index), 6) for index in range(8)]
+    entries = [(fields[2 * index], fields[2 * index + 1]) for index in range(4)]
+    return ((entries[0], entries[1]), (entries[2], entries[3]))
+
+
+def encode_group(matrix):
+    entries = [matrix[0][0], matrix[0][1], matrix[1][0], matrix[1][1]]
+    word = 0
+    for index, (real, imaginary) in enumerate(entries):
+        word |= (real & 0x3F) << (12 * index)
+        word |= (imaginary & 0x3F) << (12 * index + 6)
+    return word
+
+
+def group_place(group):
+    """Partition and slot of a coefficient group."""
+    return group % PARTITIONS, group // PARTITIONS
+
+
+def decode_bin(word):
+    x = (wrap(word, 8), wrap(word >> 8, 8))
+    y = (wrap(word >> 16, 8), wrap(word >> 24, 8))
+    return x, y
+
+
+def partition_rows(block_rows, partition):
+    rows = []
+    for data in block_rows:
+        row = []
+        for index in range(BINS_PER_ROW):
+            position = BINS_PER_ROW * partition + index
+            row.append(decode_bin(data >> (32 * position)))
+        rows.append(row)
+    return rows
+
+
+def demultiplex(matrix, x, y):
+    """Jones product of one bin, rounded to 10 bits; None if the matrix is unknown."""
+    if matrix is None:
+        if x == (0, 0) and y == (0, 0):
+            return (0, 0), (0, 0)
+        return None
+    outputs = []
+    for first, second in matrix:
+        product_x = complex_multiply(first, x)
+        product_y = complex_multiply(second, y)
+        total = (product_x[0] + product_y[0], product_x[1] + product_y[1])
+        outputs.append(tuple(saturate((part + 8) >> 4, 10) for part in total))
+    return tuple(outputs)
+
+
+def partition_correlation(rows, table, lanes=2, include=1):
+    """Eight 26-bit sums of one partition's block, or None if they rest on an unwritten slot."""
+    if not include:
+        return (0,) * 8
+    positions = range(0, BINS_PER_ROW, 2) if lanes == 1 else range(BINS_PER_ROW)
+    sums = [0] * 8
+    for row in range(ROW_PAIRS):
+        for position in positions:
+            lower = demultiplex(table[row], *rows[row][position])
+            upper = demultiplex(table[row + ROW_PAIRS], *rows[row + ROW_PAIRS][position])
+            if lower is None or upper is None:
+                return None
+            (x_lower, y_lower), (x_upper, y_upper) = lower, upper
+            products = (
+                conjugate_multiply(x_lower, x_upper),
+                conjugate_multiply(y_lower, y_upper),
+                conjugate_multiply(x_lower, y_upper),
+                conjugate_multiply(y_lower, x_upper),
+            )
+            for index, product in enumerate(products):
+                sums[2 * index] += product[0]
+                sums[2 * index + 1] += product[1]
+    return tuple(wrap(total, 26) for total in sums)
+
+
+# Combiner, determinant and phase
+
+def normalization_shift(words, kept_bits):
+    magnitude = 0
+    for word in words:
+        magnitude |= word if word >= 0 else ~word
+    top = magnitude.bit_length() - 1 if magnitude else 0
+    return max(0, top - kept_bits)
+
+
+def combine(correlations):
+    return tuple(wrap(sum(words), 28) for words in zip(*correlations))
+
+
+def determinant(sums):
+    shift = normalization_shift(sums, 10)
+    words = [word >> shift for word in sums]
+    xx, yy, xy, yx = (words[0], words[1]), (words[2], words[3]), (words[4], words[5]), (words[6], words[7])
+    direct = complex_multiply(xx, yy)
+    cross = complex_multiply(xy, yx)
+    return (direct[0] - cross[0], direct[1] - cross[1])
+
+
+def cordic_phase(real, imaginary):
+    if real < 0:
+        x, y, z = -real, -imaginary, -32768
+    else:
+        x, y, z = real, imaginary, 0
+    for step, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> step), y - (x >> step), z + angle
+        else:
+            x, y, z = x - (y >> step), y + (x >> step), z - angle
+        x, y, z = wrap(x, 18), wrap(y, 18), wrap(z, 16)
+    return z
+
+
+def phase_error(det):
+    shift = normalization_shift(det, 14)
+    return cordic_phase(det[0] >> shift, det[1] >> shift)
+
+
+def passes_floor(det, floor):
+    return (max(abs(det[0]), abs(det[1])) >> 10) >= floor
+
+
+# Loop filter
+
+def loop_filter(integrator, error, qualified, enable, kp_shift, ki_shift):
+    """New integrator and correction of one block."""
+    if not enable:
+        return 0, 0
+    proportional = 0
+    if qualified:
+        integrator = saturate(integrator + ((error << 8) >> ki_shift), 24)
+        proportional = error >> kp_shift
+    return integrator, saturate(proportional + (integrator >> 8), 16)
+
+
+# Vector lines and results
+
+@dataclass
+class CoreCycle:
+    reset_n: int = 1
+    bin_valid: int = 0
+    bin_start: int = 0
+    coef_valid: int = 0
+    coef_group: int = 0
+    coef_data: int = 0
+    bin_data: int = 0
+
+
+@dataclass
+class RingCycle:
+    reset_n: int = 1
+    frame: int = 0
+    data: int = 0
+
+
+@dataclass
+class Correction:
+    row11: int
+    value: int
+    optional: bool = False
+    checked: bool = True
+
+
+@dataclass
+class FrameResult:
+    line: int
+    header: int
+    value: int
+    mask: int
+
+
+@dataclass
+class BlockTrace:
+    start: int
+    row11: int
+    optional: bool
+    full: list
+    tables: list
+    errors: set = field(default_factory=set)
+    qualified: set = field(default_factory=set)
+    corrections: set = field(default_factory=set)
+    integrators: set = field(default_factory=set)
+
+
+@dataclass
+class Result:
+    corrections: list
+    frames: list
+    blocks: list
+
+
+# Timing
+
+def core_time(cycle):
+    return cycle * CORE_PERIOD_NS
+
+
+def ring_time(cycle):
+    return cycle * RING_PERIOD_NS
+
+
+class Timeline:
+    """A value that changes at times known only within a window."""
+
+    def __init__(self, value):
+        self.events = [(-math.inf, -math.inf, frozenset([value]))]
+
+    def change(self, earliest, latest, values):
+        self.events.append((earliest, latest, frozenset(values)))
+
+    def possible(self, start, end):
+        settled = frozenset()
+        result = set()
+        for earliest, latest, values in sorted(self.events, key=lambda event: event[0]):
+            if latest < start:
+                settled = values
+            elif earliest <= end:
+                result |= values
+        return result | settled
+
+
+def reset_intervals(lines):
+    """(assertion, release) line pairs of an active-low reset."""
+    intervals = []
+    start = None
+    for index, line in enumerate(lines):
+        if not line.reset_n and start is None:
+            start = index
+        elif line.reset_n and start is not None:
+            intervals.append((start, index))
+            start = None
+    if start is not None:
+        intervals.append((start, len(lines)))
+    if not intervals or intervals[0][0] != 0:
+        raise ValueError("a run must start in reset")
+    return intervals
+
+
+def latest_interval(intervals, line):
+    current = None
+    for interval in intervals:
+        if interval[0] <= line:
+            current = interval
+    return current
+
+
+def accepted(intervals, line, offset):
+    _, release = latest_interval(intervals, line)
+    return line >= release + offset
+
+
+def mask_of(values):
+    if None in values:
+        return 0, 0
+    first = min(values)
+    differ = 0
+    for value in values:
+        differ |= value ^ first
+    mask = ~differ & 0xFFFF
+    return first & mask, mask
+
+
+def rw_registers(node):
+    return TOP_RESET_VALUES if node == TOP_NODE else PARTITION_RESET_VALUES
+
+
+def ro_registers(node):
+    return (ERROR, INTEG, STATUS) if node == TOP_NODE else (PARTITION_STATUS,)
+
+
+def node_position(node):
+    return 0 if node == TOP_NODE else node + 1
+
+
+class TedModel:
+    def __init__(self, lanes=2):
+        if lanes not in (1, 2):
+            raise ValueError("LANES must be 1 or 2")
+        self.lanes = lanes
+
+    def run(self, core, ring):
+        self.core = core
+        self.ring = ring
+        self.core_resets = reset_intervals(core)
+        self.ring_resets = reset_intervals(ring)
+        frames = self.ring_pass()
+        self.core_reset_reloads()
+        self.table_events = self.coefficient_events()
+        blocks = self.find_blocks()
+        self.status_timelines()
+        corrections, traces = self.block_pass(blocks)
+        results = [self.frame_result(frame) for frame in frames]
+        return Result(corrections, results, traces)
+
+    # Ring frames, master copies and core copies
+
+    def ring_pass(self):
+        self.masters = {}
+        self.history = {}
+        self.copies = {}
+        for node in range(PARTITIONS + 1):
+            for register, value in rw_registers(node).items():
+                self.masters[node, register] = value
+                self.history[node, register] = [(-math.inf, value)]
+                self.copies[node, register] = Timeline(value)
+
+        events = [(assertion, 0, (assertion, release)) for assertion, release in self.ring_resets]
+        events += [(line, 1, line) for line in self.frame_headers()]
+        frames = []
+        for line, kind, payload in sorted(events):
+            if kind == 0:
+                self.ring_reset(*payload)
+            else:
+                frames.append(self.ring_frame(payload))
+        return frames
+
+    def frame_headers(self):
+        return [index for index, line in enumerate(self.ring) if line.reset_n and line.frame]
+
+    def ring_reset(self, assertion, release):
+        settle = ring_time(release + FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES)
+        for (node, register), timeline in self.copies.items():
+            value = rw_registers(node)[register]
+            self.masters[node, register] = value
+            self.history[node, register].append((ring_time(assertion), value))
+            timeline.change(ring_time(assertion), settle, [value])
+
+    def ring_frame(self, line):
+        assertion, release = latest_interval(self.ring_resets, line)
+        if line < release + FRAME_ACCEPT_OFFSET:
+            raise ValueError(f"ring frame at line {line} before the first accepted cycle")
+        for later, _ in self.ring_resets:
+            if line < later <= line + 3 + RING_PASS_CYCLES:
+                raise ValueError(f"ring frame at line {line} is in flight at a ring reset")
+        header = self.ring[line].data
+        body = []
+        for offset in (1, 2):
+            index = line + offset
+            if index >= len(self.ring) or self.ring[index].frame:
+                break
+            body.append(self.ring[index].data)
+        write = header >> 7
+        node = (header >> 4) & 7
+        register = header & 0xF
+        frame = {"line": line, "header": header, "node": node, "register": register}
+        if len(body) < 2:
+            frame["kind"] = "truncated"
+            return frame
+        value = body[0] | body[1] << 8
+        if write or node > TOP_NODE:
+            frame["kind"] = "pass"
+            frame["value"] = value
+            if write and (node, register) in self.masters:
+                self.write_master(node, register, value, line)
+            return frame
+        if (node, register) in self.masters:
+            frame["kind"] = "pass"
+            frame["value"] = self.masters[node, register]
+        elif register in ro_registers(node):
+            frame["kind"] = "snapshot"
+        else:
+            frame["kind"] = "pass"
+            frame["value"] = 0
+        return frame
+
+    def write_master(self, node, register, value, line):
+        written = ring_time(line + 3 + node_position(node))
+        self.masters[node, register] = value
+        self.history[node, register].append((written, value))
+        earliest = ring_time(line)
+        latest = ring_time(line + 3 + REGISTER_SETTLE_RING_CYCLES)
+
+        # a core in reset takes the write only by the reload after its release
+        for assertion, release in self.core_resets:
+            if earliest < core_time(assertion) <= latest:
+                raise ValueError(f"ring write at line {line} too close before a core reset")
+            if core_time(assertion) <= earliest < core_time(release):
+                earliest = core_time(release)
+                latest = max(latest, earliest + ring_time(FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES))
+        self.copies[node, register].change(earliest, latest, [value])
+
+    def master_value(self, key, time):
+        current = None
+        for changed, value in self.history[key]:
+            if changed <= time:
+                current = value
+        return current
+
+    def core_reset_reloads(self):
+        for assertion, release in self.core_resets:
+            start = core_time(assertion)
+            end = core_time(release) + ring_time(FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES)
+            for key, timeline in self.copies.items():
+                reset_value = rw_registers(key[0])[key[1]]
+                timeline.change(start, core_time(assertion + RESET_SETTLE_CYCLES), [reset_value])
+                # a write after the release reaches the core by its own reload
+                timeline.change(core_time(release), end, [self.master_value(key, core_time(release))])
+
+    def copy_values(self, node, register, start, end):
+        return self.copies[node, register].possible(start, end)
+
+    # Coefficients
+
+    def coefficient_events(self):
+        events = []
+        for assertion, release in self.core_resets[1:]:
+            events.append((assertion, 0, None, None))
+        for cycle, line in enumerate(self.core):
+            if not line.coef_valid or line.coef_group >= PAIRS:
+                continue
+            if not accepted(self.core_resets, cycle, COEFFICIENT_ACCEPT_OFFSET):
+                continue
+            events.append((cycle, 1, line.coef_group, line.coef_data))
+        events.sort(key=lambda event: (event[0], event[1]))
+        return events
+
+    @staticmethod
+    def empty_tables():
+        return [[None] * SLOTS for _ in range(PARTITIONS)]
+
+    @staticmethod
+    def apply_table_event(tables, event):
+        cycle, kind, pair, data = event
+        if kind == 0:
+            for table in tables:
+                table[:] = [None] * SLOTS
+            return
+        for half in range(2):
+            partition, slot = group_place(2 * pair + half)
+            word = (data >> (GROUP_BITS * half)) & ((1 << GROUP_BITS) - 1)
+            tables[partition][slot] = decode_group(word)
+
+    # Blocks
+
+    def find_blocks(self):
+        blocks = []
+        last_end = -1
+        for cycle, line in enumerate(self.core):
+            if not (line.bin_valid and line.bin_start):
+                continue
+            assertion, release = latest_interval(self.core_resets, cycle)
+            first = release + BLOCK_ACCEPT_OFFSET
+            if not line.reset_n or cycle < first:
+                if first - cycle < RESYNC_CYCLES and release < len(self.core):
+                    raise ValueError(f"bin_start at {cycle} too close to the first accepted cycle")
+                continue
+            row11 = cycle + ROWS - 1
+            if cycle <= last_end:
+                raise ValueError(f"bin_start at {cycle} inside a block")
+            last_end = row11
+            next_assertion = min((a for a, _ in self.core_resets if a > cycle), default=None)
+            if next_assertion is not None and next_assertion <= row11:
+                continue
+            if row11 >= len(self.core):
+                raise ValueError(f"block at {cycle} runs past the end of the vectors")
+            for row in range(ROWS):
+                later = self.core[cycle + row]
+                if not later.bin_valid or (row and later.bin_start):
+                    raise ValueError(f"block at {cycle} is broken at row {row}")
+            optional = next_assertion is not None and next_assertion - row11 <= IN_FLIGHT_CYCLES
+            blocks.append((cycle, assertion, next_assertion if optional else None))
+        return blocks
+
+    # Status sources and snapshots
+
+    def status_timelines(self):
+        self.top_status = {register: Timeline(0) for register in ro_registers(TOP_NODE)}
+        self.partition_full = [Timeline(0) for _ in range(PARTITIONS)]
+        self.partition_count = [Timeline(0) for _ in range(PARTITIONS)]
+        for assertion, release in self.core_resets:
+            start = core_time(assertion)
+            end = core_time(assertion + RESET_SETTLE_CYCLES)
+            for timeline in list(self.top_status.values()) + self.partition_full + self.partition_count:
+                timeline.change(start, end, [0])
+
+        tables = self.empty_tables()
+        full = [0] * PARTITIONS
+        for event in self.table_events:
+            self.apply_table_event(tables, event)
+            for partition in range(PARTITIONS):
+                now = int(all(slot is not None for slot in tables[partition]))
+                if now != full[partition] and event[1] == 1:
+                    self.partition_full[partition].change(
+                        core_time(event[0] + SHADOW_EARLIEST), core_time(event[0] + SHADOW_LATEST), [now])
+                full[partition] = now
+
+    def snapshot_values(self, node, register, line):
+        reached = ring_time(line + 2 + node_position(node))
+        start = reached - ring_time(SNAPSHOT_SETTLE_RING_CYCLES)
+        for assertion, release in self.core_resets:
+            if core_time(assertion) <= reached and core_time(release) >= start:
+                start = min(start, core_time(assertion) - ring_time(SNAPSHOT_SETTLE_RING_CYCLES))
+        if node == TOP_NODE:
+            values = self.top_status[register].possible(start, reached)
+        else:
+            values = {
+                full | (count << 8)
+                for full in self.partition_full[node].possible(start, reached)
+                for count in self.partition_count[node].possible(start, reached)
+            }
+        for assertion, release in self.ring_resets:
+            if ring_time(assertion) <= reached <= ring_time(release + SNAPSHOT_SETTLE_RING_CYCLES):
+                values.add(0)
+        return values
+
+    def frame_result(self, frame):
+        line, header = frame["line"], frame["header"]
+        if frame["kind"] == "truncated":
+            return FrameResult(line, header, 0, 0)
+        if frame["kind"] == "pass":
+            return FrameResult(line, header, frame["value"], 0xFFFF)
+        value, mask = mask_of(self.snapshot_values(frame["node"], frame["register"], line))
+        return FrameResult(line, header, value, mask)
+
+    # Loop
+
+    def block_pass(self, blocks):
+        tables = self.empty_tables()
+        event_index = 0
+        epoch = None
+        corrections = []
+        traces = []
+        for start, assertion, cut in blocks:
+            optional = cut is not None
+            row11 = start + ROWS - 1
+            window_start = core_time(start)
+            window_end = core_time(row11 + CORRECTION_LATEST)
+            if optional:
+                # a block in flight at a reset either leaves before the reset or not at all
+                window_end = min(window_end, core_time(cut - 1))
+
+            # new epoch after a core reset
+            if epoch != assertion:
+                epoch = assertion
+                integrators = {0}
+                count = 0
+                previous_end = core_time(assertion)
+
+            last_cycle = start + COEFFICIENT_APPLY_OFFSET
+            while event_index < len(self.table_events) and self.table_events[event_index][0] <= last_cycle:
+                self.apply_table_event(tables, self.table_events[event_index])
+                event_index += 1
+            full = [all(slot is not None for slot in table) for table in tables]
+            block_rows = [self.core[start + row].bin_data for row in range(ROWS)]
+
+            # register values that the block can see
+            enables = {value & 1 for value in self.copy_values(TOP_NODE, CTRL, window_start, window_end)}
+            gains = {(value & 0xF, (value >> 8) & 0xF)
+                     for value in self.copy_values(TOP_NODE, GAIN, window_start, window_end)}
+            floors = self.copy_values(TOP_NODE, FLOOR, window_start, window_end)
+            includes = []
+            for partition in range(PARTITIONS):
+                values = self.copy_values(partition, CTRL, window_start, window_end)
+                includes.append(sorted({value & 1 for value in values}))
+            if 0 in {value & 1 for value in self.copy_values(TOP_NODE, CTRL, previous_end, window_end)}:
+                integrators = integrators | {0}
+
+            # phase error for each set of included partitions
+            correlations = {}
+            outcomes = {}
+            for include in itertools.product(*includes):
+                words = []
+                for partition in range(PARTITIONS):
+                    key = (partition, include[partition])
+                    if key not in correlations:
+                        rows = partition_rows(block_rows, partition)
+                        correlations[key] = partition_correlation(
+                            rows, tables[partition], self.lanes, include[partition])
+                    words.append(correlations[key])
+                if any(word is None for word in words):
+                    outcomes[include] = (None, None)
+                else:
+                    det = determinant(combine(words))
+                    outcomes[include] = (det, phase_error(det))
+
+            trace = BlockTrace(start, row11, optional, full, [list(table) for table in tables])
+            new_integrators = set()
+            statuses = set()
+            for include, floor, enable, (kp_shift, ki_shift), integrator in itertools.product(
+                    outcomes, floors, enables, gains, integrators):
+                det, error = outcomes[include]
+                qualified = all(full) and det is not None and passes_floor(det, floor)
+                if integrator is None and enable:
+                    new_integrator, correction = None, None
+                else:
+                    new_integrator, correction = loop_filter(
+                        integrator, error, qualified, enable, kp_shift, ki_shift)
+                trace.errors.add(error)
+                trace.qualified.add(qualified)
+                trace.corrections.add(correction)
+                new_integrators.add(new_integrator)
+                statuses.add(int(qualified) | int(all(full)) << 1 | ((count + 1) & 0xFF) << 8)
+            if len(new_integrators) > INTEGRATOR_LIMIT:
+                new_integrators = {None}
+            integrators = new_integrators
+            trace.integrators = set(integrators)
+            count += 1
+            previous_end = window_end
+
+            # status sources
+            earliest = core_time(row11 + CORRECTION_EARLIEST)
+            latest = core_time(row11 + CORRECTION_LATEST)
+            closed = core_time(row11 + CLOSE_EARLIEST)
+            if optional:
+                earliest = min(earliest, core_time(cut))
+                latest = min(latest, core_time(cut))
+            self.top_status[ERROR].change(
+                earliest, latest, [None if error is None else error & 0xFFFF for error in trace.errors])
+            self.top_status[INTEG].change(
+                earliest, latest, [None if value is None else (value >> 8) & 0xFFFF for value in integrators])
+            self.top_status[STATUS].change(earliest, latest, statuses)
+            for partition in range(PARTITIONS):
+                self.partition_count[partition].change(min(closed, latest), latest, [count & 0xFF])
+
+            values = trace.corrections
+            known = [value for value in values if value is not None]
+            checked = len(values) == 1 and known
+            corrections.append(Correction(row11, known[0] if checked else 0, optional, bool(checked)))
+            traces.append(trace)
+        return corrections, traces

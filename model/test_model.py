@@ -1,0 +1,374 @@
+"""Unit tests of the reference model, and a check that the committed vectors are current."""
+
+import math
+from pathlib import Path
+
+import pytest
+
+from gen_cases import RUNS
+from ted_model import (
+    CORDIC_ANGLES, CTRL, FLOOR, PAIRS, PARTITIONS, SLOTS, TOP_NODE, CoreCycle, RingCycle,
+    TedModel, cordic_phase, decode_group, demultiplex, determinant, encode_group, group_place,
+    loop_filter, normalization_shift, partition_correlation, passes_floor, phase_error,
+    saturate, wrap,
+)
+
+IDENTITY = (((16, 0), (0, 0)), ((0, 0), (16, 0)))
+SWAPPED = (((0, 0), (16, 0)), ((16, 0), (0, 0)))
+
+
+# Helpers
+
+def quiet_run(cycles, ring_lines=60):
+    core = [CoreCycle() for _ in range(cycles)]
+    ring = [RingCycle() for _ in range(ring_lines)]
+    for line in core[:10]:
+        line.reset_n = 0
+    for line in ring[:3]:
+        line.reset_n = 0
+    return core, ring
+
+
+def pair_word(low, high):
+    return encode_group(low) | encode_group(high) << 48
+
+
+def write_pair(core, cycle, pair, low=IDENTITY, high=IDENTITY):
+    core[cycle].coef_valid = 1
+    core[cycle].coef_group = pair
+    core[cycle].coef_data = pair_word(low, high)
+
+
+def fill_tables(core, first=13):
+    for pair in range(PAIRS):
+        write_pair(core, first + pair, pair)
+
+
+def put_block(core, start, x=(20, 10), y=(-5, 15)):
+    # X alone on even bins and Y alone on odd ones, so that the determinant is not zero
+    x_word = (x[0] & 0xFF) | (x[1] & 0xFF) << 8
+    y_word = ((y[0] & 0xFF) | (y[1] & 0xFF) << 8) << 16
+    data = 0
+    for position in range(24):
+        data |= (y_word if position % 2 else x_word) << (32 * position)
+    for row in range(12):
+        core[start + row].bin_valid = 1
+        core[start + row].bin_start = int(row == 0)
+        core[start + row].bin_data = data
+
+
+def frame(ring, line, header, value):
+    ring[line].frame = 1
+    ring[line].data = header
+    ring[line + 1].data = value & 0xFF
+    ring[line + 2].data = value >> 8
+
+
+# CORDIC
+
+def test_cordic_constants_follow_their_formula():
+    for step, angle in enumerate(CORDIC_ANGLES):
+        assert angle == round(math.atan(2.0 ** -step) * 65536 / (2 * math.pi))
+
+
+def test_cordic_positive_real_axis_hand_worked():
+    # twelve steps by hand: z runs 8192, 3356, 801, -496, 155, -171, -8, 73, 32, 12, 2, 7
+    assert cordic_phase(1000, 0) == 7
+
+
+def test_cordic_negative_real_axis_is_folded():
+    assert cordic_phase(-1000, 0) == -32768 + 7
+
+
+def test_cordic_zero_vector_sums_every_angle():
+    assert cordic_phase(0, 0) == sum(CORDIC_ANGLES) == 18177
+
+
+@pytest.mark.parametrize("real, imaginary, angle", [
+    (1000, 1000, 8192), (0, 1000, 16384), (-1000, 1000, 24576),
+    (-1000, -1000, -24576), (0, -1000, -16384), (1000, -1000, -8192),
+    (32767, 32767, 8192), (-32768, -32768, -24576), (-32768, 32767, 24576),
+])
+def test_cordic_axes_and_diagonals(real, imaginary, angle):
+    assert abs(wrap(cordic_phase(real, imaginary) - angle, 16)) <= 12
+
+
+# Saturation and rounding
+
+def test_saturation_edges():
+    assert saturate(32767, 16) == 32767
+    assert saturate(32768, 16) == 32767
+    assert saturate(-32768, 16) == -32768
+    assert saturate(-32769, 16) == -32768
+    assert saturate(1 << 30, 24) == (1 << 23) - 1
+    assert wrap(0x20, 6) == -32
+    assert wrap(0x1F, 6) == 31
+
+
+def test_jones_rounding_and_sat10():
+    unit = (((1, 0), (0, 0)), ((0, 0), (1, 0)))
+    assert demultiplex(unit, (8, 0), (0, 0))[0] == (1, 0)
+    assert demultiplex(unit, (7, 0), (0, 0))[0] == (0, 0)
+    assert demultiplex(unit, (-8, 0), (0, 0))[0] == (0, 0)
+    assert demultiplex(unit, (-9, 0), (0, 0))[0] == (-1, 0)
+    assert demultiplex(IDENTITY, (100, -50), (3, 4)) == ((100, -50), (3, 4))
+
+    # 8192 rounds to 512, which clamps to 511; -8192 rounds to -512 and fits
+    largest = (((-32, 0), (-32, 0)), ((0, -32), (0, -32)))
+    x_out, y_out = demultiplex(largest, (-128, 0), (-128, 0))
+    assert x_out == (511, 0)
+    assert y_out == (0, 511)
+    x_out, y_out = demultiplex(largest, (0, -128), (0, -128))
+    assert x_out == (0, 511)
+    assert y_out == (-512, 0)
+
+
+def test_loop_filter_hand_worked():
+    assert loop_filter(0, 1000, True, 1, 4, 10) == (250, 62)
+    assert loop_filter(0, -1000, True, 1, 4, 10) == (-250, -64)
+    assert loop_filter(51200, 5000, False, 1, 4, 10) == (51200, 200)
+    assert loop_filter(51200, 5000, True, 0, 4, 10) == (0, 0)
+
+
+def test_loop_filter_rails():
+    assert loop_filter((1 << 23) - 10, 32767, True, 1, 0, 0) == ((1 << 23) - 1, 32767)
+    assert loop_filter(-(1 << 23) + 5, -32768, True, 1, 0, 0) == (-(1 << 23), -32768)
+
+
+# Normalization and determinant
+
+def test_normalization_of_all_zero_words():
+    assert normalization_shift([0] * 8, 10) == 0
+    assert determinant((0,) * 8) == (0, 0)
+    assert phase_error((0, 0)) == 18177
+    assert not passes_floor((0, 0), 1)
+    assert passes_floor((0, 0), 0)
+
+
+def test_normalization_of_single_large_word():
+    assert normalization_shift([(1 << 27) - 1] + [0] * 7, 10) == 16
+    assert normalization_shift([-(1 << 27)] + [0] * 7, 10) == 16
+    assert ((1 << 27) - 1) >> 16 == 2047
+    assert -(1 << 27) >> 16 == -2048
+    assert normalization_shift([2047], 10) == 0
+    assert normalization_shift([2048], 10) == 1
+    assert normalization_shift([-2048], 10) == 0
+    assert normalization_shift([-2049], 10) == 1
+
+    # XX alone leaves the determinant at zero
+    assert determinant(((1 << 27) - 1,) + (0,) * 7) == (0, 0)
+
+    # XX and YY real give 2047 squared
+    assert determinant(((1 << 27) - 1, 0, (1 << 27) - 1, 0, 0, 0, 0, 0)) == (2047 * 2047, 0)
+
+
+def test_second_normalization_keeps_sixteen_bits():
+    assert normalization_shift(((1 << 25) - 1, 0), 14) == 10
+    assert ((1 << 25) - 1) >> 10 == 32767
+
+
+# Correlation
+
+def test_partition_correlation_of_one_pair():
+    rows = [[((0, 0), (0, 0))] * 4 for _ in range(12)]
+    rows[2][1] = ((10, 0), (0, 3))
+    rows[8][1] = ((0, 5), (2, 0))
+    table = [IDENTITY] * SLOTS
+    words = partition_correlation(rows, table)
+    # XX = 10 * conj(5j), YY = 3j * conj(2), XY = 10 * conj(2), YX = 3j * conj(5j)
+    assert words == (0, -50, 0, 6, 20, 0, 15, 0)
+    assert partition_correlation(rows, table, lanes=1) == (0,) * 8
+    assert partition_correlation(rows, table, include=0) == (0,) * 8
+
+    rows[2][2], rows[8][2] = rows[2][1], rows[8][1]
+    assert partition_correlation(rows, table, lanes=1) == words
+
+
+def test_unwritten_slot_is_unknown_unless_bins_are_zero():
+    rows = [[((1, 0), (0, 0))] * 4 for _ in range(12)]
+    table = [IDENTITY] * SLOTS
+    table[7] = None
+    assert partition_correlation(rows, table) is None
+    assert partition_correlation(rows, table, include=0) == (0,) * 8
+    zero_rows = [[((0, 0), (0, 0))] * 4 for _ in range(12)]
+    assert partition_correlation(zero_rows, table) == (0,) * 8
+
+
+# Coefficient tables
+
+def test_group_word_round_trip():
+    matrix = (((-32, 31), (1, -1)), ((0, 15), (-16, 7)))
+    assert decode_group(encode_group(matrix)) == matrix
+
+
+def test_slot_mapping_for_each_partition():
+    for partition in range(PARTITIONS):
+        for slot in range(SLOTS):
+            group = 6 * slot + partition
+            assert group_place(group) == (partition, slot)
+            assert group // 2 == 3 * slot + partition // 2
+            assert group % 2 == partition % 2
+
+    # one distinct matrix per group through the model
+    core, ring = quiet_run(120)
+    for pair in range(PAIRS):
+        low = (((pair % 32, 0), (0, 0)), ((0, 0), (0, 1)))
+        high = (((pair % 32, 1), (0, 0)), ((0, 0), (0, 1)))
+        write_pair(core, 13 + pair, pair, low, high)
+    put_block(core, 60)
+    block = TedModel().run(core, ring).blocks[0]
+    for partition in range(PARTITIONS):
+        for slot in range(SLOTS):
+            pair = 3 * slot + partition // 2
+            assert block.tables[partition][slot] == (((pair % 32, partition % 2), (0, 0)), ((0, 0), (0, 1)))
+
+
+@pytest.mark.parametrize("offset, applies", [(4, True), (5, False)])
+def test_pin_cycle_rule(offset, applies):
+    core, ring = quiet_run(160)
+    fill_tables(core)
+    put_block(core, 60)
+    put_block(core, 72)
+    write_pair(core, 60 + offset, 0, SWAPPED, IDENTITY)
+    first, second = TedModel().run(core, ring).blocks
+    assert (first.tables[0][0] == SWAPPED) == applies
+    assert second.tables[0][0] == SWAPPED
+
+
+def test_table_full_only_when_every_slot_is_written():
+    core, ring = quiet_run(160)
+    for pair in range(PAIRS - 1):
+        write_pair(core, 13 + pair, pair)
+    put_block(core, 60)
+    write_pair(core, 80, PAIRS - 1)
+    put_block(core, 84)
+    first, second = TedModel().run(core, ring).blocks
+    assert first.full == [True] * 4 + [False] * 2
+    assert first.qualified == {False}
+    assert second.full == [True] * 6
+
+
+# Resets
+
+def test_coefficients_and_blocks_after_a_core_reset():
+    core, ring = quiet_run(400)
+    fill_tables(core)
+    for line in core[100:130]:
+        line.reset_n = 0
+    for pair in range(PAIRS):
+        write_pair(core, 132 + pair, pair)
+    put_block(core, 200)
+    write_pair(core, 132, 0, SWAPPED, SWAPPED)
+    first = TedModel().run(core, ring).blocks[0]
+    assert first.tables[0][0] is None
+    assert first.tables[1][0] is None
+    assert first.tables[2][0] == IDENTITY
+
+    # a block start one cycle before the first accepted one
+    put_block(core, 133)
+    with pytest.raises(ValueError):
+        TedModel().run(core, ring)
+
+
+def test_block_in_flight_at_a_core_reset_is_optional():
+    core, ring = quiet_run(300)
+    fill_tables(core)
+    put_block(core, 60)
+    put_block(core, 130)
+    for line in core[150:160]:
+        line.reset_n = 0
+    corrections = TedModel().run(core, ring).corrections
+    assert [correction.optional for correction in corrections] == [False, True]
+
+
+# Ring
+
+def ring_results(frames, ring_lines=60, resets=()):
+    core, ring = quiet_run(800, ring_lines)
+    for start, length in resets:
+        for line in ring[start:start + length]:
+            line.reset_n = 0
+    for line, header, value in frames:
+        frame(ring, line, header, value)
+    return TedModel().run(core, ring).frames
+
+
+def test_ring_reads_writes_and_unused_registers():
+    results = ring_results([
+        (6, 0x80 | TOP_NODE << 4 | FLOOR, 0x1234),
+        (9, TOP_NODE << 4 | FLOOR, 0xA55A),
+        (12, TOP_NODE << 4 | 12, 0xA55A),
+        (15, 3 << 4 | CTRL, 0xA55A),
+        (18, 7 << 4 | CTRL, 0xA55A),
+    ])
+    assert [(result.value, result.mask) for result in results] == [
+        (0x1234, 0xFFFF), (0x1234, 0xFFFF), (0, 0xFFFF), (1, 0xFFFF), (0xA55A, 0xFFFF)]
+
+
+def test_header_inside_a_frame_drops_the_write():
+    core_frames = [
+        (6, 0x80 | TOP_NODE << 4 | FLOOR, 0x00FF),
+        (8, TOP_NODE << 4 | FLOOR, 0xA55A),
+    ]
+    results = ring_results(core_frames)
+    assert results[0].mask == 0
+    assert (results[1].value, results[1].mask) == (0x0004, 0xFFFF)
+
+
+def test_ring_reset_restores_registers_and_first_accepted_cycle():
+    frames = [(6, 0x80 | TOP_NODE << 4 | CTRL, 0x0001), (26, TOP_NODE << 4 | CTRL, 0xA55A)]
+    results = ring_results(frames, resets=[(20, 3)])
+    assert (results[1].value, results[1].mask) == (0, 0xFFFF)
+    with pytest.raises(ValueError):
+        ring_results([(25, TOP_NODE << 4 | CTRL, 0xA55A)], resets=[(20, 3)])
+
+
+# Committed vectors
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def hex_lines(path):
+    lines = path.read_text().splitlines()
+    assert lines[0].startswith("// generated by model/gen_cases.py")
+    return [int(line, 16) for line in lines[1:]]
+
+
+def parse_core(word):
+    return CoreCycle(
+        reset_n=word >> 873 & 1, bin_valid=word >> 872 & 1, bin_start=word >> 871 & 1,
+        coef_valid=word >> 870 & 1, coef_group=word >> 864 & 0x3F,
+        coef_data=word >> 768 & ((1 << 96) - 1), bin_data=word & ((1 << 768) - 1))
+
+
+@pytest.mark.parametrize("run", sorted(RUNS))
+def test_committed_vectors_match_the_model(run):
+    folder = CASES / run
+    core = [parse_core(word) for word in hex_lines(folder / "core.hex")]
+    ring = [RingCycle(word >> 9 & 1, word >> 8 & 1, word & 0xFF) for word in hex_lines(folder / "ring.hex")]
+    lanes = int((folder / "core.hex").read_text().split("LANES ")[1].split(")")[0])
+    result = TedModel(lanes).run(core, ring)
+    expected = [(correction.optional | (not correction.checked) << 1) << 40 | correction.row11 << 16
+                | correction.value & 0xFFFF for correction in result.corrections]
+    frames = [(2 if frame.mask == 0 else 0) << 40 | frame.header << 32 | frame.mask << 16 | frame.value
+              for frame in result.frames]
+    assert hex_lines(folder / "expect.hex") == expected
+    assert hex_lines(folder / "ring_expect.hex") == frames
+    assert hex_lines(folder / "counts.hex") == [len(core), len(ring), len(expected), len(frames)]
+
+
+def test_write_during_a_core_reset_arrives_by_the_reload():
+    core, ring = quiet_run(1800, 240)
+    for line in core[100:1000]:
+        line.reset_n = 0
+    frame(ring, 10, 0x80 | TOP_NODE << 4 | CTRL, 0x0001)
+    fill_tables(core, 1003)
+    for start in range(1040, 1700, 12):
+        put_block(core, start)
+    blocks = TedModel().run(core, ring).blocks
+
+    # the reset value holds until the reload lands, some time after the release
+    assert len(blocks[0].corrections) == 2
+    assert 0 in blocks[0].corrections
+    assert len(blocks[-1].corrections) == 1
+    assert blocks[-1].corrections != {0}
