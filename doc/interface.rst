@@ -337,8 +337,9 @@ Master copies and snapshots
 
 The RW registers live in the ring domain and are the master copy. The core
 domain works from its own copy, which a node reloads in full after every write
-and after either domain leaves reset. A reload reaches the core about six ring
-cycles after the high byte of the write passes the node. The RO registers are
+and after either domain leaves reset. A reload reaches the core one to two ring
+cycles after the high byte of the write passes the node, and about five when
+the write met a reload already in flight. The RO registers are
 snapshots that the core domain takes on request, so a value read back is never
 a mix of two samples; it can be a few ring cycles old.
 
@@ -366,7 +367,10 @@ Where requests meet
    * - A frame while the ring domain is in reset
      - Dropped. Nodes in reset send zero bytes with the frame bit low.
    * - A read of a snapshot while the core domain is in reset
-     - Returns the last snapshot taken before the reset.
+     - Returns the last snapshot taken before the reset. The core side takes
+       no snapshot while it is in reset, and its side of the snapshot
+       handshake is not cleared by the core reset, so a snapshot copy in
+       flight is never torn by one.
    * - A coefficient write in the cycle of the lane-side block start
      - Decided by the pin-cycle rule of the coefficient port.
    * - Bins or coefficients while the core domain is in reset

@@ -108,7 +108,8 @@ over the block, exactly, into eight 26-bit signed sums (24 pairs reach at most
 comes.
 
 ``corr_full`` is 1 when all 12 slots of the table that the block used had been
-written since the partition's core reset.
+written since the partition's core reset. A core reset clears both tables to
+zero matrices as well as the written flags.
 
 Coefficient tables
 ^^^^^^^^^^^^^^^^^^
@@ -158,7 +159,7 @@ overflow), z is 16-bit and wraps. The angle unit is 2^-16 of a turn, so
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 
 The phase error e is the final z, a 16-bit signed angle. D = (0, 0) gives
-e = 8192 + 4836 + ... + 5 = 18181 from the iterations, but such a block is
+e = 8192 + 4836 + ... + 5 = 18177 from the iterations, but such a block is
 never qualified.
 
 Loop filter
@@ -207,8 +208,10 @@ Latency
    * - total
      - 37, against a bound of 45
 
-The RTL's count is the one that the testbench measures and prints as
-``FIGURE loop_latency_cycles``. Every stage is sized for about 500 ps of logic
+The table is the plan. The RTL's count is the one that the testbench measures
+and prints as ``FIGURE loop_latency_cycles``: 36 cycles, 19 from row 11 at the
+pins to ``corr_valid`` at the partition pins and 17 in the top, in the
+``workload`` run of the README's commit. Every stage is sized for about 500 ps of logic
 at SS, after clock-to-output, setup, uncertainty and derates.
 
 Register ring and the two domains
