@@ -197,8 +197,8 @@ Latency
      - 3
    * - lane: accumulate and close, lane sum, ``corr_*`` register
      - 3
-   * - top: pair sums, centre sum
-     - 2
+   * - top: capture, pair sums, centre sum
+     - 3
    * - top: normalization, determinant, qualification
      - 5
    * - top: second normalization, fold, CORDIC at 2 iterations a cycle
@@ -206,11 +206,11 @@ Latency
    * - top: loop filter, ``tcorr_*`` register
      - 3
    * - total
-     - 37, against a bound of 45
+     - 38, against a bound of 45
 
 The table is the plan. The RTL's count is the one that the testbench measures
-and prints as ``FIGURE loop_latency_cycles``: 36 cycles, 19 from row 11 at the
-pins to ``corr_valid`` at the partition pins and 17 in the top, in the
+and prints as ``FIGURE loop_latency_cycles``: 37 cycles, 19 from row 11 at the
+pins to ``corr_valid`` at the partition pins and 18 in the top, in the
 ``workload`` run of the README's commit. Every stage is sized for about 500 ps of logic
 at SS, after clock-to-output, setup, uncertainty and derates.
 

@@ -1,6 +1,7 @@
-// Sum of the six partitions' correlation matrices. Neighbouring partitions are
-// added in pairs in the strip above them, and the three pair sums at the centre.
-// A block is taken when all six partitions close it in the same cycle.
+// Sum of the six partitions' correlation matrices. The partitions' outputs are
+// captured in the strip above them, neighbouring partitions are added in pairs,
+// and the three pair sums at the centre. A block is taken when all six
+// partitions close it in the same cycle.
 
 module ted_combiner
   import ted_pkg::*;
@@ -17,9 +18,28 @@ module ted_combiner
 
   localparam int PAIR_BITS = CORR_BITS + 1;
 
-  logic [8*PAIR_BITS-1:0] pair_sum [3];
+  logic [6*8*CORR_BITS-1:0] corr_data_q;
+  logic [5:0]               corr_full_q;
+  logic [5:0]               corr_valid_q;
+  logic [8*PAIR_BITS-1:0]   pair_sum [3];
   logic [2:0]             pair_valid;
   logic [2:0]             pair_full;
+
+  // Partition outputs
+  // The partitions' clock-to-output and the wire up to the strip leave no room
+  // for an adder in the same cycle, so every word is captured first.
+  always_ff @(posedge clk) begin
+    corr_data_q <= corr_data;
+    corr_full_q <= corr_full;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_valid_q <= 6'b0;
+    end else begin
+      corr_valid_q <= corr_valid;
+    end
+  end
 
   // Pair sums
   for (genvar q = 0; q < 3; q++) begin : g_pair
@@ -27,8 +47,8 @@ module ted_combiner
       logic signed [CORR_BITS-1:0] even_word;
       logic signed [CORR_BITS-1:0] odd_word;
 
-      assign even_word = corr_data[(16*q+w)*CORR_BITS +: CORR_BITS];
-      assign odd_word = corr_data[(16*q+8+w)*CORR_BITS +: CORR_BITS];
+      assign even_word = corr_data_q[(16*q+w)*CORR_BITS +: CORR_BITS];
+      assign odd_word = corr_data_q[(16*q+8+w)*CORR_BITS +: CORR_BITS];
 
       always_ff @(posedge clk) begin
         pair_sum[q][w*PAIR_BITS +: PAIR_BITS] <= PAIR_BITS'(even_word) + PAIR_BITS'(odd_word);
@@ -39,12 +59,12 @@ module ted_combiner
       if (!rst_n) begin
         pair_valid[q] <= 1'b0;
       end else begin
-        pair_valid[q] <= corr_valid[2*q] && corr_valid[2*q+1];
+        pair_valid[q] <= corr_valid_q[2*q] && corr_valid_q[2*q+1];
       end
     end
 
     always_ff @(posedge clk) begin
-      pair_full[q] <= corr_full[2*q] && corr_full[2*q+1];
+      pair_full[q] <= corr_full_q[2*q] && corr_full_q[2*q+1];
     end
   end
 
