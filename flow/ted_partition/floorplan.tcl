@@ -1,0 +1,104 @@
+# Partition floorplan
+
+set block [ord::get_db_block]
+set row_height 0.27
+
+# Outline
+# The core holds the synthesized cells and the three SRAMs (LEF area) at 64%.
+# Its height is twice its width plus 2m + 4/3 um (m the core margin), so that
+# six partitions with 12 um channels and 14 um side margins, and strips of
+# 8 and 20 um, give a top three times as wide as tall.
+set utilization 0.64
+set margin 1.08
+set srams [instances_of fakeregfile_32x46]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {$cell_area / $utilization}]
+set offset [expr {2 * $margin + 4.0 / 3}]
+set core_width [expr {(-$offset + sqrt($offset * $offset + 8 * $core_area)) / 4}]
+# The width is a whole number of sites and of M5 tracks (0.432 um).
+set core_width [expr {0.432 * round($core_width / 0.432)}]
+set core_height [expr {$row_height * round((2 * $core_width + $offset) / $row_height)}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts "floorplan: cells and SRAMs [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAMs
+# Stacked from the south end of the east edge, pins (west side at R0) facing the logic
+set sram_x [expr {$die_width - $margin - [microns [[[lindex $srams 0] getMaster] getWidth]]}]
+set sram_y $margin
+foreach sram $srams {
+  place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0
+  set sram_y [expr {$sram_y + [microns [[$sram getMaster] getHeight]]}]
+}
+
+# Pins
+# South: bins, coefficients and core_clk in the middle; north: results and
+# ring_clk; west: ring input, scan inputs, resets and straps; east: ring and
+# scan outputs. Each core scan pin sits at the height of its chain's band of
+# flops, and the ring_clk chain's pins beside the ring's own.
+proc centred_span {edge ports width} {
+  # A quarter wider than the pins need at every second M5 track
+  set half [expr {min(0.5 * $width - 2.0, 0.625 * [llength $ports] * 2 * 0.048)}]
+  return $edge:[expr {0.5 * $width - $half}]-[expr {0.5 * $width + $half}]
+}
+set south_ports [ports_matching {bin_* coef_*}]
+set north_ports [ports_matching {corr_* ring_clk}]
+set_io_pin_constraint -pin_names $south_ports -region [centred_span bottom $south_ports $die_width]
+set_io_pin_constraint -pin_names $north_ports -region [centred_span top $north_ports $die_width]
+set_io_pin_constraint -pin_names [ports_matching {ring_in_* *_rst_n scan_en test_mode partition_index*}] -region left:*
+set_io_pin_constraint -pin_names [ports_matching {ring_out_*}] -region right:*
+set_io_pin_constraint -pin_names [ports_matching {bin_data*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {coef_data*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {corr_data*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {ring_in_data*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {ring_out_data*}] -group -order
+
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+for {set chain 0} {$chain < 8} {incr chain} {
+  set y [expr {$margin + ($chain + 0.5) * $core_height / 8}]
+  place_pin -pin_name scan_in\[$chain\] -layer M6 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer M6 -location [list $die_width $y] -force_to_die_boundary
+}
+place_pins -hor_layers M6 -ver_layers M5
+
+proc pin_y {name} {
+  set box [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  return [microns [[$box getBBox] yMin]]
+}
+place_pin -pin_name scan_in\[8\] -layer M6 -location [list 0 [expr {[pin_y ring_in_frame] - 1.0}]] -force_to_die_boundary
+place_pin -pin_name scan_out\[8\] -layer M6 -location [list $die_width [expr {[pin_y ring_out_frame] - 1.0}]] -force_to_die_boundary
+
+# Taps
+# Rows keep 2 um from the SRAMs, room for the hold buffers on their inputs.
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+# Power grid
+# M1 and M2 rails, M5 and M6 straps every 16 rows, pinned on M6 for the top's
+# M7 straps. The SRAMs' M4 supply pins meet the M5 straps over them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -halo {1 1 1 1}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

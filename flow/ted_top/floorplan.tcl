@@ -1,0 +1,105 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set partitions [instances_of ted_partition]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+
+# Outline
+# Six partitions in a row above the south strip, 12 um channels and 14 um at
+# each side; the north strip holds the combiner, phase and loop filter. Side
+# margins and strips are whole sites and rows.
+set channel 12.0
+set side 14.04
+set south_strip 8.1
+set north_strip 20.25
+set margin 1.08
+set die_width [expr {6 * $partition_width + 5 * $channel + 2 * $side}]
+set die_height [expr {$south_strip + $partition_height + $north_strip}]
+puts "floorplan: partitions [format %.3f $partition_width] x [format %.3f $partition_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions, west to east, all R0
+set partition_x {}
+foreach partition $partitions {
+  set x [expr {$side + [llength $partition_x] * ($partition_width + $channel)}]
+  place_macro -macro_name [$partition getName] -location [list $x $south_strip] -orientation R0
+  lappend partition_x $x
+}
+
+# Pins
+# core_clk at the exact centre of the south edge, the narrow core buses
+# beside it, and each partition's bins under that partition, in bit order.
+set centre [expr {$die_width / 2}]
+set centre_half 12.0
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [ports_matching {bin_valid bin_start coef_* tcorr_*}] \
+  -region bottom:[expr {$centre - $centre_half}]-[expr {$centre + $centre_half}]
+set_io_pin_constraint -pin_names [ports_matching {coef_data*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {tcorr_data*}] -group -order
+
+# The bins that reach a partition's pins, found through the nets
+foreach partition $partitions x $partition_x {
+  set bins {}
+  foreach name [ports_matching {bin_data*}] {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[$iterm getInst] eq $partition} {
+        lappend bins $name
+      }
+    }
+  }
+  set from [expr {$x + 1.0}]
+  set to [expr {$x + $partition_width - 1.0}]
+  if {$to > $centre - $centre_half && $from < $centre + $centre_half} {
+    if {$x + $partition_width / 2 < $centre} {
+      set to [expr {$centre - $centre_half - 1.0}]
+    } else {
+      set from [expr {$centre + $centre_half + 1.0}]
+    }
+  }
+  set_io_pin_constraint -pin_names $bins -region bottom:$from-$to
+  set_io_pin_constraint -pin_names $bins -group -order
+}
+
+set_io_pin_constraint -pin_names [ports_matching {ring_* scan_* test_mode *_rst_n}] -region left:*
+set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -group -order
+set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -group -order
+place_pins -hor_layers M4 -ver_layers M5
+
+# Taps
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1 -halo_width_y 1
+
+# Power grid
+# The strips and channels get rails and M5/M6 straps as in a partition. M7
+# straps cross the whole die and meet the partitions' M6 pins; M8 and M9
+# carry the supply from the bumps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts stand 45 nm apart at least, more than pdngen's default array gives
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partition -macro -cells ted_partition -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,211 @@
+Layout runs
+===========
+
+Each run was made with ``make`` from the Makefile at the root, at full size,
+on the SS libraries (0.63 V, 100 C) with 5% derates, 20 ps of setup and 8 ps
+of hold uncertainty, and scan flops and clock gates in the netlist. Until the
+clock tree is built, clocks are ideal, so the hold figures before it only show
+what hold repair will have to do. Slack is in picoseconds at the end of the
+stage reached. Overflow is the global placer's final density overflow, and
+the routing estimate (the share of routing capacity used by the most crowded
+1% of the die) is given in the records. The DRC count is the router's, for
+the one routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - partition
+     - synthesis, three Vt prices
+     - +14 (estimate)
+     -
+     -
+     -
+     -
+     - 4710
+     - r01_vt_mix.rst
+   * - r02
+     - partition
+     - placement
+     - +17.6
+     - 0
+     - -93.2
+     - 0.099
+     -
+     - 4978
+     - r02_first_placement.rst
+   * - r02
+     - top
+     - placement
+     - -158.2
+     - -16105
+     - +17.6
+     - 0.099
+     -
+     - 3168
+     - r02_first_placement.rst
+   * - r03
+     - top
+     - placement
+     - -162.3
+     - -397
+     - +17.9
+     - 0.099
+     -
+     - 3287
+     - r03_top_repair.rst
+   * - r04
+     - partition
+     - placement
+     - +20.8
+     - 0
+     - -80.7
+     - 0.099
+     -
+     - 4993
+     - r04_scan_enable_budget.rst
+   * - r04
+     - top
+     - placement
+     - -135.7
+     - -320
+     - +17.6
+     - 0.099
+     -
+     - 3325
+     - r04_scan_enable_budget.rst
+   * - r05
+     - partition
+     - placement
+     - +21.5
+     - 0
+     - -64.5
+     - 0.099
+     -
+     - 4966
+     - r04_scan_enable_budget.rst
+   * - r05
+     - top
+     - placement
+     - -22.3
+     - -111
+     - +17.7
+     - 0.099
+     -
+     - 3321
+     - r04_scan_enable_budget.rst
+   * - r06
+     - partition
+     - clock tree
+     - +11.9
+     - 0
+     - +10.1
+     - 0.099
+     -
+     - 5108
+     - r06_partition_clock_tree.rst
+   * - r07
+     - partition
+     - placement
+     - +16.7
+     - 0
+     - -79.2
+     - 0.099
+     -
+     - 5005
+     - r07_placement.rst
+   * - r07
+     - top
+     - placement
+     - -15.6
+     - -45.6
+     - +17.9
+     - 0.099
+     -
+     - 3286
+     - r07_placement.rst
+   * - r08
+     - partition
+     - placement
+     - +15.8
+     - 0
+     - -82.8
+     - 0.099
+     -
+     - 4983
+     - r08_scan_order.rst
+   * - r08
+     - top
+     - placement
+     - -35.5
+     - -80.0
+     - +17.8
+     - 0.098
+     -
+     - 3266
+     - r08_scan_order.rst
+   * - r09
+     - partition
+     - placement
+     - +15.8
+     - 0
+     - -82.8
+     - 0.099
+     -
+     - 4983
+     - r09_placement.rst
+   * - r09
+     - top
+     - placement
+     - -17.7
+     - -35.4
+     - +18.0
+     - 0.098
+     -
+     - 3349
+     - r09_placement.rst
+
+   * - r10
+     - partition
+     - clock tree
+     - +11.7
+     - 0
+     - +10.0
+     - 0.099
+     -
+     - 5091
+     - r10_partition_route.rst
+   * - r10
+     - partition
+     - detailed routing, extracted
+     - +9.8
+     - 0
+     - +13.8
+     - 0.099
+     - 0
+     - 5103
+     - r10_partition_route.rst
+   * - r11
+     - top
+     - clock tree
+     - -25.4
+     - -102.9
+     - +12.4
+     - 0.098
+     -
+     - 3397
+     - r11_top_clock_tree.rst
+
+The cell area counts standard cells without taps. Each partition also holds
+three SRAMs (306 um2 by their LEF outlines), and the top's figure leaves out
+its six partitions.
