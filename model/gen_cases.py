@@ -26,6 +26,7 @@ FIRST_FRAME = 6
 FRAME_CYCLES = 3
 READ_FILLER = 0xA55A
 NOBODY = 7
+STRAY_ROWS = 15
 
 
 # Line conversions
@@ -120,6 +121,79 @@ class Channel:
         return rows
 
 
+# Synthetic blocks
+
+# Entry of the correlation matrix that each corr_data word belongs to, as (lower, upper) polarizations
+WORD_ENTRIES = ((0, 0), (0, 0), (1, 1), (1, 1), (0, 1), (0, 1), (1, 0), (1, 0))
+
+# Jones matrices of large gain, (31 + 31j) / 16 on the diagonal
+LARGE_GAIN = (((31, 31), (0, 0)), ((0, 0), (31, 31)))
+
+# At full scale every part of a product nears 2^19. The X row of this matrix saturates
+# both parts of X' for X = (-128, -128) and Y = (-128, 128), and the Y row turns
+# Y = jX into Y' = -63X / 16 while X' stays 0.
+FULL_SCALE = (((-32, 0), (0, -32)), ((-32, 0), (0, 31)))
+
+
+def table_data(matrix):
+    group = encode_group(matrix)
+    return group | group << 48
+
+
+def bin_word(x, y):
+    word = 0
+    for shift, value in enumerate((x.real, x.imag, y.real, y.imag)):
+        word |= (clamp(round(value), -128, 127) & 0xFF) << (8 * shift)
+    return word
+
+
+def pair_rows(pairs):
+    """Twelve rows of bin_data from the lower and upper bin of each of the 144 pairs."""
+    rows = [0] * ROWS
+    for index, (lower, upper) in enumerate(pairs):
+        row, position = divmod(index, BINS_PER_CYCLE)
+        rows[row] |= bin_word(*lower) << (32 * position)
+        rows[row + ROWS // 2] |= bin_word(*upper) << (32 * position)
+    return rows
+
+
+def dominant_rows(word, amplitude, ratio, offset):
+    """Bins whose summed correlation under LARGE_GAIN is largest in one word.
+
+    The other polarization carries ratio times the amplitude with signs that cancel
+    the two remaining entries, so the ratio sets the size of the determinant.
+    """
+    lower_polarization, upper_polarization = WORD_ENTRIES[word]
+    angle = math.pi / 2 * (word % 2) + offset
+    lower_tone = amplitude * cmath.exp(1j * (math.pi / 4 + offset / 2))
+    upper_tone = lower_tone * cmath.exp(-1j * angle)
+    weak = ratio * amplitude * cmath.exp(0.6j)
+    pairs = []
+    for index in range(ROWS // 2 * BINS_PER_CYCLE):
+        sign = 1 if index % 4 < 2 else -1
+        lower = [weak * sign, weak * sign]
+        upper = [weak * sign, weak * sign]
+        lower[lower_polarization] = lower_tone
+        upper[upper_polarization] = upper_tone
+        pairs.append((tuple(lower), tuple(upper)))
+    return pair_rows(pairs)
+
+
+def full_scale_rows(weak_pairs, turn):
+    """Bins at the corner of the input range under FULL_SCALE, with a few weaker Y pairs."""
+    pairs = []
+    total = ROWS // 2 * BINS_PER_CYCLE
+    for index in range(total):
+        if index < total - weak_pairs:
+            strong = (complex(-128, -128), complex(-128, 128))
+            pairs.append((strong, strong))
+        else:
+            lower_x = complex(60, 40)
+            upper_x = lower_x * cmath.exp(-1j * turn)
+            pairs.append(((lower_x, 1j * lower_x), (upper_x, 1j * upper_x)))
+    return pair_rows(pairs)
+
+
 # Stimulus
 
 class Stimulus:
@@ -148,8 +222,9 @@ class Stimulus:
         for line in range(start, start + length):
             self.ring_at(line).reset_n = 0
 
-    def block(self, start, delay=0.0, gain=1.0, zero=False):
-        rows = [0] * ROWS if zero else self.channel.block_rows(start, delay, gain)
+    def block(self, start, delay=0.0, gain=1.0, zero=False, rows=None):
+        if rows is None:
+            rows = [0] * ROWS if zero else self.channel.block_rows(start, delay, gain)
         for row, data in enumerate(rows):
             line = self.core_at(start + row)
             line.bin_valid = 1
@@ -158,11 +233,25 @@ class Stimulus:
         self.last_row11 = max(self.last_row11, start + ROWS - 1)
         return start + ROWS
 
+    def stray_rows(self, first, count=STRAY_ROWS):
+        """bin_valid without bin_start outside any block, which must be ignored."""
+        stray = random.Random(self.channel.seed ^ first)
+        for cycle in range(first, first + count):
+            line = self.core_at(cycle)
+            if line.bin_valid:
+                raise ValueError(f"stray row at {cycle} falls inside a block")
+            line.bin_valid = 1
+            line.bin_data = stray.getrandbits(768)
+
     def coefficients(self, cycle, pair, data=None):
         line = self.core_at(cycle)
         line.coef_valid = 1
         line.coef_group = pair
         line.coef_data = self.channel.pair_data(pair, cycle) if data is None else data
+
+    def uniform_tables(self, first, matrix):
+        for pair in range(PAIRS):
+            self.coefficients(first + pair, pair, table_data(matrix))
 
     def stream(self, first, end):
         """Rounds of all pairs from the MIMO equalizer, one pair a cycle."""
@@ -236,6 +325,7 @@ def run_workload():
 
 def run_core_reset(seed, writes, reset_row, pair_before, pair_first):
     stimulus, settled = start_run(seed, writes)
+    stimulus.stray_rows(FIRST_BLOCK)
     assertion = settled + ROWS * 8 + reset_row
     length = 36
     release = assertion + length
@@ -275,6 +365,7 @@ def run_core_reset(seed, writes, reset_row, pair_before, pair_first):
 
 def run_ring_reset(seed, writes):
     stimulus, settled = start_run(seed, writes)
+    stimulus.stray_rows(FIRST_BLOCK)
     assertion = ring_line_after(settled + ROWS * 6 + 5)
     release = assertion + 3
     first_frame = release + 3
@@ -304,6 +395,7 @@ def run_ring_reset(seed, writes):
 
 def run_short_core_reset():
     stimulus, settled = start_run(404, [(TOP_NODE, GAIN, 0x0703), (TOP_NODE, CTRL, 0x0001)])
+    stimulus.stray_rows(FIRST_BLOCK)
 
     # a three-cycle reset that no ring edge falls into, at row 5 of a block
     index = 9
@@ -329,6 +421,7 @@ def run_short_core_reset():
 
 def run_coef_update():
     stimulus, settled = start_run(505, [(TOP_NODE, GAIN, 0x0800), (TOP_NODE, CTRL, 0x0001)])
+    stimulus.stray_rows(FIRST_BLOCK)
     tested = settled + ROWS * 4
     stimulus.stream(FIRST_COEFFICIENT, tested)
 
@@ -339,14 +432,43 @@ def run_coef_update():
         rotation = turn.choice((-1, 1)) * turn.uniform(0.3, 0.7)
         data = stimulus.channel.pair_data(pair, tested + offset, rotation=rotation)
         stimulus.coefficients(tested + offset, pair, data)
-    for index in range(10):
-        stimulus.block(settled + ROWS * index, 0.03)
+    start = settled
+    for _ in range(10):
+        start = stimulus.block(start, 0.03)
+
+    # every pair written in the last cycle that reaches a block and in the first that misses it
+    for index in range(PAIRS):
+        for offset, pair, rotation in ((4, index, 1.6), (5, (7 * index + 5) % PAIRS, -1.1)):
+            data = stimulus.channel.pair_data(pair, start + offset, rotation=rotation)
+            stimulus.coefficients(start + offset, pair, data)
+        start = stimulus.block(start, 0.03)
+
+    # large gains, each word in turn largest at magnitude bit 24, then bits 23 and 25
+    stimulus.uniform_tables(start + 6, LARGE_GAIN)
+    start += 4 * ROWS
+    for word in range(8):
+        offset = (-0.35, 0.35)[word // 2 % 2]
+        start = stimulus.block(start, rows=dominant_rows(word, 145.0, 0.3, offset))
+    for word, amplitude, offset in ((0, 110.0, 0.4), (5, 110.0, -0.3), (2, 179.6, 0.0), (7, 179.6, 0.0)):
+        start = stimulus.block(start, rows=dominant_rows(word, amplitude, 0.3, offset))
+
+    # a weak polarization leaves a small determinant
+    for ratio, offset in ((0.065, 0.5), (0.07, 1.7), (0.08, 2.6), (0.09, 0.5), (0.1, 2.3), (0.12, 1.4),
+                          (0.07, -1.7), (0.2, 2.0), (0.35, 0.3)):
+        start = stimulus.block(start, rows=dominant_rows(0, 140.0, ratio, offset))
+
+    # full scale in almost every pair, magnitude bit 26
+    stimulus.uniform_tables(start + 6, FULL_SCALE)
+    start += 4 * ROWS
+    for turn_angle in (0.7, -1.9):
+        start = stimulus.block(start, rows=full_scale_rows(14, turn_angle))
     stimulus.finish()
     return stimulus
 
 
 def run_ring_access():
     stimulus, _ = start_run(606, [])
+    stimulus.stray_rows(FIRST_BLOCK)
     stimulus.stream(FIRST_COEFFICIENT, FIRST_COEFFICIENT + PAIRS)
     for index in range(8):
         stimulus.block(60 + ROWS * index, 0.06)
@@ -416,6 +538,7 @@ def run_zero_bins():
 
 def run_fade():
     stimulus, settled = start_run(808, [(TOP_NODE, GAIN, 0x0301), (TOP_NODE, CTRL, 0x0001)])
+    stimulus.stray_rows(FIRST_BLOCK)
     start = settled
     for _ in range(20):
         start = stimulus.block(start, 0.12)
@@ -430,7 +553,7 @@ def run_fade():
 
 def run_pause():
     stimulus, settled = start_run(909, [(TOP_NODE, CTRL, 0x0001)])
-    stimulus.block(FIRST_BLOCK, 0.04)
+    stimulus.stray_rows(stimulus.block(FIRST_BLOCK, 0.04))
     start = settled
     for _ in range(2):
         start = stimulus.block(start, 0.04)
@@ -441,6 +564,7 @@ def run_pause():
     for offset, pair in enumerate((36, 40, 63)):
         stimulus.coefficients(start + 10 + offset, pair, stimulus.channel.pair_data(pair % PAIRS, start, 3.0))
     start = stimulus.block(start + 100, 0.04)
+    stimulus.stray_rows(start + 100 - STRAY_ROWS)
     start = stimulus.block(start + 100, 0.04)
     stimulus.block(start, 0.04)
     stimulus.finish()
@@ -450,19 +574,23 @@ def run_pause():
 def run_include():
     writes = [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0604), (1, CTRL, 0x0000), (4, CTRL, 0x0000)]
     stimulus, settled = start_run(1010, writes)
+    stimulus.stray_rows(FIRST_BLOCK)
     start = settled
     for _ in range(6):
         start = stimulus.block(start, 0.05)
 
-    # switch while only zero bins flow
-    line = ring_line_after(start + CORRECTION_LATEST)
-    for partition, value in ((1, 0x0001), (4, 0x0001), (0, 0x0000)):
-        line = stimulus.write(line, partition, CTRL, value)
-    resume = settled_cycle(line - FRAME_CYCLES)
-    while start < resume:
-        start = stimulus.block(start, zero=True)
-    for _ in range(6):
-        start = stimulus.block(start, 0.05)
+    # every partition out and back in, switched while only zero bins flow
+    for switches in (((1, 0x0001), (4, 0x0001), (0, 0x0000), (2, 0x0000)),
+                     ((0, 0x0001), (2, 0x0001), (3, 0x0000), (5, 0x0000)),
+                     ((3, 0x0001), (5, 0x0001))):
+        line = ring_line_after(start + CORRECTION_LATEST)
+        for partition, value in switches:
+            line = stimulus.write(line, partition, CTRL, value)
+        resume = settled_cycle(line - FRAME_CYCLES)
+        while start < resume:
+            start = stimulus.block(start, zero=True)
+        for _ in range(6):
+            start = stimulus.block(start, 0.05)
     stimulus.stream(FIRST_COEFFICIENT, start)
     stimulus.finish()
     return stimulus

@@ -1,0 +1,3 @@
+# Partition settings with the top's routing layers
+
+set_routing_layers -signal M2-M7 -clock M4-M7
