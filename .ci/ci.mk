@@ -1,0 +1,88 @@
+# Continuous integration, included by the Makefile
+
+CI_LEVELS = ted_partition ted_top
+CI_OUT = build/signoff
+CI_CORES = 4
+
+# Mutants joined the function checks once the bench passed
+CI_MUTANTS ?= 1
+CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+comma = ,
+
+# The furthest stage that the flow reaches at each level, whose DEF the later
+# steps read, and the targets that build them with the partition's routed
+# views for the top. Move them on as the flow reaches further.
+CI_STAGE_ted_partition ?= route
+CI_STAGE_ted_top ?= route
+CI_FLOW_TARGETS ?= route routed-views
+
+CI_STEPS = function flow slack early layout floorplan floorplan-bad equivalence
+
+# A miss that signoff/pending lists under the project's own key passes, and its row is printed
+listed = grep -E '^$(1)[[:space:]]' signoff/pending
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs, and the run fails at the end if any step failed
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci-$$step"; \
+	  $(MAKE) --no-print-directory ci-$$step || failed="$$failed $$step"; \
+	done; \
+	total=$(words $(CI_STEPS)); misses=$$(echo $$failed | wc -w); \
+	echo "ci: $$((total - misses)) passed, $$misses failed"; \
+	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+
+# Sign-off's function checks on the RTL
+ci-function:
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/ci_$${level}_function || status=1; \
+	done; \
+	exit $$status
+
+# The flow at full size, both levels
+ci-flow:
+	$(MAKE) $(CI_FLOW_TARGETS)
+
+ci-slack:
+	@status=0; \
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_flow_slack.py $(level) $(CI_STAGE_$(level)) || status=1;) \
+	exit $$status
+
+# Constraints and taps on the laid-out levels
+ci-early:
+	@status=0; \
+	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --early build/$(level)/$(CI_STAGE_$(level)).def \
+	  -j $(CI_CORES) --out $(CI_OUT)/ci_$(level)_early || status=1;) \
+	exit $$status
+
+# Illegal macros and unconnected supplies, and unrouted nets and router
+# violations once a level is routed
+layout_checks = macros,grid$(if $(filter route final,$(CI_STAGE_$(1))),$(comma)routing)
+ci-layout:
+	@status=0; \
+	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml -D layout=$(CI_STAGE_$(level)) --only $(call layout_checks,$(level)) \
+	  -j $(CI_CORES) --out $(CI_OUT)/ci_$(level)_layout || status=1;) \
+	exit $$status
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py ted_partition build/ted_partition/$(CI_STAGE_ted_partition).def
+	python3 scripts/check_floorplan.py ted_top build/ted_top/$(CI_STAGE_ted_top).def --lef build/ted_partition/routed/ted_partition.lef
+
+# The floorplan check must reject a floorplan with planted faults, each by name
+CI_PLANTED = layers/setting layers/pins orientation/fakeregfile_32x46 keepout/cells utilization/setting \
+	utilization/floorplan macros/stack pins/sides pins/core_clk scan/chains scan/flops
+ci-floorplan-bad:
+	@mkdir -p build
+	@! python3 scripts/check_floorplan.py ted_partition tests/cases/floorplan_bad/ted_partition.def \
+	  --settings tests/cases/floorplan_bad --synth tests/cases/floorplan_bad/synth.v > build/floorplan_bad.log
+	@for item in $(CI_PLANTED); do \
+	  grep -q "^FAIL $$item:" build/floorplan_bad.log || { echo "planted fault not caught: $$item"; exit 1; }; \
+	done
+	@echo "floorplan check caught all $(words $(CI_PLANTED)) planted faults"
+
+# Equivalence of the last netlist with the RTL
+ci-equivalence:
+	$(MAKE) equivalence || $(call listed,equivalence)

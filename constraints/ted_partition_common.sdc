@@ -1,0 +1,62 @@
+# Partition constraints shared by every mode
+
+# Uncertainty and on-chip variation
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM's Liberty is a single typical view, so its delays take 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Port budgets count from the mean clock arrival at the registers. Until
+# ::clock_tree_built is set they count from the ideal clock. The flow sets it
+# after clock tree synthesis and reads the constraints again, and sign-off
+# reads them with the tree built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Coefficients from the top's south-strip registers
+set_input_delay {*}$core -max 250 [get_ports coef_*]
+set_input_delay {*}$core -min -40 [get_ports coef_*]
+
+# Correlations to the top's capture registers
+set_output_delay {*}$core -max 300 [get_ports corr_*]
+set_output_delay {*}$core -min -60 [get_ports corr_*]
+
+# Resets from the top's reset registers
+set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+set_input_delay {*}$core -min -40 [get_ports core_rst_n]
+set_input_delay {*}$ring -max 3200 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min -100 [get_ports ring_rst_n]
+
+# Register ring
+set_input_delay {*}$ring -max 3200 [get_ports ring_in_*]
+set_input_delay {*}$ring -min -100 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 3200 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -100 [get_ports ring_out_*]
+
+# Clock-domain crossings
+# A macro's timing model puts the pins of both clocks on one cell, so macros
+# are left out of the launching registers. Ports are left out too, since
+# scan_en reaches both domains in shift and is timed against the shift clock.
+set core_registers [get_cells -filter "is_macro == 0" [all_registers -clock core_clk]]
+set ring_registers [get_cells -filter "is_macro == 0" [all_registers -clock ring_clk]]
+
+# core_clk and ring_clk are asynchronous. Every crossing passes a ted_sync
+# synchronizer or is held data qualified by one, so each is bounded to one
+# core period from its launching register, with no hold check.
+set_max_delay 677.97 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
+set_max_delay 677.97 -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
+
+# Strap
+# partition_index is tied to a constant at the top, so it is timed as a
+# static input, bounded to one core period with no hold check.
+set_max_delay 677.97 -ignore_clock_latency -from [get_ports partition_index*]
+set_false_path -hold -from [get_ports partition_index*]

@@ -1,0 +1,99 @@
+{
+  "top": "ted_top",
+  "files": [
+    "rtl/ted_pkg.sv",
+    "rtl/ted_clock_gate.sv",
+    "rtl/ted_sync.sv",
+    "rtl/ted_sram.sv",
+    "rtl/ted_bin_input.sv",
+    "rtl/ted_read_sequencer.sv",
+    "rtl/ted_coef_table.sv",
+    "rtl/ted_pair_stage.sv",
+    "rtl/ted_jones.sv",
+    "rtl/ted_conj_product.sv",
+    "rtl/ted_lane.sv",
+    "rtl/ted_lane_sum.sv",
+    "rtl/ted_ring_node.sv",
+    "rtl/ted_reset_sync.sv",
+    "rtl/ted_reset_control.sv",
+    "rtl/ted_coef_fanout.sv",
+    "rtl/ted_combiner.sv",
+    "rtl/ted_normalize.sv",
+    "rtl/ted_determinant.sv",
+    "rtl/ted_phase.sv",
+    "rtl/ted_loop_filter.sv",
+    "rtl/ted_partition.sv",
+    "rtl/ted_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.67797,
+      "target_ns": 0.67797
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ted_tb",
+    "files": [
+      "tb/ted_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=coef_update",
+      "+test=core_reset_even",
+      "+test=core_reset_odd",
+      "+test=short_core_reset",
+      "+test=ring_reset_even",
+      "+test=ring_reset_odd",
+      "+test=ring_access",
+      "+test=zero_bins",
+      "+test=fade",
+      "+test=pause",
+      "+test=include"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ted_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "ted_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ted_top.sdc",
+      "constraints/ted_top_common.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+# Band-edge timing-error detector, partition
+include = "signoff/ted_partition.limits.toml"
+design = "designs/ted_partition.json"
+
+# The layout stage that the checks read, the flow's last by default
+[vars]
+layout = "route"
+
+[files]
+synth = "build/ted_partition/synth.v"
+def = "build/ted_partition/$layout.def"
+gds = "build/ted_partition/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ted_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ted_partition_shift.sdc"]
+
+# Port budgets, derived in "Port budgets and constraints"
+[[timing.port]]
+name = "bin_*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "bin_*"
+modes = ["shift"]
+input_ns = [0.0, 3.390]
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [-0.040, 0.250]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [-0.040, 0.400]
+
+[[timing.port]]
+name = "corr_*"
+output_ns = [-0.060, 0.300]
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [-0.100, 3.2]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [-0.100, 3.2]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [-0.100, 3.2]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.040, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.100, 4.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch before its scan output"
+
+# Crossings between ring_clk and core_clk, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reload_request", "u_ring_node.reload_acknowledge", "u_ring_node.reload_wanted",
+        "u_ring_node.snapshot_request", "u_ring_node.snapshot_acknowledge"]
+reason = "the two four-phase handshakes of the reload and the snapshot, each through a ted_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reload_holding", "u_ring_node.snapshot_holding"]
+reason = "holding registers that stay still while their handshake's synchronized request or acknowledge enables the copy"
+
+[[crossing]]
+scheme = "static"
+from = ["partition_index"]
+reason = "a strap tied to a constant at the top"
