@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Clock table of the flat design: insertion delay and skew at every flop and SRAM clock pin of both levels."""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+INSERTION_LIMIT_PS = 640.0
+SKEW_LIMIT_PS = 120.0
+PARTITIONS = [f"u_partition_{index}" for index in range(6)]
+SRAMS_PER_PARTITION = 3
+# Lockup latches and clock gates are no flops of the tree's sinks
+NOT_SINKS = re.compile(r"^(DLL|DHL|ICG)")
+
+
+def level_of(pin):
+    found = re.match(r"^(u_partition_\d+)/", pin)
+    return found.group(1) if found else "top"
+
+
+def read_arrivals(path):
+    rows = []
+    if not Path(path).is_file():
+        raise ValueError(f"clock arrivals {path} are missing")
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] not in ("register", "sram", "partition_pin"):
+            raise ValueError(f"{path}:{number}: unparsed line")
+        rows.append({"kind": fields[0], "clock": fields[1], "pin": fields[2], "master": fields[3],
+                     "early": float(fields[4]), "late": float(fields[5])})
+    return rows
+
+
+def read_port_registers(path):
+    if not Path(path).is_file():
+        raise ValueError(f"port register list {path} is missing")
+    registers = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{path}:{number}: unparsed line")
+        registers[fields[1]] = fields[0]
+    if not registers:
+        raise ValueError(f"{path} lists no register")
+    return registers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--arrivals", required=True, help="clock arrivals of the flat timing session")
+    parser.add_argument("--port-registers", required=True)
+    parser.add_argument("--csv", required=True, help="the whole table")
+    parser.add_argument("--summary", required=True, help="the table's summary, as reStructuredText")
+    parser.add_argument("--run", default="", help="the run named in the summary")
+    arguments = parser.parse_args()
+
+    try:
+        rows = read_arrivals(arguments.arrivals)
+        ports = read_port_registers(arguments.port_registers)
+    except ValueError as error:
+        print(f"FAIL clock_table: {error}")
+        return 1
+
+    # Sections that must be there
+    problems = []
+    partition_pins = {(level_of(row["pin"]), row["clock"]) for row in rows if row["kind"] == "partition_pin"}
+    srams = [row for row in rows if row["kind"] == "sram" and row["clock"] == "core_clk"]
+    for partition in PARTITIONS:
+        for clock in ("core_clk", "ring_clk"):
+            if (partition, clock) not in partition_pins:
+                problems.append(f"no arrival at the {clock} pin of {partition}")
+    if len(srams) != len(PARTITIONS) * SRAMS_PER_PARTITION * 2:
+        problems.append(f"{len(srams)} SRAM clock pins with a core_clk arrival, expected {len(PARTITIONS) * SRAMS_PER_PARTITION * 2}")
+    by_pin = {row["pin"]: row for row in rows if row["kind"] == "register"}
+    missing_ports = [pin for pin in ports if pin not in by_pin]
+    if missing_ports:
+        problems.append(f"{len(missing_ports)} port registers without an arrival, first {missing_ports[0]}")
+
+    # Whole table
+    table = []
+    for row in rows:
+        if row["kind"] == "register" and NOT_SINKS.match(row["master"]):
+            continue
+        if row["kind"] == "register":
+            group = "port register" if row["pin"] in ports else "register"
+        else:
+            group = "SRAM clock pin" if row["kind"] == "sram" else "partition clock pin"
+        table.append((row["clock"], level_of(row["pin"]), group, row["pin"], row["master"], row["early"], row["late"]))
+    table.sort(key=lambda entry: (entry[0], entry[1], entry[2], entry[3]))
+    with open(arguments.csv, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["clock", "level", "kind", "pin", "cell", "early_ps", "late_ps"])
+        for entry in table:
+            writer.writerow(list(entry[:5]) + [f"{entry[5]:.1f}", f"{entry[6]:.1f}"])
+
+    # Targets over the sinks of each clock, flops and SRAM pins of both levels
+    verdicts = []
+    summary = []
+    for clock in sorted({entry[0] for entry in table}):
+        sinks = [entry for entry in table if entry[0] == clock and entry[2] != "partition clock pin"]
+        if not sinks:
+            problems.append(f"no sinks of {clock}")
+            continue
+        latest = max(sinks, key=lambda entry: entry[6])
+        earliest = min(sinks, key=lambda entry: entry[6])
+        skew = latest[6] - earliest[6]
+        print(f"clock_table {clock}: {len(sinks)} sinks, insertion {earliest[6]:.1f} to {latest[6]:.1f} ps "
+              f"(latest {latest[3]}, earliest {earliest[3]}), skew {skew:.1f} ps")
+        verdicts.append((clock, latest[6], skew))
+        for level in ["top"] + PARTITIONS:
+            for group in ("partition clock pin", "SRAM clock pin", "port register", "register"):
+                members = [entry[6] for entry in table if entry[0] == clock and entry[1] == level and entry[2] == group]
+                if members:
+                    summary.append((clock, level, group, len(members), min(members), max(members)))
+    write_summary(arguments.summary, summary, verdicts, arguments.run)
+
+    worst_insertion = max(insertion for _, insertion, _ in verdicts) if verdicts else None
+    worst_skew = max(skew for _, _, skew in verdicts) if verdicts else None
+    if problems or not verdicts:
+        for problem in problems:
+            print(f"clock_table: {problem}")
+        print(f"FAIL clock_table: {len(problems)} sections missing")
+        return 1
+    figure = (f"insertion at most {worst_insertion:.1f} ps (limit {INSERTION_LIMIT_PS:.0f}), "
+              f"skew {worst_skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f}), "
+              + ", ".join(f"{clock} {insertion:.1f}/{skew:.1f}" for clock, insertion, skew in verdicts))
+    passed = worst_insertion <= INSERTION_LIMIT_PS and worst_skew <= SKEW_LIMIT_PS
+    print(f"{'PASS' if passed else 'FAIL'} clock_table: {figure}")
+    return 0 if passed else 1
+
+
+def write_summary(path, summary, verdicts, run):
+    lines = [
+        ".. Written by scripts/check_clock_table.py",
+        "",
+        f"Clock arrival of the rising edge at SS, late, in ps{', ' + run if run else ''}.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Clock", "     - Level", "     - Pins", "     - Count", "     - Earliest", "     - Latest",
+    ]
+    for clock, level, group, count, earliest, latest in summary:
+        lines += [f"   * - {clock}", f"     - {level}", f"     - {group}", f"     - {count}",
+                  f"     - {earliest:.1f}", f"     - {latest:.1f}"]
+    lines += ["", ".. list-table::", "   :header-rows: 1", "",
+              "   * - Clock", "     - Insertion, latest sink", "     - Skew, both levels"]
+    for clock, insertion, skew in verdicts:
+        lines += [f"   * - {clock}", f"     - {insertion:.1f}", f"     - {skew:.1f}"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,3 @@
+// An empty partition, which the top above does not use
+module ted_partition ();
+endmodule
