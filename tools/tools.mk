@@ -11,3 +11,6 @@ SYNTH = gatesyn tools/synth.tcl
 # layout: a script per stage, run in batch
 LAYOUT = laypnr -exit -no_init
 LAYOUT_HOOKS = tools/hooks
+
+# equivalence of a routed netlist with the RTL
+EQUIVALENCE = tools/equivalence.sh
