@@ -42,7 +42,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
 PARTITION = $(BUILD)/ted_partition
 TOP = $(BUILD)/ted_top
 
-.PHONY: all synth floorplan place cts route routed-views abstract images run-pictures early clean FORCE
+.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures early equivalence signoff clean FORCE
 .SECONDARY:
 
 all: place
@@ -51,10 +51,11 @@ synth: $(PARTITION)/synth.v $(TOP)/synth.v
 floorplan: $(PARTITION)/floorplan.odb $(TOP)/floorplan.odb
 place: $(PARTITION)/place.odb $(TOP)/place.odb abstract
 cts: $(PARTITION)/cts.odb $(TOP)/cts.odb
-route: $(PARTITION)/route.odb
+route: $(PARTITION)/route.odb $(TOP)/route.odb
 routed-views: $(PARTITION)/routed/ted_partition.lef $(PARTITION)/routed/ted_partition_tt.lib $(PARTITION)/routed/ted_partition_ff.lib
 abstract: $(PARTITION)/ted_partition.lef $(PARTITION)/ted_partition_tt.lib $(PARTITION)/ted_partition_ff.lib
-images: $(PARTITION)/place.png $(TOP)/place.png
+gds: $(PARTITION)/route.gds $(TOP)/route.gds
+images: $(PARTITION)/place.png $(TOP)/place.png $(PARTITION)/route.png $(TOP)/route.png
 
 # A stage reruns when the content of its inputs changes: each key holds
 # the sums of its input files and settings, and is rewritten only if they differ.
@@ -67,6 +68,7 @@ endef
 
 export PLATFORM_DIR TECH_LEF THREADS
 export LIB_FILES = $(SS_LIBS) $(SRAM_LIB)
+export FAST_LIB_FILES = $(call corner_libs,FF) $(SRAM_LIB)
 export DONT_USE_CELLS = $(DONT_USE)
 export HOOK_DIR = $(LAYOUT_HOOKS)
 
@@ -92,7 +94,7 @@ $(TOP)/synth.v: $(TOP)/synth.key
 	$(SYNTH) > $(@D)/logs/synth.log 2>&1
 
 # Layout stages
-LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FILES) $(CELL_LEFS)
+LAYOUT_SETTINGS = $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FILES) $(FAST_LIB_FILES) $(CELL_LEFS)
 FLOW_COMMON = flow/common.tcl flow/scan.tcl
 
 # run_layout LEVEL STAGE [SETTINGS]: the stage script with the level's settings
@@ -100,22 +102,25 @@ define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	DESIGN=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_$(1))" \
-	BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(3) \
+	BLOCK_LIBS="$(BLOCK_LIBS_$(1))" BLOCK_FAST_LIBS="$(BLOCK_FAST_LIBS_$(1))" $(3) \
 	$(LAYOUT) -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2)$(4).log flow/$(2).tcl > /dev/null
 endef
 
 BLOCK_LEFS_ted_top = $(PARTITION)/ted_partition.lef
 BLOCK_LIBS_ted_top = $(PARTITION)/ted_partition_ss.lib
+BLOCK_FAST_LIBS_ted_top = $(PARTITION)/ted_partition_ff.lib
+ROUTED_BLOCK_LIBS = BLOCK_LIBS=$(PARTITION)/routed/ted_partition_ss.lib BLOCK_FAST_LIBS=$(PARTITION)/routed/ted_partition_ff.lib
 
 $(eval $(call key_rule,$(PARTITION)/floorplan.key,$(PARTITION)/synth.v $(SDCS_ted_partition) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_partition/setup.tcl flow/ted_partition/floorplan.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/place.key,$(PARTITION)/floorplan.odb $(SDCS_ted_partition) flow/place.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_partition/place.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/cts.key,$(PARTITION)/place.odb $(SDCS_ted_partition) flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl flow/ted_partition/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_partition/cts.tcl),$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(PARTITION)/route.key,$(PARTITION)/cts.odb $(SDCS_ted_partition) flow/route.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(PARTITION)/route.key,$(PARTITION)/cts.odb $(SDCS_ted_partition) flow/route.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl flow/ted_partition/eco.tcl,$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/abstract.key,$(PARTITION)/place.odb $(SDCS_ted_partition) flow/abstract.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/routed_views.key,$(PARTITION)/route.odb $(PARTITION)/route.spef $(SDCS_ted_partition) flow/abstract.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/cts.key,$(TOP)/place.odb $(SDCS_ted_top) $(PARTITION)/routed/ted_partition_ss.lib flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/cts.tcl),$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/floorplan.key,$(TOP)/synth.v $(SDCS_ted_top) $(BLOCK_LEFS_ted_top) $(BLOCK_LIBS_ted_top) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_top/setup.tcl flow/ted_top/floorplan.tcl),$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/place.key,$(TOP)/floorplan.odb $(SDCS_ted_top) $(BLOCK_LIBS_ted_top) flow/place.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/place.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/cts.key,$(TOP)/place.odb $(SDCS_ted_top) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/cts.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/route.key,$(TOP)/cts.odb $(SDCS_ted_top) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/route.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/eco.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/route.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/floorplan.key,$(TOP)/synth.v $(SDCS_ted_top) $(BLOCK_LEFS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_top/setup.tcl flow/ted_top/floorplan.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/place.key,$(TOP)/floorplan.odb $(SDCS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/place.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/place.tcl),$(LAYOUT_SETTINGS)))
 
 $(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.key
 	$(call run_layout,ted_partition,floorplan)
@@ -123,7 +128,7 @@ $(PARTITION)/place.odb: $(PARTITION)/place.key
 	$(call run_layout,ted_partition,place)
 $(PARTITION)/cts.odb: $(PARTITION)/cts.key
 	$(call run_layout,ted_partition,cts)
-$(PARTITION)/route.odb $(PARTITION)/route.spef &: $(PARTITION)/route.key
+$(PARTITION)/route.odb $(PARTITION)/route.spef $(PARTITION)/route.v &: $(PARTITION)/route.key
 	$(call run_layout,ted_partition,route)
 # The partition's abstract, and a timing view for each corner, each written
 # in a session of its own, since several corners loaded together mix their
@@ -132,8 +137,8 @@ $(PARTITION)/route.odb $(PARTITION)/route.spef &: $(PARTITION)/route.key
 # which the top's tree is balanced against.
 TT_LIBS = VIEW_CORNER=tt LIB_FILES="$(call corner_libs,TT) $(SRAM_LIB)"
 FF_LIBS = VIEW_CORNER=ff LIB_FILES="$(call corner_libs,FF) $(SRAM_LIB)"
-PLACED_VIEWS = VIEW_STAGE=place VIEW_DIR=$(PARTITION)
-ROUTED_VIEWS = VIEW_STAGE=route VIEW_DIR=$(PARTITION)/routed
+PLACED_VIEWS = VIEW_STAGE=place VIEW_DIR=$(PARTITION) FAST_LIB_FILES=
+ROUTED_VIEWS = VIEW_STAGE=route VIEW_DIR=$(PARTITION)/routed FAST_LIB_FILES=
 
 $(PARTITION)/ted_partition.lef $(PARTITION)/ted_partition_ss.lib &: $(PARTITION)/abstract.key
 	$(call run_layout,ted_partition,abstract,$(PLACED_VIEWS) VIEW_CORNER=ss)
@@ -157,19 +162,70 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call run_layout,ted_top,place)
 $(TOP)/cts.odb: $(TOP)/cts.key
-	$(call run_layout,ted_top,cts,BLOCK_LIBS=$(PARTITION)/routed/ted_partition_ss.lib)
+	$(call run_layout,ted_top,cts,$(ROUTED_BLOCK_LIBS))
+$(TOP)/route.odb $(TOP)/route.spef $(TOP)/route.v &: $(TOP)/route.key
+	$(call run_layout,ted_top,route,$(ROUTED_BLOCK_LIBS))
 
-# Pictures of the placed levels
+# GDS of the routed levels: the DEF with the cells' layouts merged in by
+# KLayout through the platform's layer map, and at the top the partition's
+# GDS. The SRAM model has no layout.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_32x46
+
+$(PARTITION)/route.gds: $(PARTITION)/route.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(PARTITION)/route.def --top ted_partition --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(PARTITION)/logs/gds.log 2>&1
+
+$(TOP)/route.gds: $(TOP)/route.odb $(PARTITION)/route.gds $(PARTITION)/routed/ted_partition.lef flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(TOP)/route.def --top ted_top --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION)/routed/ted_partition.lef \
+	  --gds $(CELL_GDS) $(PARTITION)/route.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(TOP)/logs/gds.log 2>&1
+
+# Static IR drop of each routed level by the flow's own analysis, at the
+# typical corner (0.7 V) as in sign-off. The partition is fed at its M6 pins
+# and the top at its bumps.
+TT_POWER = $(TT_LIBS) FAST_LIB_FILES= SUPPLY_VOLTS=0.7
+ir: $(PARTITION)/route.odb $(TOP)/route.odb $(PARTITION)/routed/ted_partition_tt.lib
+	$(call run_layout,ted_partition,power,$(TT_POWER))
+	$(call run_layout,ted_top,power,$(TT_POWER) BLOCK_LIBS=$(PARTITION)/routed/ted_partition_tt.lib BLOCK_FAST_LIBS=)
+
+# Equivalence of each level's routed netlist with its RTL, the top with the
+# partition as a black box
+equivalence: $(PARTITION)/route.v $(TOP)/route.v
+	OUT_DIR=$(PARTITION)/equivalence LIB_FILES="$(SS_LIBS)" BLACKBOXES=fakeregfile_32x46 BOX_LIB_FILES=$(SRAM_LIB) \
+	  $(EQUIVALENCE) ted_partition $(PARTITION)/route.v $(PARTITION)/stages $(call design_files,ted_partition)
+	OUT_DIR=$(TOP)/equivalence LIB_FILES="$(SS_LIBS)" BLACKBOXES=ted_partition SCAN_ENTRY=u_partition_0 \
+	  $(EQUIVALENCE) ted_top $(TOP)/route.v $(TOP)/stages $(call design_files,ted_top)
+
+# The whole sign-off, the partition first since the top's check of the levels
+# reads its run. The top runs even when the partition fails.
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff: gds routed-views
+	@status=0; \
+	signoff run signoff/ted_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
+	signoff run signoff/ted_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
+	exit $$status
+
+# Pictures of the placed and routed levels
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/place.def IMAGE_FILE=$@ \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_$*)" \
 	openroad -no_init -no_splash -exit -threads 4 flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/route.def IMAGE_FILE=$@ \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_$*)" \
+	openroad -no_init -no_splash -exit -threads 4 flow/image.tcl > $(BUILD)/$*/logs/image_route.log 2>&1
 
-# Small copies for a run's record: make run-pictures RUN=r07
-run-pictures: $(PARTITION)/place.png $(TOP)/place.png
+# Small copies for a run's record: make run-pictures RUN=r07 [PICTURE_STAGE=route]
+PICTURE_STAGE ?= place
+run-pictures: $(PARTITION)/$(PICTURE_STAGE).png $(TOP)/$(PICTURE_STAGE).png
 	test -n "$(RUN)"
-	convert $(PARTITION)/place.png -resize 240x -colors 32 runs/$(RUN)_ted_partition.png
-	convert $(TOP)/place.png -resize 640x -colors 32 runs/$(RUN)_ted_top.png
+	convert $(PARTITION)/$(PICTURE_STAGE).png -resize 240x -colors 32 runs/$(RUN)_ted_partition.png
+	convert $(TOP)/$(PICTURE_STAGE).png -resize 640x -colors 32 runs/$(RUN)_ted_top.png
 
 # Constraints and taps of the placed levels, before routing
 early: $(PARTITION)/place.odb $(TOP)/place.odb abstract
@@ -179,4 +235,5 @@ early: $(PARTITION)/place.odb $(TOP)/place.odb abstract
 clean:
 	rm -rf $(PARTITION) $(TOP)
 
+include scripts/checks.mk
 -include .ci/ci.mk

@@ -27,5 +27,4 @@ check_placement
 estimate_parasitics -placement
 save_stage cts
 report_stage cts
-report_clock_skew > $report_dir/cts_skew.rpt
-report_clock_latency -include_internal_latency > $report_dir/cts_latency.rpt
+report_clocks cts

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef

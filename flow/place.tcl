@@ -18,6 +18,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+buffer_bare_inputs BUFx4_ASAP7_75t_L
 detailed_placement
 check_placement
 

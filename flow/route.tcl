@@ -1,4 +1,4 @@
-# Routing stage: global routing, repair on its parasitics, detailed routing
+# Routing stage: global routing, repair on its parasitics, detailed routing, the level's ECO
 
 source flow/common.tcl
 
@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 source flow/$design/setup.tcl
 hook route
 
-global_route -congestion_report_file $report_dir/route_congestion.rpt
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -20,10 +20,28 @@ global_route -end_incremental
 
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 check_antennas -report_file $report_dir/route_antennas.rpt
+
+# Fill closes the rows, so that every cell's n-well reaches a tap. Decap
+# cells are left out, since placed after routing they can break spacing.
+filler_placement $fill_cells
 save_stage route
 
 # Saved before extraction, which drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+proc extract_stage {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/route.spef
+  read_parasitics $::build_dir/route.spef
+}
+extract_stage
+
+# The level's ECO on the routed database, which routes again what it changes
+set layout_before [layout_signature]
+source flow/$design/eco.tcl
+if {[layout_signature] ne $layout_before} {
+  check_antennas -report_file $report_dir/route_antennas.rpt
+  save_stage route
+  extract_stage
+}
+write_verilog $build_dir/route.v
 report_stage route
+report_clocks route

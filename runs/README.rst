@@ -205,7 +205,122 @@ the one routed run.
      -
      - 3397
      - r11_top_clock_tree.rst
+   * - r12
+     - top
+     - detailed routing, extracted
+     - +26.1
+     - 0
+     - +21.5
+     - 0.098
+     - 0
+     - 4,095
+     - r12_top_route.rst
+   * - r13
+     - partition
+     - detailed routing, extracted
+     - +7.6
+     - 0
+     - +10.2
+     - 0.099
+     - 0
+     - 5,349
+     - r13_two_corners.rst
+   * - r13
+     - top
+     - detailed routing, extracted
+     - -37.1
+     - -515.4
+     - +13.0
+     - 0.098
+     - 0
+     - 4,131
+     - r13_two_corners.rst
+   * - r14
+     - partition
+     - detailed routing, extracted
+     - +9.5
+     - 0
+     - +10.1
+     - 0.099
+     - 0
+     - 5,344
+     - r14_power_grid.rst
+   * - r14
+     - top
+     - detailed routing, extracted
+     - +6.0
+     - 0
+     - +12.8
+     - 0.098
+     - 0
+     - 4,015
+     - r14_power_grid.rst
+   * - r15
+     - partition
+     - detailed routing, sign-off
+     - +13.4
+     - 0
+     - +10.3
+     - 0.099
+     - 0
+     - 5,343
+     - r14_power_grid.rst
+   * - r15
+     - top
+     - detailed routing, extracted
+     - +17.1
+     - 0
+     - +12.6
+     - 0.098
+     - 0
+     - 4,017
+     - r14_power_grid.rst
+   * - r16
+     - partition
+     - detailed routing, sign-off
+     - +8.8
+     - 0
+     - +10.1
+     - 0.099
+     - 0
+     - 5,316
+     - r17_signoff.rst
+   * - r17
+     - top
+     - detailed routing, sign-off
+     - +17.7
+     - 0
+     - +12.0
+     - 0.098
+     - 0
+     - 4,056
+     - r17_signoff.rst
+   * - r18
+     - partition
+     - detailed routing, extracted
+     - +12.2
+     - 0
+     - +10.1
+     - 0.099
+     - 0
+     - 5,332
+     - r17_signoff.rst
+   * - r18
+     - top
+     - detailed routing, extracted
+     - +12.5
+     - 0
+     - +11.7
+     - 0.100
+     - 0
+     - 3,973
+     - r17_signoff.rst
 
-The cell area counts standard cells without taps. Each partition also holds
-three SRAMs (306 um2 by their LEF outlines), and the top's figure leaves out
-its six partitions.
+From r13 on, every layout stage loads the slow and the fast corner (SS and
+FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,
+which has been FF in every run. The global router ended with no overflow in
+every routed run, and its figures are in the records.
+
+The cell area counts standard cells without taps and fill. Each partition
+also holds three SRAMs (306 um2 by their LEF outlines), and the top's figure
+leaves out its six partitions.

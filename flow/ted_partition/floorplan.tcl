@@ -82,8 +82,9 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 2 -halo_width_y 2
 
 # Power grid
-# M1 and M2 rails, M5 and M6 straps every 16 rows, pinned on M6 for the top's
-# M7 straps. The SRAMs' M4 supply pins meet the M5 straps over them.
+# M1 and M2 rails, M5 straps every 2.16 um and M6 straps every 16 rows,
+# pinned on M6 for the top's M7 straps. The SRAMs' M4 supply pins meet M5
+# straps of their own.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -92,13 +93,22 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+# The rows beside the SRAMs end 2 um short of them. The M5 offset puts a
+# strap of each net within 0.6 um of those ends, since a rail that runs on
+# past its last strap is fed from one side only.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.728
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# Each SRAM draws about 10 mW through its M4 rails, which one M5 strap of
+# the core's grid crosses, one via a rail. M5 straps every 0.54 um over the
+# SRAM, clear of its signal pins at the west edge, feed the rails at short
+# lengths.
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

@@ -7,5 +7,12 @@ set_wire_rc -clock -layer M5
 
 set place_density 0.72
 
+# Fill after routing, in each threshold voltage, since a gap takes the
+# fill of its neighbours' implant
+set fill_cells {}
+foreach vt {L SL R} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # First stages of synchronizers, which no chain may end on
 set sync_first_stage {\.first_stage}

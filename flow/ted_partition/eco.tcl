@@ -1,0 +1,16 @@
+# Partition ECO on the routed database, with extracted parasitics
+# Repairs the setup and hold misses that extraction still shows. Cells that it
+# adds, sizes or moves are placed legally and their nets routed again.
+
+remove_fillers
+set eco_before [layout_signature]
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+if {[layout_signature] ne $eco_before} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
+}
+
+filler_placement $fill_cells
