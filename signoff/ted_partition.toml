@@ -106,3 +106,8 @@ reason = "holding registers that stay still while their handshake's synchronized
 scheme = "static"
 from = ["partition_index"]
 reason = "a strap tied to a constant at the top"
+
+# Register names of the Jones stages
+[[retimed]]
+registers = ["g_lane*.u_lane.u_lower_jones.*", "g_lane*.u_lane.u_upper_jones.*"]
+reason = "synthesis names the Jones stages' two-dimensional arrays by their packed dimensions, so their registers find no partner by name; the equivalence checker proves the routed netlist equal to the RTL (make equivalence)"
