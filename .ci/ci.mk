@@ -4,9 +4,10 @@ CI_LEVELS = ted_partition ted_top
 CI_OUT = build/signoff
 CI_CORES = 4
 
-# Mutants joined the function checks once the bench passed
+# Mutants joined the function checks once the bench passed, and coverage at
+# the RTL freeze
 CI_MUTANTS ?= 1
-CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 comma = ,
 
 # The furthest stage that the flow reaches at each level, whose DEF the later

@@ -292,8 +292,41 @@ straps, and carries its own grid on M8 and M9. The specification's IR-drop
 limit of 3% is shared as 1% in the partition and 2% at the top, and each SRAM
 counts as 1.5 mW.
 
-The outline follows from the first synthesis at 64% partition utilization; the
-layout records give the figures and the run that made them.
+Outline
+^^^^^^^
+
+The flow sized the partition from each synthesis at 64% until the RTL
+freeze, and the outline has not moved since run r09 of the layout records.
+At the freeze it was fixed at that value. The frozen RTL synthesizes to
+4,770 um2 of standard cells and SRAMs (the SRAMs at their LEF area of 102 um2
+each, run r18), which at 64% asks for a core of 7,454 um2. The core's height is set to twice its width plus
+2m + 4/3 um, where m = 1.08 um is the margin between core and die, so that the
+top comes out three times as wide as it is tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Partition core
+     - width a whole number of M5 tracks (0.432 um), height of rows (0.27 um)
+     - 60.048 x 123.660 um
+   * - Partition die
+     - core plus 1.08 um on each side
+     - 62.208 x 125.820 um
+   * - Top die width
+     - 6 partitions, 5 channels of 12 um, 14.04 um at each side
+     - 461.328 um
+   * - Top die height
+     - south strip 8.10 um, partition, north strip 20.25 um
+     - 154.170 um
+   * - Aspect ratio
+     -
+     - 2.99
+
+After placement, clock tree, repair and fill the partition's cells fill about
+76% of its core (run r16).
 
 Clocking
 --------

@@ -1,30 +1,30 @@
 # Partition floorplan
 
 set block [ord::get_db_block]
-set row_height 0.27
 
 # Outline
-# The core holds the synthesized cells and the three SRAMs (LEF area) at 64%.
-# Its height is twice its width plus 2m + 4/3 um (m the core margin), so that
-# six partitions with 12 um channels and 14 um side margins, and strips of
-# 8 and 20 um, give a top three times as wide as tall.
+# Fixed at RTL freeze from the synthesis of the frozen RTL, 4,770 um2 of cells
+# and SRAMs (LEF area): at 64% that is a core of 60.048 x 123.660 um, whose
+# height is twice its width plus 2m + 4/3 um (m the core margin), so that six
+# partitions with 12 um channels and 14 um side margins, and strips of 8 and
+# 20 um, give a top three times as wide as tall.
 set utilization 0.64
 set margin 1.08
+set core_width 60.048
+set core_height 123.660
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set srams [instances_of fakeregfile_32x46]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set offset [expr {2 * $margin + 4.0 / 3}]
-set core_width [expr {(-$offset + sqrt($offset * $offset + 8 * $core_area)) / 4}]
-# The width is a whole number of sites and of M5 tracks (0.432 um).
-set core_width [expr {0.432 * round($core_width / 0.432)}]
-set core_height [expr {$row_height * round((2 * $core_width + $offset) / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts "floorplan: cells and SRAMs [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
+set share [expr {$cell_area / ($core_width * $core_height)}]
+puts "floorplan: cells and SRAMs [format %.1f $cell_area] um2, [format %.1f [expr {100 * $share}]]% of the core, die [format %.3f $die_width] x [format %.3f $die_height] um"
+if {abs($share - $utilization) > 0.03} {
+  puts "floorplan: warning, the netlist fills the fixed outline [format %.1f [expr {100 * ($share - $utilization)}]] points away from its planned utilization"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -58,8 +58,13 @@ reset run, and the own checks above.
 Open: the top's IR drop (grid work), the partition's register-name check
 on the new configuration and the first recorded whole runs
 (`runs/signoff.csv`), after which the top's levels check can pass. Known
-weaknesses of the bench are listed in `doc/verification.rst`. The RTL is not
-frozen yet.
+weaknesses of the bench are listed in `doc/verification.rst`.
+
+RTL freeze: the RTL is frozen at commit 54805b9, and with it the outline
+derived in `doc/plan.rst` (partition 62.208 x 125.820 um, die 461.328 x
+154.170 um). A later RTL change needs a reason from a report, a review or a
+failing test. Coverage (90% of lines and branches) runs in CI from the
+freeze on.
 
 ## Documents
 
@@ -90,7 +95,7 @@ README names them and their versions.
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 
 The test command is `make ci`. It runs the sign-off command's function checks
-(lock, design, bench and mutants) on both levels, the flow at full size
+(lock, design, bench, coverage and mutants) on both levels, the flow at full size
 through detailed routing, the early constraint checks on the placed levels,
 the layout checks, equivalence of the routed netlists with the RTL, and the
 floorplan check, which is also shown to reject a floorplan with planted
