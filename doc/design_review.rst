@@ -30,8 +30,8 @@ run that covers it. A run named in the last column is a testbench run
        run from all ones kept ``enable`` and the gains set.
      - serious
      - Every clock gate's enable is ORed with its domain's reset.
-     - four-state reset run and gate-level runs from all ones (sign-off
-       gatesim); open until the first netlist run
+     - four-state reset run (``make check-xprop``) and sign-off's
+       gate-level runs from all ones, both passing on the routed levels
    * - DR-3
      - After a reset of one domain the ring and core copies disagreed, and a
        toggle qualifier could fire falsely depending on the parity of earlier
@@ -55,26 +55,30 @@ run that covers it. A run named in the last column is a testbench run
      - serious
      - Case analysis on ``scan_en`` only in ``func``; in ``shift`` it is a
        timed input.
-     - sign-off timing in both modes; scan shift simulation (open)
+     - sign-off timing in both modes and the scan shift simulation
+       (``make check-scan-shift``), passing
    * - DR-6
      - South-strip registers clocked at the trunk, 250 ps ahead of the
        partitions' registers, would need about 1,850 hold buffers.
      - serious
      - Top registers on branches delayed to the partitions' internal latency.
-     - flat timing run and clock table (open until the clock trees exist)
+     - flat timing and clock table (``make check-flat-timing``,
+       ``make check-clock-table``), passing
    * - DR-7
      - Top port registers spread by about 250 ps against a window of
        +-34 ps.
      - serious
      - All port registers at the partitions' arrival; budgets counted from
        that mean.
-     - sign-off clock check at both levels (open)
+     - sign-off clock check at both levels, passing (port skew 5.0 ps in
+       the partition, 14.1 ps at the top)
    * - DR-8
      - One feed point per bump gave 2.5 to 2.9% drop at the top against its
        2% share.
      - serious
      - Feed points along the M9 straps under each 16 um pad.
-     - sign-off ir check at both levels (open)
+     - sign-off ir check at both levels: 0.60% in the partition; open at
+       the top
    * - DR-9
      - OCV on the split clock branches cost about 1.5 hold buffers on every
        ``corr_*`` bit at the top.
@@ -82,7 +86,8 @@ run that covers it. A run named in the last column is a testbench run
      - Long common clock path, and minimum delays on ``corr_*`` and
        ``coef_*`` in the partition budgets so hold buffers sit inside the
        partition.
-     - flat hold at SS and FF, hold-buffer area (open)
+     - flat hold at SS and FF and the hold-buffer area
+       (``make check-hold-buffers``), passing
    * - DR-10
      - The latency recount reached 45 to 46 cycles.
      - serious
@@ -98,7 +103,7 @@ run that covers it. A run named in the last column is a testbench run
      - Scan chains skipped the south strip.
      - minor
      - Chains take the south strip before partition 0.
-     - scan shift simulation (open)
+     - scan shift simulation, passing on all nine chains
    * - DR-13
      - Core-to-ring readback could tear.
      - minor
@@ -115,12 +120,12 @@ run that covers it. A run named in the last column is a testbench run
        34 ps window.
      - minor
      - Port registers are not gated.
-     - sign-off clock check at the partition (open)
+     - sign-off clock check at the partition, passing
    * - DR-16
      - The area arithmetic of the partition.
      - minor
      - SRAMs counted at their LEF area.
-     - first synthesis, reported in the layout records
+     - the outline derivation in the plan
    * - R2-1
      - Accumulators closed only when the next block started, so a block
        followed by a pause had no correction until the next block.
