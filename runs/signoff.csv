@@ -1,0 +1,17 @@
+name,figure,value
+ted_partition,bench_correction_interval_cycles,12
+ted_partition,bench_interpolator_phase,1.02029e+06
+ted_partition,bench_loop_latency_cycles,37
+ted_partition,cell_area_um2,5331.96
+ted_partition,core_area_um2,7425.54
+ted_partition,die_area_um2,7827.01
+ted_partition,excepted_endpoints,2462
+ted_partition,exceptions,11
+ted_partition,hold_slack_ns,0.008997
+ted_partition,max_delays_ns,0.67797
+ted_partition,period_ns,0.67797
+ted_partition,power_mw,54.7161
+ted_partition,setup_slack_ns,0.016643
+ted_partition,synth_cells,30666
+ted_partition,timed_endpoints,27459
+ted_partition,wire_length_um,164822
