@@ -77,10 +77,11 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Power grid
 # The strips and channels get rails and M5/M6 straps as in a partition. M7
 # straps cross the whole die and meet the partitions' M6 pins; M8 and M9
-# carry the supply from the bumps. The partitions draw their whole current
-# through the top's M7, M8 and M9. M5, M7 and M8 straps at 2.16, 5.4 and
-# 10.8 um, half the pitch of a first grid, halved its drop in the flow's own
-# analysis (run record r14).
+# carry the supply from the bumps, and no signal uses them. The partitions
+# draw their whole current through the top's M7, M8 and M9, whose sheet
+# resistance sets the top's drop (run record r20): M8 and M9 are therefore
+# as dense as their rules allow, straps of the largest width (2 um) at the
+# wide-metal spacing (1 um, here 1.04), a strap of each rail every 6.08 um.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -92,12 +93,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.728
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 4.0
-# Each rail's bumps are 50 um apart, VDD from x = 25 um and VSS from 50 um.
-# M9 straps of each rail every 16.64 um, VDD centred at 25 um and VSS half a
-# pitch away, put a strap of its own rail within 0.7 um of every bump's
-# centre, well inside its 16 um pad.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.72 -pitch 16.64 -offset 15.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.0
+# Each rail's bumps are 50 um apart, VDD from x = 25 um and VSS from 50 um;
+# two or three M9 straps of each rail lie under every 16 um pad.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
