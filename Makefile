@@ -202,12 +202,14 @@ equivalence: $(PARTITION)/route.v $(TOP)/route.v
 	  $(EQUIVALENCE) ted_top $(TOP)/route.v $(TOP)/stages $(call design_files,ted_top)
 
 # The whole sign-off, the partition first since the top's check of the levels
-# reads its run. The top runs even when the partition fails.
+# reads its run, then the project's own checks, which read both runs. Each
+# step runs even when an earlier one fails.
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff: gds routed-views
 	@status=0; \
 	signoff run signoff/ted_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
 	signoff run signoff/ted_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # Pictures of the placed and routed levels
