@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. A second
-review of the plan added three cases (R2-1 to R2-3). Each row gives the
+The findings come from a review of the plan made before design work, from
+the requirements and the plan alone, which worked concrete cases through it.
+A second review of the plan added three cases (R2-1 to R2-3). Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A run named in the last column is a testbench run
 (*Verification plan*, Runs) unless it says otherwise.
