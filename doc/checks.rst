@@ -129,11 +129,11 @@ that race.
 Latest figures
 --------------
 
-The figures below come from one run of every target on the routed layouts
-of the flow's rebuild that ended at 09:30 on 21 December 2026, on commit
-21c1376 with the flow's uncommitted changes of that morning (``route.def``
-sha256 ``50eaa747`` for the partition and ``bf80d5d6`` for the top). Timing
-reads the flow's own extraction (``route.spef``), not sign-off's.
+The figures below come from one run of every target (``make checks``) on the
+routed layouts of run r20, built from the tree of commit a618d97
+(``route.def`` sha256 ``50eaa747`` for the partition and ``beea4f65`` for the
+top), with both whole sign-off runs of that build under ``build/signoff``.
+Timing reads the flow's own extraction (``route.spef``), not sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -146,34 +146,34 @@ reads the flow's own extraction (``route.spef``), not sign-off's.
      - PASS
      - Every group between the levels, and every path anywhere, meets setup
        and hold in both modes at both corners. Between the levels the worst
-       hold is +20.4 ps (``func``, FF, ``bin_data`` into partition 5) and the
-       worst setup +56.1 ps (``func``, SS, ``bin_start`` into partition 0).
-       Anywhere, the worst setup is +9.8 ps (``func``, SS, in the top's
-       combiner) and the worst hold +10.1 ps (FF, inside partition 0).
+       hold is +12.0 ps (``func`` and ``shift``, FF, ``bin_data`` into
+       partition 0) and the worst setup +91.0 ps (``func``, SS, from the
+       top's ring node into partition 0's scan input). Anywhere, the worst
+       setup is +12.2 ps (``func``, SS, inside partition 1's upper Jones
+       stage) and the worst hold +10.1 ps (FF, inside partition 1's
+       coefficient table).
    * - Clock table
      - PASS
-     - ``core_clk``: at most 261.2 ps of insertion, skew 36.3 ps over
-       35,622 flops and SRAM clock pins. ``ring_clk``: 292.8 ps, skew
-       34.4 ps. The run record *Clock table of the flat design* gives an
-       excerpt.
+     - ``core_clk``: 228.7 to 282.1 ps of insertion, skew 53.4 ps over
+       35,622 flops and SRAM clock pins. ``ring_clk``: 275.3 to 306.2 ps,
+       skew 30.9 ps over 581 flops. The run record *Clock table of the flat
+       design* gives an excerpt.
    * - Hold buffers
      - PASS
-     - Partition 5.08% (3,499 buffers, 271.1 of 5,332.0 um2), top 2.77%
-       (1,379 buffers, 109.3 of 3,950.4 um2).
+     - Partition 5.08% (3,499 buffers, 271.1 of 5,332.0 um2), top 2.89%
+       (1,395 buffers, 115.3 of 3,993.9 um2).
    * - SLVT share
      - PASS
-     - Partition 14.90% (5,428 of 36,418 cells), top 28.80% (7,974 of
-       27,683).
+     - Partition 14.90% (5,428 of 36,418 cells), top 27.19% (7,504 of
+       27,602).
    * - IR drop sum
-     - FAIL
-     - The partition's whole sign-off run under ``build/signoff``, finished
-       at 09:35, reads 0.60%. The top has no whole sign-off run yet, so its
-       figure is missing.
+     - PASS
+     - 0.598% in the partition and 1.784% at the top, 2.382% together.
    * - Scan shift
      - PASS
      - Nine chains of 4,443 to 4,450 flops on ``core_clk`` and 579 on
        ``ring_clk``. 4,490 shifted and 39,858 unloaded bits checked, none
-       wrong. 16,383 flops took new data at the capture edge, and 768 took
+       wrong. 16,431 flops took new data at the capture edge, and 768 took
        an unknown value from the SRAMs, whose enables ``test_mode`` holds
        low.
    * - Four-state start

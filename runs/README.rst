@@ -315,6 +315,26 @@ the one routed run.
      - 0
      - 3,973
      - r17_signoff.rst
+   * - r20
+     - partition
+     - detailed routing, extracted (rebuilt, as r18)
+     - +12.2
+     - 0
+     - +10.1
+     - 0.099
+     - 0
+     - 5,332
+     - r20_top_grid.rst
+   * - r20
+     - top
+     - detailed routing, extracted
+     - +17.0
+     - 0
+     - +11.0
+     - 0.099
+     - 0
+     - 3,994
+     - r20_top_grid.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
 FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,

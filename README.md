@@ -15,30 +15,32 @@ three SRAMs), placed six times in a row along the south edge, and the top
 `ted_top`, which owns the clock and holds the combiner, determinant, CORDIC
 and loop filter along the north edge.
 
-![Top level, routed (run r17)](runs/r17_ted_top.png)
+![Top level, routed (run r20)](runs/r20_ted_top.png)
 
 ## Status
 
-Not signed off. Both levels are routed and have GDS, and every whole
-sign-off check passes at the partition but the register check that the last
-configuration change addresses and the run record, while the top's IR drop
-is above its share. The figures below come from the runs named in each row,
-made from the tree of commit f54641e (RTL of commit 54805b9); `runs/README.rst`
-has every run and `signoff/pending` every open item.
+Signed off: the whole sign-off command gives SIGNOFF PASS at both levels,
+`ted_partition` (27 checks passed) and `ted_top` (29 passed, the levels
+check included), on the build of run r20, made from the tree of commit
+a618d97 (RTL of commit 54805b9). The project's own checks pass on the same
+build. The figures below come from the runs named in each row;
+`runs/README.rst` has every run, `runs/r20_top_grid.rst` the last one, and
+`signoff/pending` lists no open item.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 677.97 ps (1.475 GHz) at SS | setup slack +13.9 ps partition, +13.5 ps top | sign-off r16, r17 |
-| Hold, SS and FF, 5% OCV | met on every path | +9.2 ps partition, +12.1 ps top (FF) | sign-off r16, r17 |
-| Flat timing across both levels | met in both modes at SS and FF | worst setup +9.8 ps, worst hold +10.1 ps; between levels +56.1 ps setup, +20.4 ps hold | own flat timing, build of 09:30 |
-| Clock skew, SRAM clock pins included | 120 ps | 36.3 ps (core_clk), 34.4 ps (ring_clk) | own clock table, build of 09:30 |
-| Insertion delay at every flop and SRAM clock pin | 640 ps | 261.2 ps (core_clk), 292.8 ps (ring_clk) | own clock table, build of 09:30 |
-| Hold buffers | under 7% of cell area | 5.08% partition, 2.77% top | own check, build of 09:30 |
-| SLVT cells | at most 35% | 14.9% partition, 27.4% top | r18 |
-| Static IR drop | 1% partition + 2% top = 3% | 0.60% partition; top not signed off (the flow's own analysis reads 3.8%) | sign-off r16; r18 |
+| Core clock | 677.97 ps (1.475 GHz) at SS | setup slack +16.6 ps partition, +20.3 ps top | sign-off, r20 |
+| Hold, SS and FF, 5% OCV | met on every path | +9.0 ps partition, +10.9 ps top | sign-off, r20 |
+| Flat timing across both levels | met in both modes at SS and FF | worst setup +12.2 ps, worst hold +10.1 ps; between levels +91.0 ps setup, +12.0 ps hold | own flat timing, r20 |
+| Clock skew, SRAM clock pins included | 120 ps | 53.4 ps (core_clk), 30.9 ps (ring_clk) | own clock table, r20 |
+| Insertion delay at every flop and SRAM clock pin | 640 ps | 282.1 ps (core_clk), 306.2 ps (ring_clk) | own clock table, r20 |
+| Hold buffers | under 7% of cell area | 5.08% partition, 2.89% top | own check, r20 |
+| SLVT cells | at most 35% | 14.9% partition, 27.2% top | own check, r20 |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.60% partition, 1.78% top (VSS; VDD 1.61%), 2.38% together | sign-off and own sum, r20 |
+| Power at the signed-off period | (estimate) | 54.7 mW a partition, 341.3 mW in all | sign-off, r20 |
 | Loop latency | 45 cycles | 37 cycles | bench, workload |
 | Correction interval | 12 cycles | 12 cycles | bench, workload |
-| Cells | about 45,000 a partition, 30,000 top | 30,666 and 17,166 synthesized | r18 |
+| Cells | about 45,000 a partition, 30,000 top | 30,666 and 17,166 synthesized; 201,050 over both levels | sign-off, r20 |
 | Partition outline at 64% start | about 62 x 125 um | 62.208 x 125.820 um; die 461.328 x 154.170 um | r09 |
 
 The partitions came out a third smaller in cells than the plan's estimate at
@@ -49,16 +51,24 @@ all), which makes its IR figures conservative. Figures that rest on the
 SRAM's typical-only Liberty or on the partition's timing view at the top are
 estimates.
 
+What sign-off itself says it left out, as its notes in the r20 runs read:
+its DRC deck ran on a sample of windows (36 of the partition's 91 and 151 of
+the top's 752), and markers in rules that stock blocks break too are not
+judged; ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
+pins without extracting devices; the top's equivalence rests on 20,000
+random cycles for 18 of its 14,147 compare points; power leaves out glitches.
+
 Closed: the specification, model, RTL at full size, testbench (12 runs,
 coverage and mutants pass at both levels), constraints by mode, the flow
 through routing, ECO step and GDS at both levels, equivalence of both routed
 netlists with the RTL, scan chains stitched and simulated, the four-state
-reset run, and the own checks above.
+reset run, the whole sign-off of both levels and the own checks above.
 
-Open: the top's IR drop (grid work), the partition's register-name check
-on the new configuration and the first recorded whole runs
-(`runs/signoff.csv`), after which the top's levels check can pass. Known
-weaknesses of the bench are listed in `doc/verification.rst`.
+Open: nothing on the pending list. Known weaknesses of the bench, among them
+the mutants that survive sign-off's mutant check, are listed in
+`doc/verification.rst`. `make signoff` has not been run as one command from a
+clean checkout; its steps were run one by one on the r20 build (flow, both
+whole sign-off runs, own checks).
 
 RTL freeze: the RTL is frozen at commit 54805b9, and with it the outline
 derived in `doc/plan.rst` (partition 62.208 x 125.820 um, die 461.328 x
