@@ -140,3 +140,22 @@ build of 09:30 on the same day) to 53.4 ps, with its registers now reached
 later than the partitions' (282.1 ps at the latest, against 228.7 ps at the
 earliest in a partition); it stays under the 120 ps limit and was not worked
 on here.
+
+Rebuilt from a clean checkout, and DRC on other windows
+-------------------------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit 50a34d9, with an empty
+build folder, rebuilt both levels to GDS and ran both whole sign-off runs and
+the own checks in 84 minutes, exit status 0:
+
+::
+
+  SIGNOFF PASS ted_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS ted_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       18 of 18 items passed
+
+The record check compared the figures with ``runs/signoff.csv`` and found
+them equal, and the own checks printed the figures above, to the last
+digit. Sign-off's DRC reads a sample of windows; ``signoff run ... --only drc
+--seed 2`` on the r20 build drew other windows and passed at both levels
+(36 of 91 at the partition, 151 of 752 at the top).

@@ -53,7 +53,8 @@ estimates.
 
 What sign-off itself says it left out, as its notes in the r20 runs read:
 its DRC deck ran on a sample of windows (36 of the partition's 91 and 151 of
-the top's 752), and markers in rules that stock blocks break too are not
+the top's 752; a second run of drc alone with `--seed 2` drew other windows
+and passed too), and markers in rules that stock blocks break too are not
 judged; ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
 pins without extracting devices; the top's equivalence rests on 20,000
 random cycles for 18 of its 14,147 compare points; power leaves out glitches.
@@ -64,11 +65,15 @@ through routing, ECO step and GDS at both levels, equivalence of both routed
 netlists with the RTL, scan chains stitched and simulated, the four-state
 reset run, the whole sign-off of both levels and the own checks above.
 
+`make signoff` rebuilt both levels from a fresh clone of commit 50a34d9
+with an empty build folder and passed as one command in 84 minutes on 8
+threads: both whole runs gave SIGNOFF PASS (the record check then compared
+every figure with `runs/signoff.csv`), and every own check passed with the
+figures above.
+
 Open: nothing on the pending list. Known weaknesses of the bench, among them
 the mutants that survive sign-off's mutant check, are listed in
-`doc/verification.rst`. `make signoff` has not been run as one command from a
-clean checkout; its steps were run one by one on the r20 build (flow, both
-whole sign-off runs, own checks).
+`doc/verification.rst`.
 
 RTL freeze: the RTL is frozen at commit 54805b9, and with it the outline
 derived in `doc/plan.rst` (partition 62.208 x 125.820 um, die 461.328 x
