@@ -224,6 +224,73 @@ edge, which sets the -40 ps minimum as for the coefficients. ``scan_en``
 crosses up to 460 um of the top from the west pin, which we allow 400 ps on
 top of the tester's 3200 ps.
 
+Clock latency
+-------------
+
+The clock-latency budgets split the specification's 120 ps of skew and 640 ps
+of insertion between the levels. Each is a window for the late arrival of the
+rising edge, 5% OCV included, counted from the top's clock pin, at SS and at
+FF. The top must deliver the clock to each of the six partition clock pins
+inside the pin window, the partition's own tree must reach its flops and SRAM
+clock pins inside the partition window after its pin, and the top's own flops
+must lie inside the top window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Partition clock pin (top)
+     - Partition's own insertion
+     - Top's flops
+     - Skew and insertion the windows allow
+   * - ``core_clk``
+     - SS
+     - 85 to 130
+     - 120 to 170
+     - 245 to 300
+     - 95 and 300
+   * - ``core_clk``
+     - FF
+     - 55 to 90
+     - 75 to 110
+     - 150 to 195
+     - 70 and 200
+   * - ``ring_clk``
+     - SS
+     - 175 to 225
+     - 75 to 105
+     - 285 to 325
+     - 80 and 330
+   * - ``ring_clk``
+     - FF
+     - 120 to 160
+     - 50 to 72
+     - 195 to 230
+     - 62 and 232
+
+All figures are in ps. The last column is the worst case of the windows put
+together: the latest of pin plus partition and top against the earliest of
+the same. It stays at least 25 ps inside the 120 ps skew at every corner,
+which is room for the tree to move by a few buffers between runs.
+
+The windows were set around run r20, where the six partition clock pins saw
+``core_clk`` at 96 to 115 ps at SS and the partition's tree added 133 to
+152 ps, so that partition registers clocked at 229 to 267 ps and the top's own
+at 262 to 282 ps. The plan had allowed 300 ps to the pins and 250 ps inside,
+but a tree of BUFx12 cells on M5 needs far less, and a shorter tree costs
+less OCV on the paths between the levels. Each window is about 20 ps wider
+than r20's spread on each side. ``ring_clk`` arrives later because its
+tree runs along the north strip from the south-centre pin, and its paths to
+and from the partitions are timed at 8 ns.
+
+The budgets live in ``constraints/clock_latency.toml``. The clock-latency
+check (``make check-clock-latency``) reads the flat timing's clock arrivals
+at SS and FF and checks every copy against its windows, and checks that the
+windows themselves add up to the targets. It is shown failing on arrivals with
+one partition's clock pin delivered 40 ps late
+(``make check-clock-latency-bad``).
+
 Exceptions
 ----------
 

@@ -338,21 +338,25 @@ Clocking
      - Partition
      - Top
      - Limit
-   * - Insertion delay
-     - 250 ps from its ``core_clk`` pin
-     - 300 ps to the partition pins
+   * - Insertion delay at SS
+     - 120 to 170 ps from its ``core_clk`` pin
+     - 85 to 130 ps to the partition pins, 245 to 300 ps to its own flops
      - 640 ps
    * - Skew, SRAM clock pins included
-     - 50 ps
-     - 50 ps
+     - inside the windows above
+     - inside the windows above
      - 120 ps
 
 Every register and SRAM clock pin of both levels is clocked at about the same
-time, about 550 ps after the pin at SS. The top's tree shares its first levels
-and then splits: one branch along the south strip to the six partition clock
-pins, and branches for the top's own registers, delayed to the partitions'
-internal latency so that no top register talks to a partition 250 ps early.
-Port registers at each level stay within 34 ps of their mean arrival. The SRAM
+time, about 230 to 300 ps after the pin at SS. The top's tree shares its first
+levels and then splits: one branch along the south strip to the six partition
+clock pins, and branches for the top's own registers, delayed to the
+partitions' internal latency so that no top register talks to a partition
+early. The windows of both levels, at SS and FF and for ``ring_clk`` too, are
+derived in *Port budgets and constraints*, section "Clock latency". The plan
+first allowed 250 ps inside the partition and 300 ps to its pins; the trees
+came out at about half that (run r20), and the windows now follow them. Port
+registers at each level stay within 34 ps of their mean arrival. The SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
 register tree. ``ring_clk`` has its own tree along the north strip.
 

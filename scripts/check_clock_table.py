@@ -5,6 +5,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 INSERTION_LIMIT_PS = 640.0
@@ -58,11 +59,17 @@ def main():
     parser.add_argument("--csv", required=True, help="the whole table")
     parser.add_argument("--summary", required=True, help="the table's summary, as reStructuredText")
     parser.add_argument("--run", default="", help="the run named in the summary")
+    parser.add_argument("--fast-arrivals", help="clock arrivals of the flat timing session at FF")
+    parser.add_argument("--budgets", help="clock-latency budgets of both levels, checked for every copy")
     arguments = parser.parse_args()
 
     try:
         rows = read_arrivals(arguments.arrivals)
         ports = read_port_registers(arguments.port_registers)
+        corners = {"SS": rows}
+        if arguments.fast_arrivals:
+            corners["FF"] = read_arrivals(arguments.fast_arrivals)
+        budgets = read_budgets(arguments.budgets) if arguments.budgets else []
     except ValueError as error:
         print(f"FAIL clock_table: {error}")
         return 1
@@ -118,7 +125,8 @@ def main():
                 members = [entry[6] for entry in table if entry[0] == clock and entry[1] == level and entry[2] == group]
                 if members:
                     summary.append((clock, level, group, len(members), min(members), max(members)))
-    write_summary(arguments.summary, summary, verdicts, arguments.run)
+    budget_rows, budget_misses = check_budgets(budgets, corners, problems)
+    write_summary(arguments.summary, summary, verdicts, arguments.run, budget_rows)
 
     worst_insertion = max(insertion for _, insertion, _ in verdicts) if verdicts else None
     worst_skew = max(skew for _, _, skew in verdicts) if verdicts else None
@@ -130,12 +138,77 @@ def main():
     figure = (f"insertion at most {worst_insertion:.1f} ps (limit {INSERTION_LIMIT_PS:.0f}), "
               f"skew {worst_skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f}), "
               + ", ".join(f"{clock} {insertion:.1f}/{skew:.1f}" for clock, insertion, skew in verdicts))
-    passed = worst_insertion <= INSERTION_LIMIT_PS and worst_skew <= SKEW_LIMIT_PS
+    if budgets:
+        figure += f", clock-latency budgets {len(budget_misses)} of {len(budget_rows)} missed"
+        for miss in budget_misses:
+            print(f"clock_table budget missed: {miss}")
+    passed = worst_insertion <= INSERTION_LIMIT_PS and worst_skew <= SKEW_LIMIT_PS and not budget_misses
     print(f"{'PASS' if passed else 'FAIL'} clock_table: {figure}")
     return 0 if passed else 1
 
 
-def write_summary(path, summary, verdicts, run):
+def read_budgets(path):
+    if not Path(path).is_file():
+        raise ValueError(f"clock-latency budgets {path} are missing")
+    try:
+        entries = tomllib.loads(Path(path).read_text()).get("budget", [])
+    except tomllib.TOMLDecodeError as error:
+        raise ValueError(f"{path}: {error}")
+    if not entries:
+        raise ValueError(f"{path} holds no budget")
+    for entry in entries:
+        for key in ("pin", "partition", "top"):
+            window = entry.get(key)
+            if not (isinstance(window, list) and len(window) == 2 and window[0] <= window[1]):
+                raise ValueError(f"{path}: {entry.get('clock')} {entry.get('corner')}: {key} is no window")
+        if entry.get("clock") not in ("core_clk", "ring_clk") or entry.get("corner") not in ("SS", "FF"):
+            raise ValueError(f"{path}: unknown clock or corner in {entry}")
+    return entries
+
+
+def check_budgets(budgets, corners, problems):
+    """Each copy's clock pin, each copy's own insertion and the top's flops against their windows."""
+    rows = []
+    misses = []
+
+    def judge(clock, corner, item, window, low, high):
+        inside = window[0] <= low and high <= window[1]
+        rows.append((clock, corner, item, window, low, high, inside))
+        if not inside:
+            misses.append(f"{corner} {clock} {item}: {low:.1f} to {high:.1f} ps, budget {window[0]:.0f} to {window[1]:.0f}")
+
+    for budget in budgets:
+        clock, corner = budget["clock"], budget["corner"]
+        if corner not in corners:
+            problems.append(f"no arrivals at {corner} for the budgets of {clock}")
+            continue
+        # The budgets themselves must add up to the targets
+        latest = max(budget["pin"][1] + budget["partition"][1], budget["top"][1])
+        earliest = min(budget["pin"][0] + budget["partition"][0], budget["top"][0])
+        if latest - earliest > SKEW_LIMIT_PS or latest > INSERTION_LIMIT_PS:
+            misses.append(f"{corner} {clock}: the budgets allow {latest - earliest:.0f} ps of skew and {latest:.0f} ps of insertion")
+        arrivals = corners[corner]
+        pins = {level_of(row["pin"]): row["late"] for row in arrivals
+                if row["kind"] == "partition_pin" and row["clock"] == clock}
+        for partition in PARTITIONS:
+            sinks = [row["late"] for row in arrivals if row["clock"] == clock and level_of(row["pin"]) == partition
+                     and (row["kind"] == "sram" or (row["kind"] == "register" and not NOT_SINKS.match(row["master"])))]
+            if partition not in pins or not sinks:
+                problems.append(f"no {clock} pin or sinks of {partition} at {corner}")
+                continue
+            judge(clock, corner, f"{partition} clock pin", budget["pin"], pins[partition], pins[partition])
+            judge(clock, corner, f"{partition} own insertion", budget["partition"],
+                  min(sinks) - pins[partition], max(sinks) - pins[partition])
+        top = [row["late"] for row in arrivals if row["clock"] == clock and level_of(row["pin"]) == "top"
+               and row["kind"] == "register" and not NOT_SINKS.match(row["master"])]
+        if not top:
+            problems.append(f"no {clock} flops of the top at {corner}")
+            continue
+        judge(clock, corner, "top flops", budget["top"], min(top), max(top))
+    return rows, misses
+
+
+def write_summary(path, summary, verdicts, run, budget_rows=()):
     lines = [
         ".. Written by scripts/check_clock_table.py",
         "",
@@ -153,6 +226,14 @@ def write_summary(path, summary, verdicts, run):
               "   * - Clock", "     - Insertion, latest sink", "     - Skew, both levels"]
     for clock, insertion, skew in verdicts:
         lines += [f"   * - {clock}", f"     - {insertion:.1f}", f"     - {skew:.1f}"]
+    if budget_rows:
+        lines += ["", "Clock-latency budgets against the arrivals, late, in ps.", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - Clock", "     - Corner", "     - Where", "     - Budget", "     - Measured", "     - Met"]
+        for clock, corner, item, window, low, high, inside in budget_rows:
+            measured = f"{low:.1f}" if low == high else f"{low:.1f} to {high:.1f}"
+            lines += [f"   * - {clock}", f"     - {corner}", f"     - {item}",
+                      f"     - {window[0]:.0f} to {window[1]:.0f}", f"     - {measured}", f"     - {'yes' if inside else 'no'}"]
     Path(path).write_text("\n".join(lines) + "\n")
 
 

@@ -25,7 +25,7 @@ CHECK_SPEF_ted_top ?= $(TOP)/route.spef
 CHECK_SIGNOFF_OUT ?= $(BUILD)/signoff
 
 CHECK_NETLISTS = $(CHECKS)/ted_partition.v $(CHECKS)/ted_top.v
-CHECK_NAMES = flat-timing clock-table hold-buffers slvt-cells ir-drop-sum scan-shift xprop
+CHECK_NAMES = flat-timing clock-table clock-latency hold-buffers slvt-cells ir-drop-sum scan-shift xprop
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES)))
 
@@ -79,6 +79,22 @@ check-clock-table: $(CHECKS)/flat_timing.log $(CHECKS)/port_registers.txt
 $(CHECKS)/port_registers.txt: $(CHECK_NETLISTS) scripts/port_registers.py
 	python3 scripts/port_registers.py --partition-netlist $(CHECKS)/ted_partition.v --top-netlist $(CHECKS)/ted_top.v \
 	  $(CHECK_CELL_LEFS) --out $@
+
+# Every copy against the clock-latency budgets, at SS and FF
+check-clock-latency: $(CHECKS)/flat_timing.log $(CHECKS)/port_registers.txt
+	python3 scripts/check_clock_table.py --arrivals $(CHECKS)/flat/clocks_SS.tsv --fast-arrivals $(CHECKS)/flat/clocks_FF.tsv \
+	  --budgets constraints/clock_latency.toml --port-registers $(CHECKS)/port_registers.txt \
+	  --csv $(CHECKS)/clock_latency.csv --summary $(CHECKS)/clock_latency.rst
+
+# One copy's clock pin delivered 40 ps past its window
+check-clock-latency-bad:
+	@mkdir -p $(CHECKS)/bad
+	! python3 scripts/check_clock_table.py --arrivals tests/cases/clock_latency/clocks_SS.tsv \
+	  --fast-arrivals tests/cases/clock_latency/clocks_FF.tsv --budgets constraints/clock_latency.toml \
+	  --port-registers tests/cases/clock_latency/port_registers.txt \
+	  --csv $(CHECKS)/bad/clock_latency.csv --summary $(CHECKS)/bad/clock_latency.rst > $(CHECKS)/bad/clock_latency.log 2>&1
+	grep -E '^clock_table budget missed: SS core_clk u_partition_3 clock pin' $(CHECKS)/bad/clock_latency.log
+	grep -E '^FAIL clock_table: .*clock-latency budgets 1 of [0-9]+ missed' $(CHECKS)/bad/clock_latency.log
 
 check-clock-table-bad:
 	@mkdir -p $(CHECKS)/bad

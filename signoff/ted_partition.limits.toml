@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 62.208 x 125.820 um, from 64% utilization of the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 7827.1

@@ -61,3 +61,8 @@ max = 45
 [[goal]]
 figure = "bench_correction_interval_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 461.328 x 154.170 um, six partitions at 64% utilization, 12 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 71123.0
