@@ -21,22 +21,22 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Coefficients from the top's south-strip registers
-set_input_delay {*}$core -max 250 [get_ports coef_*]
-set_input_delay {*}$core -min -40 [get_ports coef_*]
+set_input_delay {*}$core -max 360 [get_ports coef_*]
+set_input_delay {*}$core -min 20 [get_ports coef_*]
 
 # Correlations to the top's capture registers
-set_output_delay {*}$core -max 300 [get_ports corr_*]
+set_output_delay {*}$core -max 240 [get_ports corr_*]
 set_output_delay {*}$core -min -60 [get_ports corr_*]
 
 # Resets from the top's reset registers
-set_input_delay {*}$core -max 400 [get_ports core_rst_n]
-set_input_delay {*}$core -min -40 [get_ports core_rst_n]
+set_input_delay {*}$core -max 340 [get_ports core_rst_n]
+set_input_delay {*}$core -min 20 [get_ports core_rst_n]
 set_input_delay {*}$ring -max 3200 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min -100 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 30 [get_ports ring_rst_n]
 
 # Register ring
 set_input_delay {*}$ring -max 3200 [get_ports ring_in_*]
-set_input_delay {*}$ring -min -100 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 100 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 3200 [get_ports ring_out_*]
 set_output_delay {*}$ring -min -100 [get_ports ring_out_*]
 

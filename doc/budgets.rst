@@ -123,31 +123,41 @@ Partition
      - Max (ps)
      - Min (ps)
      - Source or destination at the top
-   * - ``bin_*``
+   * - ``bin_data``
+     - ``core_clk``
+     - 380 (``shift`` 3310)
+     - -20
+     - the top's pins, unregistered, right below the partition
+   * - ``bin_valid``, ``bin_start``
      - ``core_clk``
      - 460 (``shift`` 3390)
      - 0
-     - the top's pins, unregistered
+     - the top's pins, unregistered, fanned out to all six partitions
    * - ``coef_*``
      - ``core_clk``
-     - 250
-     - -40
+     - 360
+     - 20
      - the south strip's second coefficient register
    * - ``core_rst_n``
      - ``core_clk``
-     - 400
-     - -40
+     - 340
+     - 20
      - the top's core reset register
    * - ``corr_*`` (out, 10 fF)
      - ``core_clk``
-     - 300
+     - 240
      - -60
      - the pair adders in the north strip
-   * - ``ring_in_*``, ``ring_rst_n``
+   * - ``ring_in_*``
      - ``ring_clk``
      - 3200
-     - -100
-     - the previous ring node, the top's ring reset register
+     - 100
+     - the previous ring node
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 3200
+     - 30
+     - the top's ring reset register
    * - ``ring_out_*`` (out, 5 fF)
      - ``ring_clk``
      - 3200
@@ -156,7 +166,7 @@ Partition
    * - ``scan_in``
      - chain's clock
      - 5500 (``shift``)
-     - -40, chain 8 -100
+     - 80
      - the previous partition's lockup latch, or the top's south strip
    * - ``scan_out`` (out, 5 fF)
      - chain's clock
@@ -165,8 +175,8 @@ Partition
      - the next partition, or the top's north strip
    * - ``scan_en``
      - ``core_clk``
-     - 3600 (``shift``)
-     - 0
+     - 3740 (``shift``)
+     - 80
      - the top's west pin
    * - ``partition_index``
      -
@@ -175,54 +185,71 @@ Partition
      - tied at the top
 
 A negative minimum means that the data may change that long before the mean
-clock arrival, so the partition holds it.
+clock arrival, so the partition holds it. A positive one means that the top
+holds it at least that long, and the partition need not.
 
-How the figures are derived
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+First estimates
+^^^^^^^^^^^^^^^
 
-*Bins.* ``bin_valid`` and ``bin_start`` fan out unregistered from the centre of
-the south edge to all six partitions, about 230 um to the outer ones. We
-estimated a repeated route of that length on M4 and M5 at 150 to 210 ps at SS,
-by timing chains of BUFx8 or BUFx12f cells from the SS Liberty with the
-platform's layer resistance and capacitance (no layout, so the top's flat
-timing replaces the figure). We allow 190 ps, so the budget is the top's 270 ps
-plus 190 ps, or 460 ps. That leaves 198 ps for the input buffer, the route to
-the input registers and their setup, where about 100 ps is needed. ``bin_data``
-of each partition enters right below it and has far more room, but shares the
-budget. In ``shift`` the top's pin budget is 3200 ps, which gives 3390 ps.
+The first budgets were estimated before any layout, and flat timing of the
+routed design has since replaced them (next section). We estimated a repeated
+route of 230 um on M4 and M5 at 150 to 210 ps at SS, by timing chains of
+BUFx8 or BUFx12f cells from the SS Liberty with the platform's layer
+resistance and capacitance, and gave every bin input the top's 270 ps plus
+190 ps. The coefficients got 60 ps of clock-to-output, 150 ps of wire and
+40 ps of register window (250 ps), the correlations what a 26-bit pair adder
+and 50 ps of wire leave of the period (300 ps), and the core reset 400 ps for
+up to 460 um of wire. The minimums were set from 5% OCV on about 550 ps of
+clock latency that the two levels do not share, which the clock plan then
+expected, so that the hold buffers for paths between the levels would sit
+inside the partition: -40 ps on coefficients, resets and the first scan
+inputs, -60 ps on correlations and -100 ps on every ring and scan pin between
+copies. The ring clock at 8 ns has room to spare, so its ports keep the
+specification's 3.2 ns. Every chain ends in a lockup latch, which passes its
+bit on the falling edge, so at the 10 ns shift clock the next partition sees
+it about 5 ns after the rising edge, rounded up to 5500 ps, and the outgoing
+budget is the rest of the period, 4500 ps.
 
-*Coefficients.* They leave the second register of their half of the south
-strip, which the clock plan clocks at the partitions' register arrival. We
-allow 60 ps of clock-to-output, 150 ps of wire to the farthest of the three
-partitions of the half and 40 ps for the port register window, 250 ps in all.
-For hold, the two clock branches split near the pin, and 5% OCV on about
-550 ps of uncommon latency costs up to 55 ps at SS. With about 20 ps of the
-fastest clock-to-output, data can change 35 ps before the mean, and the
-partition's minimum of -40 ps keeps those hold buffers inside the partition.
-Each partition's core reset leaves a top register of its own, which may
-stand anywhere between the synchronizer at the west edge and the partition,
-so we allow for up to 460 um of wire and a maximum of 400 ps.
+Rebuilt from flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-*Correlations.* ``corr_*`` feed the pair adders just north of the partitions.
-About 50 ps of wire, a 26-bit adder (about 200 ps at SS) and the register's
-setup leave the partition 300 ps at its pins. For hold, the top's register
-needs the data held for the 55 ps of OCV and its own hold time, less its
-shortest wire, about 60 ps after the mean. The minimum of -60 ps puts the
-hold buffers of all 1,260 correlation bits inside the partitions.
+*Partition budgets against flat timing* (``doc/budgets_measured.rst``,
+written by ``make budget-table``) measures, at the worst of the six copies,
+what the top actually takes of each budget, counted from the same mean
+register clock arrival. The margin is the budget less that figure for a
+maximum and the figure less the budget for a minimum, and equals the change
+in slack between the partition's own timing against the budget and flat
+timing. We rebuild a budget when its margin falls outside this rule:
 
-*Ring and resets on ``ring_clk``.* The ring clock at 8 ns has room to spare,
-so its ports keep the specification's 3.2 ns. The ring clock has its own tree
-along the north strip, which is not balanced against neighbouring partitions,
-so every ring pin is held 100 ps either side.
+* A maximum keeps at least 30 ps for the top, and a minimum at least 15 ps.
+  30 ps covers the 19 ps spread of the six copies' mean ``core_clk`` arrival
+  at SS, should the top's tree be balanced again, and the 7 ps of OCV on the
+  top's clock to each copy that counting from the mean leaves out. 15 ps
+  covers the 13 ps spread at FF and a few ps of OCV.
+* On functional ``core_clk`` ports a maximum keeps at most 60 ps, about 10%
+  of the period, since beyond that the budget takes setup time from the
+  partition for nothing. A minimum anywhere keeps at most 40 ps, since hold
+  does not scale with the period and every extra ps costs the partition hold
+  buffers.
+* The maximums on ``ring_clk`` (8 ns) and in ``shift`` (10 ns) have only the
+  lower bound. The partition's own paths behind them keep nanoseconds of
+  slack, so a wide budget costs it nothing.
+* A pair between copies (``ring_out`` to ``ring_in``, ``scan_out`` to
+  ``scan_in``) is moved one side at a time, since each input's figure holds
+  the previous copy's output hold buffers. We relax the inputs and keep the
+  outputs' -100 ps.
 
-*Scan.* Every chain ends in a lockup latch, which passes its bit on the
-falling edge. At the 10 ns shift clock the next partition therefore sees the
-bit about 5 ns after the rising edge, plus the latch and the 12 um channel,
-which we round up to 5500 ps. The outgoing budget is the rest of the period,
-4500 ps. The first partition's chains start at a top register on the rising
-edge, which sets the -40 ps minimum as for the coefficients. ``scan_en``
-crosses up to 460 um of the top from the west pin, which we allow 400 ps on
-top of the tester's 3200 ps.
+Run r20 found three budgets that the flat design misses: ``coef_*`` by 70 ps
+(the south-strip register is clocked about 37 ps after copy 0's mean, and the
+route takes three repeaters, about 170 ps), ``scan_en`` in ``shift`` by 90 ps
+(the route from the west pin is about 490 ps, not 400) and the ``bin_data``
+minimum by 2 ps. It also found that the first estimates kept far more than
+the top used on ``bin_data``, ``core_rst_n`` and ``corr_*`` maximums, and on
+most minimums, where the -40 ps on ``coef_*`` cost each copy 615 hold
+buffers. ``bin_data`` now has a budget of its own, apart from ``bin_valid``
+and ``bin_start``, whose 460 ps the flat design met with 33 ps to spare.
+
+.. include:: budgets_rebuilt.rst
 
 Clock latency
 -------------
@@ -336,7 +363,13 @@ Exceptions
 The false paths from ``scan_in`` to the chains' first flops lie inside one
 clock. They rest on the scan flop's own function: with its scan enable held at
 0 by case analysis, the flop's next state is its D input, and the scan data pin
-is never captured. The ``shift`` mode times the same paths.
+is never captured. The ``shift`` mode times the same paths. The same argument
+covers the top's false paths to ``scan_out`` and through the partitions'
+``scan_out`` pins: each of those pins is driven by a chain's lockup latch and
+reaches only the scan output port or the scan data pin of the next chain's
+first flop, so with ``scan_en`` at 0 no flop captures it. The scan shift
+simulation (``make check-scan-shift``) shows the other half, that with
+``scan_en`` at 1 each chain shifts through these pins, which ``shift`` times.
 
 The crossing bounds start at registers alone. A port that reaches both
 domains, such as ``scan_en`` in ``shift``, is timed against ``core_clk``, and

@@ -7,11 +7,12 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 source flow/$design/setup.tcl
+set ::route_repair_options {}
 hook route
 
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup {*}$::route_repair_options
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
@@ -26,8 +27,16 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 filler_placement $fill_cells
 save_stage route
 
+# Via resistance in ohms, the platform's values for timing estimates. The
+# technology LEF gives the cut layers none, and extraction reads them from
+# the database, so without this every via would be a short. V9 takes V8's.
+set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Saved before extraction, which drops the router's patches
 proc extract_stage {} {
+  dict for {layer ohms} $::via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/route.spef
   read_parasitics $::build_dir/route.spef

@@ -38,6 +38,34 @@ def corner_libraries(corner, folder):
     return libraries
 
 
+def flat_environment(arguments, corner):
+    """Both levels' netlists and the corner's parasitics, for scripts/flat_design.tcl."""
+    return {
+        "PARTITION_NETLIST": arguments.partition_netlist,
+        "TOP_NETLIST": arguments.top_netlist,
+        "PARTITION_SPEF": arguments.partition_spef.replace("CORNER", corner),
+        "TOP_SPEF": arguments.top_spef.replace("CORNER", corner),
+    }
+
+
+def run_sta(session, environment, log, tsv, timeout, name):
+    """One timing session; returns what went wrong, or None."""
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(["sta", "-no_splash", "-exit", str(session)], env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return f"{name}: ran past {timeout} s"
+    # A parasitics file that does not fit the netlist gives warnings only
+    errors = [line for line in Path(log).read_text().splitlines()
+              if line.startswith("Error") or (line.startswith("Warning") and ".spef" in line)]
+    if result.returncode != 0 or errors:
+        return f"{name}: sta exited {result.returncode}: {' '.join(errors[:2])} (log {log})"
+    if not Path(tsv).is_file():
+        return f"{name}: no results (log {log})"
+    return None
+
+
 def run_session(mode, corner, arguments, out):
     tsv = out / f"{mode}_{corner}.tsv"
     log = out / f"{mode}_{corner}.log"
@@ -47,32 +75,16 @@ def run_session(mode, corner, arguments, out):
     except FileNotFoundError as error:
         return f"{mode} {corner}: {error}"
     environment = dict(os.environ)
+    environment.update(flat_environment(arguments, corner))
     environment.update({
         "LIB_FILES": " ".join(str(path) for path in libraries),
-        "PARTITION_NETLIST": arguments.partition_netlist,
-        "TOP_NETLIST": arguments.top_netlist,
-        "PARTITION_SPEF": arguments.partition_spef.replace("CORNER", corner),
-        "TOP_SPEF": arguments.top_spef.replace("CORNER", corner),
         "SDC_FILE": arguments.sdc.replace("MODE", mode),
         "OUT_FILE": str(tsv),
     })
     if mode == "func":
         environment["CLOCK_FILE"] = str(out / f"clocks_{corner}.tsv")
         Path(environment["CLOCK_FILE"]).unlink(missing_ok=True)
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(["sta", "-no_splash", "-exit", str(SESSION)], env=environment,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        return f"{mode} {corner}: ran past {arguments.timeout} s"
-    # A parasitics file that does not fit the netlist gives warnings only
-    errors = [line for line in log.read_text().splitlines()
-              if line.startswith("Error") or (line.startswith("Warning") and ".spef" in line)]
-    if result.returncode != 0 or errors:
-        return f"{mode} {corner}: sta exited {result.returncode}: {' '.join(errors[:2])} (log {log})"
-    if not tsv.is_file():
-        return f"{mode} {corner}: no results (log {log})"
-    return None
+    return run_sta(SESSION, environment, log, tsv, arguments.timeout, f"{mode} {corner}")
 
 
 def read_results(path):

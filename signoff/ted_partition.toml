@@ -21,35 +21,55 @@ sdc = ["constraints/ted_partition_shift.sdc"]
 
 # Port budgets, derived in "Port budgets and constraints"
 [[timing.port]]
-name = "bin_*"
+name = "bin_data*"
+modes = ["func"]
+input_ns = [-0.020, 0.380]
+
+[[timing.port]]
+name = "bin_data*"
+modes = ["shift"]
+input_ns = [-0.020, 3.310]
+
+[[timing.port]]
+name = "bin_valid"
 modes = ["func"]
 input_ns = [0.0, 0.460]
 
 [[timing.port]]
-name = "bin_*"
+name = "bin_start"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "bin_valid"
+modes = ["shift"]
+input_ns = [0.0, 3.390]
+
+[[timing.port]]
+name = "bin_start"
 modes = ["shift"]
 input_ns = [0.0, 3.390]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [-0.040, 0.250]
+input_ns = [0.020, 0.360]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [-0.040, 0.400]
+input_ns = [0.020, 0.340]
 
 [[timing.port]]
 name = "corr_*"
-output_ns = [-0.060, 0.300]
+output_ns = [-0.060, 0.240]
 load_ff = 10.0
 
 [[timing.port]]
 name = "ring_rst_n"
-input_ns = [-0.100, 3.2]
+input_ns = [0.030, 3.2]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [-0.100, 3.2]
+input_ns = [0.100, 3.2]
 
 [[timing.port]]
 name = "ring_out_*"
@@ -58,7 +78,7 @@ output_ns = [-0.100, 3.2]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.040, 5.5]
+input_ns = [0.080, 5.5]
 
 [[timing.port]]
 name = "scan_out*"
@@ -68,7 +88,7 @@ output_ns = [-0.100, 4.5]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 3.6]
+input_ns = [0.080, 3.74]
 
 [[timing.port]]
 name = "*"
@@ -111,3 +131,8 @@ reason = "a strap tied to a constant at the top"
 [[retimed]]
 registers = ["g_lane*.u_lane.u_lower_jones.*", "g_lane*.u_lane.u_upper_jones.*"]
 reason = "synthesis names the Jones stages' two-dimensional arrays by their packed dimensions, so their registers find no partner by name; the equivalence checker proves the routed netlist equal to the RTL (make equivalence)"
+
+# Hand-off views, written by make handoff from the routed partition and committed in views/
+[[rebuilt]]
+committed = "views/ted_partition_*.sdc"
+built = "build/handoff/ted_partition/ted_partition_*.sdc"

@@ -5,7 +5,9 @@
 remove_fillers
 set eco_before [layout_signature]
 global_route -start_incremental
-repair_timing -setup
+# Ends within 20 ps of a miss on the extracted layout are repaired too, since
+# extraction moves the combiner, determinant and phase paths by a few ps
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
