@@ -192,8 +192,9 @@ A block is 12 consecutive pin cycles with ``bin_valid`` high, the first of them
 with ``bin_start`` high. Rows 0 to 5 carry the lower band edge and rows 6 to 11
 the upper. Bin *k* of row *r* is bin 24r+k of its edge, and its partner is bin
 *k* of row r+6. Blocks may follow each other with no gap or with any gap.
-``bin_valid`` without a block in progress is ignored. Shorter blocks, a
-``bin_start`` inside a block, and a gap inside a block are outside the protocol:
+``bin_valid`` without a block in progress is ignored, and so is ``bin_start``
+without ``bin_valid``. Shorter blocks, a ``bin_start`` inside a block, and a
+gap inside a block are outside the protocol:
 the outputs for that block and the next one are then undefined, and the
 detector is back in step from the next block whose ``bin_start`` comes at least
 24 cycles after the last ``bin_start``.
@@ -343,6 +344,13 @@ the write met a reload already in flight. The RO registers are
 snapshots that the core domain takes on request, so a value read back is never
 a mix of two samples; it can be a few ring cycles old.
 
+More exactly, a read returns the status word as the core domain held it
+between 3 and 10 ring cycles before the edge at which the node sends the read's
+low byte on. For a header presented at ``ring_in`` in ring cycle *h* that is
+edge h+2 at the top's node and edge h+3+p at partition *p*. The core domain
+takes a snapshot about every six ring cycles, and the lower bound comes from the
+synchronizer that brings its acknowledge back to the ring side.
+
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
 
@@ -366,6 +374,11 @@ Where requests meet
        follows by the reload after the ring reset ends.
    * - A frame while the ring domain is in reset
      - Dropped. Nodes in reset send zero bytes with the frame bit low.
+   * - A frame in flight when ``ring_rst_n`` falls in ring cycle *A*
+     - Bytes that leave ``ring_out`` up to ring cycle A+1 are unchanged. From
+       cycle A+2 ``ring_out`` carries zero bytes with the frame bit low, so a
+       frame whose header has left loses the rest of its bytes, and one whose
+       header has not is lost whole.
    * - A read of a snapshot while the core domain is in reset
      - Returns the last snapshot taken before the reset. The core side takes
        no snapshot while it is in reset, and its side of the snapshot
@@ -391,7 +404,11 @@ Likewise let R be the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is seen high. A frame whose header is presented in the ring
 cycle ending at edge R+3 or later is accepted by every node. A ring reset
 returns the RW registers to their reset values and clears the snapshots; the
-core domain carries on, and takes the reset values by the reload.
+core domain carries on, and takes the reset values by the reload. A snapshot
+register reads 0 until the first snapshot after the reset: a read whose low
+byte the node sends at edge R+6 or earlier (the top's node) or R+7 or earlier
+(a partition) returns 0, and later reads follow the rule of the register ring
+section.
 
 Scan
 ----
@@ -402,3 +419,12 @@ low. With ``scan_en`` high every chain shifts one bit per clock from
 ``scan_in[i]`` to ``scan_out[i]``. The chains run from the west edge through
 the top's south-strip registers, partitions 0 to 5, and the top's north-strip
 registers, back to the west edge. Chain lengths are in the layout records.
+
+With both resets high, ``test_mode`` changes nothing but the SRAM enables, so
+their effect can be seen in functional operation too. A row presented in pin
+cycle *t* is written into the bin store at edge t+2 (the plan's latency table).
+If ``test_mode`` is high in pin cycle t+1 the word is not written, and the
+block reads back what it held before, which is the same row of the block two
+before it (the plan's double buffer). While a block is read, in pin cycles T+7
+to T+20 of a block whose ``bin_start`` is in cycle *T*, ``test_mode`` must be
+low, since the read data is then unknown.

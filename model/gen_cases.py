@@ -8,9 +8,10 @@ from pathlib import Path
 
 from ted_model import (
     CORE_PERIOD_NS, CORRECTION_LATEST, CTRL, ERROR, FLOOR, GAIN, INTEG, PAIRS, PARTITION_STATUS,
-    PARTITIONS, REGISTER_SETTLE_RING_CYCLES, RESYNC_CYCLES, RING_PASS_CYCLES, RING_PERIOD_NS, ROWS,
+    PARTITIONS, REGISTER_SETTLE_RING_CYCLES, RESYNC_CYCLES, RING_PASS_CYCLES, RING_PERIOD_NS,
+    RELOAD_LATEST_RING_CYCLES, RING_RESET_CUT_CYCLES, ROWS,
     SNAPSHOT_SETTLE_RING_CYCLES, STATUS, TOP_NODE, CoreCycle, RingCycle, TedModel, core_time,
-    encode_group, ring_time,
+    encode_group, node_position, ring_time,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -27,6 +28,7 @@ FRAME_CYCLES = 3
 READ_FILLER = 0xA55A
 NOBODY = 7
 STRAY_ROWS = 15
+SWITCH_SPACING = 17
 
 
 # Line conversions
@@ -314,11 +316,24 @@ def run_workload():
     for index in range(blocks):
         stimulus.block(settled + ROWS * index, drift(index))
 
+    # status reads of every node under traffic, whose counts the bench times. A round
+    # takes 23 ring cycles, so that in six rounds each node's reads fall at every phase
+    # of the six-cycle snapshot handshake.
+    line = ring_line_after(settled + 3 * ROWS)
+    for _ in range(6):
+        for node, spacing in zip((TOP_NODE,) + tuple(range(PARTITIONS)), (3, 3, 3, 3, 3, 4, 4)):
+            stimulus.read(line, node, STATUS if node == TOP_NODE else PARTITION_STATUS)
+            line += spacing
+
     # readback under traffic
-    line = ring_line_after(settled + 600)
     for node, register in ((TOP_NODE, GAIN), (TOP_NODE, STATUS), (0, PARTITION_STATUS),
                            (5, PARTITION_STATUS), (TOP_NODE, CTRL)):
         line = stimulus.read(line, node, register)
+
+    # block counts past bit 7 once settled
+    line = ring_line_after(stimulus.last_row11 + CORRECTION_LATEST) + SNAPSHOT_SETTLE_RING_CYCLES
+    for node in (TOP_NODE,) + tuple(range(PARTITIONS)):
+        line = stimulus.read(line, node, STATUS if node == TOP_NODE else PARTITION_STATUS)
     stimulus.finish()
     return stimulus
 
@@ -363,7 +378,7 @@ def run_core_reset(seed, writes, reset_row, pair_before, pair_first):
     return stimulus
 
 
-def run_ring_reset(seed, writes):
+def run_ring_reset(seed, writes, first_read):
     stimulus, settled = start_run(seed, writes)
     stimulus.stray_rows(FIRST_BLOCK)
     assertion = ring_line_after(settled + ROWS * 6 + 5)
@@ -371,13 +386,17 @@ def run_ring_reset(seed, writes):
     first_frame = release + 3
     stimulus.ring_reset(assertion, 3)
 
+    # a frame to nobody whose first data byte would leave ring_out in the cycle of the cut
+    stimulus.frame(assertion + RING_RESET_CUT_CYCLES - RING_PASS_CYCLES - 1, 0x80 | NOBODY << 4, 0x5AA5)
+
     # traffic through the reset until the reset values are certain in the core
     start = settled
     while start < settled_cycle(first_frame) + 2 * ROWS:
         start = stimulus.block(start, drift(start / ROWS, base=0.07))
 
-    # first accepted ring cycle, then readback
-    line = stimulus.write(first_frame, 5, CTRL, 0xA501)
+    # first accepted ring cycle, a snapshot read before the first snapshot, then readback
+    line = stimulus.read(first_frame, first_read, PARTITION_STATUS)
+    line = stimulus.write(line, 5, CTRL, 0xA501)
     for node, register in ((5, CTRL), (TOP_NODE, GAIN), (TOP_NODE, FLOOR), (TOP_NODE, CTRL)):
         line = stimulus.read(line, node, register)
 
@@ -566,6 +585,17 @@ def run_pause():
     start = stimulus.block(start + 100, 0.04)
     stimulus.stray_rows(start + 100 - STRAY_ROWS)
     start = stimulus.block(start + 100, 0.04)
+    start = stimulus.block(start, 0.04)
+
+    # rows 0 to 2 of the third block kept out of the bin store by test_mode, so that
+    # the block reads those of the first, and a bin_start without bin_valid between
+    # the first two, which must be ignored
+    start = stimulus.block(start + 2 * ROWS, 0.04)
+    stimulus.core_at(start + ROWS).bin_start = 1
+    start = stimulus.block(start + 2 * ROWS, 0.04)
+    start += 2 * ROWS
+    for cycle in range(start + 1, start + 4):
+        stimulus.core_at(cycle).test_mode = 1
     stimulus.block(start, 0.04)
     stimulus.finish()
     return stimulus
@@ -591,6 +621,19 @@ def run_include():
             start = stimulus.block(start, zero=True)
         for _ in range(6):
             start = stimulus.block(start, 0.05)
+
+    # partition 5 switched in mid-traffic, each write clear of the reload before it. Zero
+    # bins flow while the reload may land, and signal from the last cycle that it can take.
+    line = ring_line_after(start + CORRECTION_LATEST)
+    switches = []
+    for value in (0x0000, 0x0001, 0x0000, 0x0001, 0x0000, 0x0001):
+        stimulus.write(line, 5, CTRL, value)
+        landed = core_cycle_after(line + FRAME_CYCLES + node_position(5) + RELOAD_LATEST_RING_CYCLES)
+        switches.append((core_cycle_after(line) - ROWS - CORRECTION_LATEST, landed))
+        line += SWITCH_SPACING
+    while start < settled_cycle(line):
+        zero = any(first <= start < landed for first, landed in switches)
+        start = stimulus.block(start, 0.05, zero=zero)
     stimulus.stream(FIRST_COEFFICIENT, start)
     stimulus.finish()
     return stimulus
@@ -603,9 +646,9 @@ RUNS = {
     "core_reset_even": lambda: run_core_reset(
         203, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602)], 9, 30, 2),
     "ring_reset_odd": lambda: run_ring_reset(
-        302, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602), (TOP_NODE, FLOOR, 0x0010)]),
+        302, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602), (TOP_NODE, FLOOR, 0x0010)], 1),
     "ring_reset_even": lambda: run_ring_reset(
-        303, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602)]),
+        303, [(TOP_NODE, CTRL, 0x0001), (TOP_NODE, GAIN, 0x0602)], 2),
     "short_core_reset": run_short_core_reset,
     "coef_update": run_coef_update,
     "ring_access": run_ring_access,
@@ -619,7 +662,8 @@ RUNS = {
 # Files
 
 def core_word(line):
-    word = line.reset_n << 873 | line.bin_valid << 872 | line.bin_start << 871 | line.coef_valid << 870
+    word = line.test_mode << 874 | line.reset_n << 873 | line.bin_valid << 872 | line.bin_start << 871
+    word |= line.coef_valid << 870
     return word | line.coef_group << 864 | line.coef_data << 768 | line.bin_data
 
 

@@ -52,6 +52,21 @@ SHADOW_LATEST = 10
 RING_PASS_CYCLES = 8
 INTEGRATOR_LIMIT = 64
 
+# A reload lands at most two ring cycles after the high byte of its write passes
+# the node, unless it meets a reload still in flight, which a node can have for
+# up to RELOAD_BUSY_RING_CYCLES after a write or the end of a reset.
+RELOAD_LATEST_RING_CYCLES = 2
+RELOAD_BUSY_RING_CYCLES = 12
+
+# Ring cycles after ring_rst_n falls at which ring_out carries zero
+RING_RESET_CUT_CYCLES = 2
+
+# A row reaches the bin store at the end of the second cycle after its pin cycle,
+# and the block's reads take the pin cycles READ_FIRST to READ_LAST after its start.
+STORE_DELAY = 2
+READ_FIRST = 7
+READ_LAST = 20
+
 
 # Fixed-point helpers
 
@@ -218,6 +233,7 @@ def loop_filter(integrator, error, qualified, enable, kp_shift, ki_shift):
 
 @dataclass
 class CoreCycle:
+    test_mode: int = 0
     reset_n: int = 1
     bin_valid: int = 0
     bin_start: int = 0
@@ -370,7 +386,7 @@ class TedModel:
         blocks = self.find_blocks()
         self.status_timelines()
         corrections, traces = self.block_pass(blocks)
-        results = [self.frame_result(frame) for frame in frames]
+        results = [self.frame_result(frame) for frame in frames if frame["kind"] != "lost"]
         return Result(corrections, results, traces)
 
     # Ring frames, master copies and core copies
@@ -379,6 +395,7 @@ class TedModel:
         self.masters = {}
         self.history = {}
         self.copies = {}
+        self.reload_started = {}
         for node in range(PARTITIONS + 1):
             for register, value in rw_registers(node).items():
                 self.masters[node, register] = value
@@ -400,6 +417,8 @@ class TedModel:
 
     def ring_reset(self, assertion, release):
         settle = ring_time(release + FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES)
+        for node in range(PARTITIONS + 1):
+            self.reload_started[node] = release
         for (node, register), timeline in self.copies.items():
             value = rw_registers(node)[register]
             self.masters[node, register] = value
@@ -410,10 +429,10 @@ class TedModel:
         assertion, release = latest_interval(self.ring_resets, line)
         if line < release + FRAME_ACCEPT_OFFSET:
             raise ValueError(f"ring frame at line {line} before the first accepted cycle")
+        header = self.ring[line].data
         for later, _ in self.ring_resets:
             if line < later <= line + 3 + RING_PASS_CYCLES:
-                raise ValueError(f"ring frame at line {line} is in flight at a ring reset")
-        header = self.ring[line].data
+                return self.cut_frame(line, header, later)
         body = []
         for offset in (1, 2):
             index = line + offset
@@ -444,12 +463,35 @@ class TedModel:
             frame["value"] = 0
         return frame
 
+    def cut_frame(self, line, header, assertion):
+        """A frame to nobody in flight at a ring reset: bytes that would leave ring_out from the cut on are zero."""
+        if (header >> 4) & 7 != 7:
+            raise ValueError(f"ring frame at line {line} is in flight at a ring reset and addresses a node")
+        cut = assertion + RING_RESET_CUT_CYCLES
+        if line + RING_PASS_CYCLES >= cut:
+            return {"line": line, "header": header, "kind": "lost"}
+        value = 0
+        for offset in (1, 2):
+            if line + offset < len(self.ring) and not self.ring[line + offset].frame \
+                    and line + offset + RING_PASS_CYCLES < cut:
+                value |= self.ring[line + offset].data << (8 * (offset - 1))
+        return {"line": line, "header": header, "kind": "pass", "value": value}
+
     def write_master(self, node, register, value, line):
         written = ring_time(line + 3 + node_position(node))
         self.masters[node, register] = value
         self.history[node, register].append((written, value))
         earliest = ring_time(line)
         latest = ring_time(line + 3 + REGISTER_SETTLE_RING_CYCLES)
+
+        # a write to an idle node lands within two ring cycles of its high byte
+        busy = line - self.reload_started.get(node, -math.inf) < RELOAD_BUSY_RING_CYCLES
+        for assertion, release in self.core_resets:
+            if core_time(assertion) <= ring_time(line) <= core_time(release) + ring_time(RELOAD_BUSY_RING_CYCLES):
+                busy = True
+        if not busy:
+            latest = ring_time(line + 3 + node_position(node) + RELOAD_LATEST_RING_CYCLES)
+        self.reload_started[node] = line
 
         # a core in reset takes the write only by the reload after its release
         for assertion, release in self.core_resets:
@@ -595,12 +637,51 @@ class TedModel:
 
     # Loop
 
+    def test_mode_rows(self, blocks):
+        """Rows that each block reads back, where test_mode kept rows out of the bin store.
+
+        A row whose write falls in a cycle with test_mode high leaves its word as it was,
+        which holds the same row of the block two before in the same half.
+        """
+        high = {cycle for cycle, line in enumerate(self.core) if line.test_mode}
+        if not high:
+            return {}
+        reads = set()
+        for start, _, _ in blocks:
+            reads |= set(range(start + READ_FIRST, start + READ_LAST + 1))
+        if high & reads:
+            raise ValueError(f"test_mode high in a cycle in which a block is read, {sorted(high & reads)[0]}")
+        for assertion, release in self.core_resets:
+            if any(assertion - 1 <= cycle <= release + BLOCK_ACCEPT_OFFSET for cycle in high):
+                raise ValueError("test_mode high near a core reset")
+        store = {}
+        rows_read = {}
+        epoch = None
+        for start, assertion, cut in blocks:
+            if epoch != assertion:
+                epoch = assertion
+                half = 0
+                store = {}
+            rows = []
+            for row in range(ROWS):
+                data = self.core[start + row].bin_data
+                if start + row + STORE_DELAY - 1 in high:
+                    if (half, row) not in store:
+                        raise ValueError(f"block at {start} reads row {row}, which no earlier block wrote")
+                    data = store[half, row]
+                store[half, row] = data
+                rows.append(data)
+            rows_read[start] = rows
+            half ^= 1
+        return rows_read
+
     def block_pass(self, blocks):
         tables = self.empty_tables()
         event_index = 0
         epoch = None
         corrections = []
         traces = []
+        rows_read = self.test_mode_rows(blocks)
         for start, assertion, cut in blocks:
             optional = cut is not None
             row11 = start + ROWS - 1
@@ -622,7 +703,7 @@ class TedModel:
                 self.apply_table_event(tables, self.table_events[event_index])
                 event_index += 1
             full = [all(slot is not None for slot in table) for table in tables]
-            block_rows = [self.core[start + row].bin_data for row in range(ROWS)]
+            block_rows = rows_read.get(start, [self.core[start + row].bin_data for row in range(ROWS)])
 
             # register values that the block can see
             enables = {value & 1 for value in self.copy_values(TOP_NODE, CTRL, window_start, window_end)}

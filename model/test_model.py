@@ -323,6 +323,64 @@ def test_ring_reset_restores_registers_and_first_accepted_cycle():
         ring_results([(25, TOP_NODE << 4 | CTRL, 0xA55A)], resets=[(20, 3)])
 
 
+def test_ring_reset_cuts_a_frame_in_flight():
+    # ring_rst_n falls in ring cycle 20, so ring_out is zero from cycle 22 on
+    nobody = 0x80 | 7 << 4
+    results = ring_results([(9, nobody, 0x5AA5), (12, nobody | 1, 0x1234), (15, nobody | 2, 0x4321)],
+                           resets=[(20, 3)])
+    assert [(result.header, result.value, result.mask) for result in results] == [
+        (nobody, 0x5AA5, 0xFFFF), (nobody | 1, 0x0034, 0xFFFF)]
+    with pytest.raises(ValueError):
+        ring_results([(12, 0x80 | TOP_NODE << 4 | CTRL, 0x0001)], resets=[(20, 3)])
+
+
+def include_copy(writes):
+    """Values that the core copy of partition 5's CTRL can hold, as a function of time in ns."""
+    core, ring = quiet_run(1300, 120)
+    for line, value in writes:
+        frame(ring, line, 0x80 | 5 << 4 | CTRL, value)
+    model = TedModel()
+    model.run(core, ring)
+    return lambda time: model.copy_values(5, CTRL, time, time)
+
+
+def test_reload_of_an_idle_node_lands_within_two_ring_cycles():
+    # the high byte passes partition 5 at ring edge 49, so the reload lands by edge 51
+    copy = include_copy([(40, 0x0000)])
+    assert copy(319.0) == {1}
+    assert copy(400.0) == {0, 1}
+    assert copy(409.0) == {0}
+
+    # a second write soon after the first may meet its reload in flight
+    copy = include_copy([(36, 0x0001), (40, 0x0000)])
+    assert copy(409.0) == {0, 1}
+
+
+def test_rows_written_under_test_mode_come_from_two_blocks_before():
+    core, ring = quiet_run(400)
+    fill_tables(core)
+    put_block(core, 60, x=(20, 10), y=(-5, 15))
+    put_block(core, 100, x=(-30, 7), y=(9, 2))
+    put_block(core, 140, x=(11, -40), y=(3, 3))
+    plain = TedModel().run(core, ring).blocks[2].errors
+    for line in core[141:144]:
+        line.test_mode = 1
+    mixed = TedModel().run(core, ring).blocks[2].errors
+    assert mixed != plain
+
+    # the same as a third block whose rows 0 to 2 are those of the first
+    for row in range(3):
+        core[140 + row].bin_data = core[60 + row].bin_data
+        core[141 + row].test_mode = 0
+    assert TedModel().run(core, ring).blocks[2].errors == mixed
+
+    # test_mode while a block is read
+    for line in core[147:150]:
+        line.test_mode = 1
+    with pytest.raises(ValueError):
+        TedModel().run(core, ring)
+
+
 # Committed vectors
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -336,7 +394,7 @@ def hex_lines(path):
 
 def parse_core(word):
     return CoreCycle(
-        reset_n=word >> 873 & 1, bin_valid=word >> 872 & 1, bin_start=word >> 871 & 1,
+        test_mode=word >> 874 & 1, reset_n=word >> 873 & 1, bin_valid=word >> 872 & 1, bin_start=word >> 871 & 1,
         coef_valid=word >> 870 & 1, coef_group=word >> 864 & 0x3F,
         coef_data=word >> 768 & ((1 << 96) - 1), bin_data=word & ((1 << 768) - 1))
 

@@ -12,7 +12,7 @@ CORE_CHAINS = 8
 CHAINS = CORE_CHAINS + 1
 PARTITIONS = 6
 FIGURES = ["scan_shift_bits_checked", "scan_shift_errors", "scan_capture_flops_changed", "scan_capture_errors",
-           "scan_unload_bits_checked", "scan_unload_errors"]
+           "scan_unload_bits_checked", "scan_unload_errors", "scan_sram_macros", "scan_sram_enable_errors"]
 BENCH = Path(__file__).with_name("scan_shift_tb.sv")
 
 
@@ -142,6 +142,7 @@ def main():
     summary = (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
                f"{figures['scan_shift_bits_checked']} shifted and {figures['scan_unload_bits_checked']} "
                f"unloaded bits checked, {figures['scan_capture_flops_changed']} flops captured new data, "
+               f"SRAM enables of {figures['scan_sram_macros']} macros checked, "
                f"{sum(int(figures[name]) for name in FIGURES if name.endswith('errors'))} errors")
     print(f"{verdicts[0]} scan_shift: {summary}")
     return 0 if verdicts[0] == "PASS" else 1

@@ -5,6 +5,7 @@
 module scan_shift_tb;
 
   localparam real PERIOD = 10.0;
+  localparam int SRAM_MACROS = 18;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -64,6 +65,8 @@ module scan_shift_tb;
   int captured = 0;
   int held = 0;
   int capture_errors = 0;
+  int sram_macros = 0;
+  int sram_enable_errors = 0;
 
   // ASAP7's scan flop has only QN, so every stage inverts, and a bit that
   // has passed an odd number of stages arrives inverted.
@@ -174,8 +177,10 @@ module scan_shift_tb;
     $display("FIGURE scan_unload_bits_checked %0d", unload_checked);
     $display("FIGURE scan_unload_bits_unknown %0d", unload_unknown);
     $display("FIGURE scan_unload_errors %0d", unload_errors);
-    if (shift_checked > 0 && unload_checked > 0 && captured > 0
-        && shift_errors == 0 && unload_errors == 0 && capture_errors == 0) begin
+    $display("FIGURE scan_sram_macros %0d", sram_macros);
+    $display("FIGURE scan_sram_enable_errors %0d", sram_enable_errors);
+    if (shift_checked > 0 && unload_checked > 0 && captured > 0 && sram_macros == SRAM_MACROS
+        && shift_errors == 0 && unload_errors == 0 && capture_errors == 0 && sram_enable_errors == 0) begin
       $display("SCAN PASS");
     end else begin
       $display("SCAN FAIL");
@@ -184,3 +189,44 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// SRAM enables in scan test
+// test_mode holds both enables of every macro low, through shift and capture
+// alike. They are looked at in mid-cycle, where the next edge samples them.
+module scan_sram_enable_check (
+  input logic rclk,
+  input logic wclk,
+  input logic ren_in,
+  input logic wen_in
+);
+
+  initial begin
+    scan_shift_tb.sram_macros++;
+  end
+
+  always @(negedge rclk) begin
+    if (ren_in !== 1'b0) begin
+      if (scan_shift_tb.sram_enable_errors < 10) begin
+        $display("MISMATCH %m: ren_in %b while test_mode is high", ren_in);
+      end
+      scan_shift_tb.sram_enable_errors++;
+    end
+  end
+
+  always @(negedge wclk) begin
+    if (wen_in !== 1'b0) begin
+      if (scan_shift_tb.sram_enable_errors < 10) begin
+        $display("MISMATCH %m: wen_in %b while test_mode is high", wen_in);
+      end
+      scan_shift_tb.sram_enable_errors++;
+    end
+  end
+
+endmodule
+
+bind fakeregfile_32x46 scan_sram_enable_check u_scan_enable_check (
+  .rclk(rclk),
+  .wclk(wclk),
+  .ren_in(ren_in),
+  .wen_in(wen_in)
+);

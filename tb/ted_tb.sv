@@ -11,6 +11,15 @@ module ted_tb;
   localparam longint RING_PERIOD_PS = 8000;
   localparam int MESSAGES_MAX = 30;
 
+  // Ring timing, from the interface document's register ring and reset sections
+  localparam int TOP_NODE = 6;
+  localparam int TOP_STAGES = 18;
+  localparam longint SNAPSHOT_AGE_MIN = 3;
+  localparam longint SNAPSHOT_AGE_MAX = 10;
+  localparam int FIRST_SNAPSHOT_TOP = 6;
+  localparam int FIRST_SNAPSHOT_PARTITION = 7;
+  localparam int RING_RESET_CUT = 2;
+
   // Pins
   logic core_clk;
   logic ring_clk;
@@ -112,6 +121,15 @@ module ted_tb;
 
   // Interpolator
   longint interpolator_phase = 0;
+
+  // Status sources and resets, as times in ps
+  longint correction_ps [$];
+  longint core_reset_low_ps [$];
+  longint core_reset_high_ps [$];
+  int ring_releases [$];
+  bit core_line_low = 1'b0;
+  bit ring_line_low = 1'b0;
+  int snapshots_checked = 0;
 
   // The first $error ends a run in Verilator, so failures are printed and counted here,
   // and a single $error follows BENCH FAIL at the end.
@@ -247,6 +265,7 @@ module ted_tb;
   endfunction
 
   task automatic drive_core(logic [875:0] line);
+    test_mode = line[874];
     core_rst_n = line[873];
     bin_valid = line[872];
     bin_start = line[871];
@@ -297,6 +316,12 @@ module ted_tb;
 
       line = core_line_at(cycle);
       drive_core(line);
+      if (!line[873] && !core_line_low) begin
+        core_reset_low_ps.push_back(core_high_ps + longint'(cycle) * core_period_ps);
+      end else if (line[873] && core_line_low) begin
+        core_reset_high_ps.push_back(core_high_ps + longint'(cycle) * core_period_ps);
+      end
+      core_line_low = !line[873];
       if (!line[873]) begin
         core_low_run++;
         core_since_reset = 0;
@@ -363,6 +388,7 @@ module ted_tb;
 
     corrections_seen++;
     interpolator_phase += longint'($signed(tcorr_data));
+    correction_ps.push_back(longint'(cycle) * core_period_ps);
 
     while (next_correction < expect_count && expect_lines[next_correction][40]
            && !correction_matches(next_correction, cycle, tcorr_data)) begin
@@ -434,6 +460,10 @@ module ted_tb;
 
       line = ring_line_at(cycle);
       drive_ring(line);
+      if (line[9] && ring_line_low) begin
+        ring_releases.push_back(cycle + 1);
+      end
+      ring_line_low = !line[9];
       if (!line[9]) begin
         ring_low_run++;
         if (ring_first_low < 0) begin
@@ -478,9 +508,9 @@ module ted_tb;
     end
 
     // Node output in reset
-    assert (ring_low_run < 4 || (ring_out_frame === 1'b0 && ring_out_data === 8'h00))
-    else fail($sformatf("ring cycle %0d: ring_out frame %b data %h four cycles into a ring reset, expected zero",
-                        cycle, ring_out_frame, ring_out_data));
+    assert (ring_low_run < RING_RESET_CUT || (ring_out_frame === 1'b0 && ring_out_data === 8'h00))
+    else fail($sformatf("ring cycle %0d: ring_out frame %b data %h %0d cycles into a ring reset, expected zero",
+                        cycle, ring_out_frame, ring_out_data, ring_low_run));
 
     // A frame bit leaves eight cycles after it entered
     entered = ring_line_at(cycle - RING_DELAY);
@@ -560,7 +590,91 @@ module ted_tb;
                           ring_expect_lines[next_frame][39:32], expected, mask, unchecked, next_frame));
       next_frame++;
     end
+    if (frame_bytes == 2) begin
+      check_snapshot_count();
+    end
     frame_bytes = -1;
+  endtask
+
+  // Snapshot age
+  // The count in a STATUS read must be one that the core domain held between
+  // SNAPSHOT_AGE_MIN and SNAPSHOT_AGE_MAX ring cycles before the node sent the
+  // low byte. A partition's count steps at the edge after its corr_valid, which
+  // the plan's latency table puts TOP_STAGES cycles before the correction.
+  function automatic int count_before(longint time_ps, longint offset_ps, longint since_ps);
+    int count;
+    count = 0;
+    foreach (correction_ps[i]) begin
+      if (correction_ps[i] - offset_ps > since_ps && correction_ps[i] - offset_ps <= time_ps) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_snapshot_count();
+    int node;
+    int position;
+    int sent_edge;
+    int release_edge;
+    int first_snapshot;
+    longint sent_ps;
+    longint oldest_ps;
+    longint newest_ps;
+    longint offset_ps;
+    longint since_ps;
+    int oldest;
+    int newest;
+    int count;
+
+    node = int'(frame_header[6:4]);
+    if (frame_header[7] || node > TOP_NODE || frame_header[3:0] != (node == TOP_NODE ? 4'd5 : 4'd1)) begin
+      return;
+    end
+    position = node == TOP_NODE ? 0 : node + 1;
+    sent_edge = frame_cycle - RING_DELAY + 2 + position;
+    sent_ps = longint'(sent_edge) * RING_PERIOD_PS;
+    count = int'(frame_value[15:8]);
+
+    // cleared by a ring reset until the first snapshot after it
+    release_edge = -1;
+    foreach (ring_releases[i]) begin
+      if (ring_releases[i] < sent_edge) begin
+        release_edge = ring_releases[i];
+      end
+    end
+    first_snapshot = node == TOP_NODE ? FIRST_SNAPSHOT_TOP : FIRST_SNAPSHOT_PARTITION;
+    if (release_edge >= 0 && sent_edge <= release_edge + first_snapshot) begin
+      snapshots_checked++;
+      assert (frame_value === 16'h0000)
+      else fail($sformatf("ring cycle %0d: snapshot %h of node %0d sent at ring edge %0d, %0d edges after a ring reset, expected 0000",
+                          frame_cycle, frame_value, node, sent_edge, sent_edge - release_edge));
+      return;
+    end
+
+    // no core reset near the window, whose snapshots are older
+    oldest_ps = sent_ps - SNAPSHOT_AGE_MAX * RING_PERIOD_PS;
+    newest_ps = sent_ps - SNAPSHOT_AGE_MIN * RING_PERIOD_PS;
+    since_ps = 0;
+    foreach (core_reset_low_ps[i]) begin
+      longint high_ps;
+      high_ps = i < core_reset_high_ps.size() ? core_reset_high_ps[i] : sent_ps;
+      if (core_reset_low_ps[i] <= sent_ps && high_ps + LATENCY_LIMIT * core_period_ps >= oldest_ps) begin
+        return;
+      end
+      if (core_reset_low_ps[i] <= oldest_ps) begin
+        since_ps = core_reset_low_ps[i];
+      end
+    end
+
+    offset_ps = node == TOP_NODE ? 0 : longint'(TOP_STAGES - 1) * core_period_ps;
+    oldest = count_before(oldest_ps, offset_ps, since_ps);
+    newest = count_before(newest_ps, offset_ps, since_ps);
+    snapshots_checked++;
+    assert (((count - oldest) & 8'hff) <= newest - oldest)
+    else fail($sformatf("ring cycle %0d: snapshot count %0d of node %0d sent at ring edge %0d, expected %0d to %0d (modulo 256), the counts of %0d to %0d ring cycles before",
+                        frame_cycle, count, node, sent_edge, oldest & 8'hff, newest & 8'hff,
+                        SNAPSHOT_AGE_MAX, SNAPSHOT_AGE_MIN));
   endtask
 
   // Pin rules
@@ -602,8 +716,8 @@ module ted_tb;
       end
     end
 
-    $display("NOTE %0d corrections against %0d expected lines, %0d frames against %0d expected lines",
-             corrections_seen, expect_count, frames_seen, frame_count);
+    $display("NOTE %0d corrections against %0d expected lines, %0d frames against %0d expected lines, %0d snapshot counts timed",
+             corrections_seen, expect_count, frames_seen, frame_count, snapshots_checked);
     if (latency_known) begin
       $display("FIGURE loop_latency_cycles %0d", loop_latency);
     end
