@@ -42,7 +42,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
 PARTITION = $(BUILD)/ted_partition
 TOP = $(BUILD)/ted_top
 
-.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures early equivalence signoff clean FORCE
+.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures early equivalence signoff release clean FORCE
 .SECONDARY:
 
 all: place
@@ -201,15 +201,28 @@ equivalence: $(PARTITION)/route.v $(TOP)/route.v
 	OUT_DIR=$(TOP)/equivalence LIB_FILES="$(SS_LIBS)" BLACKBOXES=ted_partition SCAN_ENTRY=u_partition_0 \
 	  $(EQUIVALENCE) ted_top $(TOP)/route.v $(TOP)/stages $(call design_files,ted_top)
 
-# The whole sign-off, the partition first since the top's check of the levels
+# The whole sign-off: the hand-off views that sign-off holds the committed
+# ones equal to, the partition first since the top's check of the levels
 # reads its run, then the project's own checks, which read both runs. Each
 # step runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 signoff: gds routed-views
 	@status=0; \
-	signoff run signoff/ted_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
-	signoff run signoff/ted_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	signoff run signoff/ted_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
+	signoff run signoff/ted_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# The release runs, after make signoff: the release bars, with nothing open,
+# and the faults that only a release plants, among them the own checks' bad
+# inputs, which read the whole runs and the checks of make signoff.
+release:
+	@status=0; \
+	signoff run signoff/ted_partition.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_partition || status=1; \
+	signoff run signoff/ted_top.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top || status=1; \
 	exit $$status
 
 # Pictures of the placed and routed levels
@@ -238,4 +251,6 @@ clean:
 	rm -rf $(PARTITION) $(TOP)
 
 include scripts/checks.mk
+include scripts/budgets.mk
 -include .ci/ci.mk
+include scripts/handoff.mk

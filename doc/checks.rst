@@ -171,8 +171,8 @@ Timing reads the flow's own extraction (``route.spef``), not sign-off's.
      - 0.598% in the partition and 1.784% at the top, 2.382% together.
    * - Scan shift
      - PASS
-     - Nine chains of 4,443 to 4,450 flops on ``core_clk`` and 579 on
-       ``ring_clk``. 4,490 shifted and 39,858 unloaded bits checked, none
+     - Nine chains: eight on ``core_clk`` of 4,443 to 4,450 flops and one
+       on ``ring_clk`` of 579. 4,490 shifted and 39,858 unloaded bits checked, none
        wrong. 16,431 flops took new data at the capture edge, and 768 took
        an unknown value from the SRAMs, whose enables ``test_mode`` holds
        low.

@@ -25,7 +25,7 @@ CHECK_SPEF_ted_top ?= $(TOP)/route.spef
 CHECK_SIGNOFF_OUT ?= $(BUILD)/signoff
 
 CHECK_NETLISTS = $(CHECKS)/ted_partition.v $(CHECKS)/ted_top.v
-CHECK_NAMES = flat-timing clock-table clock-latency hold-buffers slvt-cells ir-drop-sum scan-shift xprop
+CHECK_NAMES = flat-timing clock-table clock-latency hold-buffers slvt-cells ir-drop-sum scan-shift xprop top-model
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES)))
 
@@ -142,7 +142,8 @@ check-scan-shift: $(CHECK_NETLISTS)
 	  --out $(CHECKS)/scan --threads $(CHECK_THREADS)
 
 # The partition's chain report with flops exchanged, so that the chains
-# are not in the order that the bench expects
+# are not in the order that the bench expects, and a partition netlist whose
+# SRAM enables are tied high, past test_mode
 check-scan-shift-bad: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/exchange_chain_flops.py $(CHECK_CHAINS_ted_partition) tests/cases/scan_shift/exchange.txt \
@@ -152,6 +153,12 @@ check-scan-shift-bad: $(CHECK_NETLISTS)
 	  --out $(CHECKS)/bad/scan --threads $(CHECK_THREADS) > $(CHECKS)/bad/scan.log 2>&1
 	cat $(CHECKS)/bad/scan.log
 	grep -E '^scan_shift: scan_unload_errors [1-9]' $(CHECKS)/bad/scan.log
+	python3 tests/cases/scan_shift/tie_sram_enables.py $(CHECKS)/ted_partition.v $(CHECKS)/bad/ted_partition_enables.v
+	! python3 scripts/check_scan.py --partition-netlist $(CHECKS)/bad/ted_partition_enables.v --top-netlist $(CHECKS)/ted_top.v \
+	  --partition-chains $(CHECK_CHAINS_ted_partition) --top-chains $(CHECK_CHAINS_ted_top) \
+	  --out $(CHECKS)/bad/scan_enables --threads $(CHECK_THREADS) > $(CHECKS)/bad/scan_enables.log 2>&1
+	cat $(CHECKS)/bad/scan_enables.log
+	grep -E '^scan_shift: scan_sram_enable_errors [1-9]' $(CHECKS)/bad/scan_enables.log
 
 # Control outputs after reset, from an unknown start
 check-xprop: $(CHECK_NETLISTS)

@@ -59,3 +59,65 @@ reason = "the two four-phase handshakes of the reload and the snapshot, each thr
 scheme = "qualified"
 from = ["u_ring_node.reload_holding", "u_ring_node.snapshot_holding"]
 reason = "holding registers that stay still while their handshake's synchronized request or acknowledge enables the copy"
+
+# Hand-off views, written by make handoff from the routed top and committed in views/
+[[rebuilt]]
+committed = "views/ted_top.lef"
+built = "build/handoff/ted_top/ted_top.lef"
+
+[[rebuilt]]
+committed = "views/ted_top_*.lib"
+built = "build/handoff/ted_top/ted_top_*.lib"
+
+[[rebuilt]]
+committed = "views/ted_top_*.sdc"
+built = "build/handoff/ted_top/ted_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/ted_top_pins.txt"
+built = "build/handoff/ted_top/ted_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/ted_top_scan.txt"
+built = "build/handoff/ted_top/ted_top_scan.txt"
+
+# The project's own checks, each shown failing on its bad input in the
+# release run. They read the whole runs and checks of make signoff.
+[[fault]]
+name = "flat_timing_uncertainty"
+build = "cat tests/cases/flat_timing/uncertainty.sdc >> constraints/ted_top_func.sdc"
+command = "python3 scripts/check_flat_timing.py --partition-netlist build/checks/ted_partition.v --top-netlist build/checks/ted_top.v --partition-spef build/ted_partition/route.spef --top-spef build/ted_top/route.spef --modes func --corners SS --out build/checks/fault_flat_timing"
+says = "FAIL flat_timing"
+release = true
+needs = ["build/checks/ted_partition.v", "build/checks/ted_top.v", "build/ted_partition/route.spef", "build/ted_top/route.spef"]
+
+[[fault]]
+name = "clock_latency_window"
+build = "cp tests/cases/clock_latency/clocks_SS.tsv tests/cases/clock_latency/clocks_FF.tsv build/checks/flat/ && cp tests/cases/clock_latency/port_registers.txt build/checks/"
+command = "python3 scripts/check_clock_table.py --arrivals build/checks/flat/clocks_SS.tsv --fast-arrivals build/checks/flat/clocks_FF.tsv --budgets constraints/clock_latency.toml --port-registers build/checks/port_registers.txt --csv build/checks/fault_clock_latency.csv --summary build/checks/fault_clock_latency.rst"
+says = "clock_table budget missed: SS core_clk u_partition_3 clock pin"
+release = true
+needs = ["build/checks/flat/clocks_SS.tsv", "build/checks/flat/clocks_FF.tsv", "build/checks/port_registers.txt"]
+
+[[fault]]
+name = "hold_buffer_share"
+build = "cp tests/cases/hold_buffers/ted_partition.def build/ted_partition/route.def"
+command = "make --no-print-directory check-hold-buffers"
+says = "FAIL hold_buffers"
+release = true
+needs = ["build/ted_partition/route.def", "build/ted_top/route.def", "build/ted_partition/routed/ted_partition.lef"]
+
+[[fault]]
+name = "slvt_share"
+build = "cp tests/cases/slvt_cells/ted_partition.def build/ted_partition/route.def"
+command = "make --no-print-directory check-slvt-cells"
+says = "FAIL slvt_cells"
+release = true
+needs = ["build/ted_partition/route.def", "build/ted_top/route.def", "build/ted_partition/routed/ted_partition.lef"]
+
+[[fault]]
+name = "ir_drop_sum"
+build = "cp tests/cases/ir_drop_sum/ted_partition.json build/signoff/ted_partition/report.json && cp tests/cases/ir_drop_sum/ted_top.json build/signoff/ted_top/report.json"
+command = "make --no-print-directory check-ir-drop-sum"
+says = "FAIL ir_drop_sum"
+release = true

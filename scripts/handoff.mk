@@ -1,0 +1,165 @@
+# Hand-off views of both routed levels, included by the Makefile after its
+# own variables.
+#
+#   make handoff-views   the small text views under build/handoff/, from the
+#                        flow's outputs alone, before sign-off; sign-off's
+#                        [[rebuilt]] holds the committed copies in views/
+#                        equal to these
+#   make views           copies them into views/, to be committed
+#   make handoff         after sign-off: every view, GDS, DEF, netlists,
+#                        sign-off's parasitics, the power feed table and the
+#                        manifest
+#
+# Like the own checks, these targets read the routed databases and sign-off's
+# outputs and never build them: no prerequisite here is a target of the flow's
+# rules, whose keys would otherwise start the layout stages again. A missing
+# input stops the target.
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_VIEWS = views
+HANDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff
+HANDOFF_LEVELS = ted_partition ted_top
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+# The name of the layout run in runs/ that the build belongs to, for the manifest
+HANDOFF_RUN ?=
+
+# Sign-off's extracted parasitics of a level at a corner, for the copies
+handoff_spef = $(HANDOFF_SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+HANDOFF_VIEW_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/route.def \
+	$(BUILD)/$(level)/route.spef $(BUILD)/$(level)/reports/scan_chains.txt) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(PARTITION)/routed/ted_partition_$(corner).lib) $(PARTITION)/routed/ted_partition.lef
+HANDOFF_INPUTS = $(HANDOFF_VIEW_INPUTS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/route.gds \
+	$(HANDOFF_SIGNOFF_OUT)/$(level)/report.json $(foreach corner,SS FF,$(call handoff_spef,$(level),$(corner)))) \
+	signoff/ted_top.power.toml $(HANDOFF_SIGNOFF_OUT)/ted_top/ir/VDD.log $(HANDOFF_SIGNOFF_OUT)/ted_top/ir/VSS.log
+
+# A layout session of the hand-off: LEVEL SCRIPT LOG [SETTINGS]
+define handoff_layout
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) $(4) \
+	$(LAYOUT) -threads $(THREADS) -log $(HANDOFF)/logs/$(3).log $(2) > /dev/null
+endef
+
+HANDOFF_FAST = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+HANDOFF_BLOCKS_ted_partition = BLOCK_LIBS= BLOCK_FAST_LIBS=
+HANDOFF_BLOCKS_ted_top = BLOCK_LIBS=$(PARTITION)/routed/ted_partition_ss.lib BLOCK_FAST_LIBS=$(PARTITION)/routed/ted_partition_ff.lib
+STAMP = python3 scripts/handoff_stamp.py
+
+.PHONY: handoff handoff-views views handoff-inputs handoff-layouts handoff-netlists handoff-sdc handoff-models handoff-view-tables handoff-power handoff-manifest
+
+handoff-views:
+	@missing=""; for file in $(HANDOFF_VIEW_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "handoff: missing$$missing"; exit 1; }
+	rm -rf $(HANDOFF)/logs $(HANDOFF)/manifest.* $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	mkdir -p $(HANDOFF)/logs $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	$(MAKE) --no-print-directory handoff-netlists handoff-sdc handoff-models
+	$(MAKE) --no-print-directory handoff-view-tables
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-inputs
+	$(MAKE) --no-print-directory handoff-layouts handoff-power
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-inputs:
+	@missing=""; for file in $(HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "handoff: missing$$missing"; exit 1; }
+
+# GDS and DEF as the flow wrote them and sign-off read them, and sign-off's
+# parasitics, byte for byte, so that their sums match sign-off's record
+handoff-layouts:
+	for level in $(HANDOFF_LEVELS); do \
+	  cp $(BUILD)/$$level/route.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/route.def $(HANDOFF)/$$level/$$level.def || exit 1; \
+	done
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS FF, \
+	  cp $(call handoff_spef,$(level),$(corner)) $(HANDOFF)/$(level)/$(level)_$(corner).spef &&)) true
+
+handoff-netlists:
+	@echo "handoff: netlists of $(HANDOFF_LEVELS)"
+	@$(foreach level,$(HANDOFF_LEVELS), \
+	  $(call handoff_layout,$(level),flow/handoff_netlist.tcl,netlist_$(level)) && \
+	  $(STAMP) $(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_physical.v \
+	    --by "flow/handoff_netlist.tcl (make handoff)" --source $(BUILD)/$(level)/route.odb &&) true
+
+# Each mode's constraints as the layout resolves them, from the extracted
+# layout at both corners
+handoff-sdc:
+	@echo "handoff: constraints of $(HANDOFF_LEVELS) in $(HANDOFF_MODES)"
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff_layout,$(level),flow/handoff_sdc.tcl,sdc_$(level)_$(mode),HANDOFF_MODE=$(mode) \
+	    MODE_SDC=constraints/$(level)_$(mode).sdc SPEF_FILE=$(BUILD)/$(level)/route.spef $(HANDOFF_FAST) \
+	    $(HANDOFF_BLOCKS_$(level))) && \
+	  $(STAMP) $(HANDOFF)/$(level)/$(level)_$(mode).sdc --by "flow/handoff_sdc.tcl (make handoff)" \
+	    --source "$(BUILD)/$(level)/route.odb, constraints/$(level)_$(mode).sdc" &&)) true
+
+# The partition's abstract and timing views are the routed ones that the top
+# was built and signed off with. The top's are written as the flow writes the
+# partition's, each corner in a session of its own from the layout's
+# constraints without set_driving_cell, on the routed partition's views.
+HANDOFF_MODEL_ss = VIEW_CORNER=ss LIB_FILES="$(LIB_FILES)"
+HANDOFF_MODEL_tt = $(TT_LIBS)
+HANDOFF_MODEL_ff = $(FF_LIBS)
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+handoff-models:
+	cp $(PARTITION)/routed/ted_partition.lef $(HANDOFF)/ted_partition/ted_partition.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(PARTITION)/routed/ted_partition_$(corner).lib $(HANDOFF)/ted_partition/ &&) true
+	$(STAMP) $(HANDOFF)/ted_partition/ted_partition.lef $(HANDOFF)/ted_partition/ted_partition_*.lib \
+	  --by "flow/abstract.tcl (make routed-views)" --source "$(PARTITION)/route.odb, $(SDC_ted_partition)"
+	@echo "handoff: abstract and timing models of ted_top at $(HANDOFF_CORNERS)"
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_layout,ted_top,flow/handoff_model.tcl,model_ted_top_$(corner),SDC_FILE=$(SDC_ted_top) \
+	    SPEF_FILE=$(TOP)/route.spef $(HANDOFF_MODEL_$(corner)) \
+	    FAST_LIB_FILES= BLOCK_FAST_LIBS= BLOCK_LIBS=$(PARTITION)/routed/ted_partition_$(corner).lib) && \
+	  $(STAMP) $(HANDOFF)/ted_top/ted_top_$(corner).lib $(if $(filter ss,$(corner)),$(HANDOFF)/ted_top/ted_top.lef) \
+	    --by "flow/handoff_model.tcl (make handoff)" \
+	    --source "$(TOP)/route.odb, $(TOP)/route.spef, $(SDC_ted_top)" &&) true
+
+handoff-view-tables:
+	python3 scripts/handoff_tables.py pins --def $(TOP)/route.def --func-sdc $(HANDOFF)/ted_top/ted_top_func.sdc \
+	  --shift-sdc $(HANDOFF)/ted_top/ted_top_shift.sdc --out $(HANDOFF)/ted_top/ted_top_pins.txt
+	python3 scripts/handoff_tables.py scan --partition-chains $(PARTITION)/reports/scan_chains.txt \
+	  --top-chains $(TOP)/reports/scan_chains.txt --partition-netlist $(HANDOFF)/ted_partition/ted_partition.v \
+	  --out $(HANDOFF)/ted_top/ted_top_scan.txt --order $(HANDOFF)/ted_top/ted_top_scan_order.txt
+
+handoff-power:
+	python3 scripts/handoff_tables.py power --power-toml signoff/ted_top.power.toml \
+	  --report $(HANDOFF_SIGNOFF_OUT)/ted_top/report.json --ir-dir $(HANDOFF_SIGNOFF_OUT)/ted_top/ir \
+	  --out $(HANDOFF)/ted_top/ted_top_power.txt
+
+# The small text views that are committed
+HANDOFF_COMMITTED = ted_top/ted_top.lef $(foreach corner,$(HANDOFF_CORNERS),ted_top/ted_top_$(corner).lib) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+	ted_top/ted_top_pins.txt ted_top/ted_top_scan.txt
+views:
+	mkdir -p $(HANDOFF_VIEWS)
+	$(foreach view,$(HANDOFF_COMMITTED),cp $(HANDOFF)/$(view) $(HANDOFF_VIEWS)/ &&) true
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --levels $(HANDOFF_LEVELS) --views $(HANDOFF_VIEWS) \
+	  --signoff $(HANDOFF_SIGNOFF_OUT)/ted_partition/report.json $(HANDOFF_SIGNOFF_OUT)/ted_top/report.json \
+	  --run "$(HANDOFF_RUN)" --tools "$(LAYOUT_VERSION)"
+
+# The top's timing model against flat timing of the routed top, port by port,
+# at SS and FF: the committed model, and a model that is wrong on purpose,
+# on which the check must fail. Flat timing reads sign-off's netlists and
+# parasitics of both levels, and its results are kept until one of them changes.
+TOP_MODEL_CHECK = $(HANDOFF)/top_model
+TOP_MODEL_FLAT = --partition-netlist $(HANDOFF_SIGNOFF_OUT)/ted_partition/layout/final.v \
+	--top-netlist $(HANDOFF_SIGNOFF_OUT)/ted_top/layout/final.v \
+	--partition-spef $(HANDOFF_SIGNOFF_OUT)/ted_partition/parasitics/CORNER.spef \
+	--top-spef $(HANDOFF_SIGNOFF_OUT)/ted_top/parasitics/CORNER.spef --flat-out $(TOP_MODEL_CHECK)/flat --jobs $(CHECK_THREADS)
+
+.PHONY: check-top-model check-top-model-bad
+check-top-model:
+	@mkdir -p $(TOP_MODEL_CHECK)
+	python3 scripts/check_top_model.py --model $(HANDOFF_VIEWS)/ted_top_CORNER.lib $(TOP_MODEL_FLAT) \
+	  --out $(TOP_MODEL_CHECK)/good --table $(TOP_MODEL_CHECK)/table.rst
+
+# The committed model with tcorr_* clock-to-output 60 ps early at SS
+check-top-model-bad:
+	@mkdir -p $(TOP_MODEL_CHECK)/bad_model
+	python3 tests/cases/top_model/make_bad_model.py $(HANDOFF_VIEWS)/ted_top_ss.lib $(TOP_MODEL_CHECK)/bad_model/ted_top_ss.lib
+	! python3 scripts/check_top_model.py --model $(TOP_MODEL_CHECK)/bad_model/ted_top_CORNER.lib --corners SS $(TOP_MODEL_FLAT) \
+	  --out $(TOP_MODEL_CHECK)/bad > $(TOP_MODEL_CHECK)/bad.log 2>&1
+	cat $(TOP_MODEL_CHECK)/bad.log
+	grep -E '^FAIL top_model: worst difference [-+][0-9.]+ ps at tcorr_' $(TOP_MODEL_CHECK)/bad.log

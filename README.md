@@ -91,6 +91,7 @@ freeze on.
 - `doc/checks.rst`: the project's own checks beside sign-off.
 - `doc/design_review.rst`: the review of the plan and where each finding is
   covered.
+- `doc/integration.rst`: placing, clocking, powering and testing `ted_top` in the chip.
 - `runs/`: the table of layout runs and a record of each run that decided
   something.
 
