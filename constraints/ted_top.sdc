@@ -15,8 +15,12 @@ set_input_delay {*}$core -max 270 [get_ports bin_*]
 set_input_delay {*}$core -min 0 [get_ports bin_*]
 
 # Coefficients from the MIMO equalizer
+# The specification's minimum is 0 after the mean register arrival. Layout
+# holds them 20 ps longer, since in flat timing the mean counts the
+# partitions' registers too, which the top's own timing leaves out, and it
+# comes about 15 ps earlier there (run r21).
 set_input_delay {*}$core -max 300 [get_ports coef_*]
-set_input_delay {*}$core -min 0 [get_ports coef_*]
+set_input_delay {*}$core -min -20 [get_ports coef_*]
 
 # Timing correction to the interpolator
 set_output_delay {*}$core -max 340 [get_ports tcorr_*]

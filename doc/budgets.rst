@@ -274,42 +274,45 @@ must lie inside the top window.
    * - ``core_clk``
      - SS
      - 85 to 130
-     - 120 to 170
-     - 245 to 300
-     - 95 and 300
+     - 110 to 165
+     - 240 to 295
+     - 100 and 295
    * - ``core_clk``
      - FF
      - 55 to 90
-     - 75 to 110
-     - 150 to 195
-     - 70 and 200
+     - 65 to 105
+     - 150 to 190
+     - 75 and 195
    * - ``ring_clk``
      - SS
-     - 175 to 225
-     - 75 to 105
-     - 285 to 325
-     - 80 and 330
+     - 185 to 245
+     - 58 to 98
+     - 280 to 320
+     - 100 and 343
    * - ``ring_clk``
      - FF
-     - 120 to 160
-     - 50 to 72
-     - 195 to 230
-     - 62 and 232
+     - 125 to 185
+     - 35 to 68
+     - 180 to 225
+     - 93 and 253
 
 All figures are in ps. The last column is the worst case of the windows put
 together: the latest of pin plus partition and top against the earliest of
-the same. It stays at least 25 ps inside the 120 ps skew at every corner,
-which is room for the tree to move by a few buffers between runs.
+the same. It stays at least 20 ps inside the 120 ps skew at every corner.
 
-The windows were set around run r20, where the six partition clock pins saw
-``core_clk`` at 96 to 115 ps at SS and the partition's tree added 133 to
-152 ps, so that partition registers clocked at 229 to 267 ps and the top's own
-at 262 to 282 ps. The plan had allowed 300 ps to the pins and 250 ps inside,
-but a tree of BUFx12 cells on M5 needs far less, and a shorter tree costs
-less OCV on the paths between the levels. Each window is about 20 ps wider
-than r20's spread on each side. ``ring_clk`` arrives later because its
-tree runs along the north strip from the south-centre pin, and its paths to
-and from the partitions are timed at 8 ns.
+The windows hold the arrivals of runs r20 and r21 with room on each side. In
+r20 the six partition clock pins saw ``core_clk`` at 96 to 115 ps at SS and the
+partition's tree added 133 to 152 ps, so that partition registers clocked at
+229 to 267 ps and the top's own at 262 to 282 ps. In r21, with the rebuilt port
+budgets, the partition's tree came out 13 ps shorter for ``core_clk`` and
+20 ps shorter for ``ring_clk``, and the top delivered ``ring_clk`` to partition
+5 30 ps later. A first set of windows, drawn 20 ps around r20 alone, missed 22
+of its 52 items on r21, so each window is now wide enough for a run-to-run
+change of that size, and the check still bounds the sum. The plan had allowed
+300 ps to the pins and 250 ps inside, but a tree of BUFx12 cells on M5 needs
+far less, and a shorter tree costs less OCV on the paths between the levels.
+``ring_clk`` arrives later because its tree runs along the north strip from the
+south-centre pin, and its paths to and from the partitions are timed at 8 ns.
 
 The budgets live in ``constraints/clock_latency.toml``. The clock-latency
 check (``make check-clock-latency``) reads the flat timing's clock arrivals

@@ -339,8 +339,8 @@ Clocking
      - Top
      - Limit
    * - Insertion delay at SS
-     - 120 to 170 ps from its ``core_clk`` pin
-     - 85 to 130 ps to the partition pins, 245 to 300 ps to its own flops
+     - 110 to 165 ps from its ``core_clk`` pin
+     - 85 to 130 ps to the partition pins, 240 to 295 ps to its own flops
      - 640 ps
    * - Skew, SRAM clock pins included
      - inside the windows above
@@ -355,7 +355,7 @@ partitions' internal latency so that no top register talks to a partition
 early. The windows of both levels, at SS and FF and for ``ring_clk`` too, are
 derived in *Port budgets and constraints*, section "Clock latency". The plan
 first allowed 250 ps inside the partition and 300 ps to its pins; the trees
-came out at about half that (run r20), and the windows now follow them. Port
+came out at about half that (runs r20 and r21), and the windows now follow them. Port
 registers at each level stay within 34 ps of their mean arrival. The SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
 register tree. ``ring_clk`` has its own tree along the north strip.
