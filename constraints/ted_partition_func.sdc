@@ -13,13 +13,14 @@ set_load 10 [get_ports corr_*]
 set_load 5 [get_ports {ring_out_* scan_out*}]
 
 source constraints/ted_partition_common.sdc
+source constraints/ted_partition_budgets.sdc
 
 # Bins from the top's pins. bin_valid and bin_start fan out unregistered to
 # all six partitions, 230 um of wire to the farthest; bin_data enters right
 # below each partition.
 set_input_delay {*}$core -max 380 [get_ports bin_data*]
 set_input_delay {*}$core -min -20 [get_ports bin_data*]
-set_input_delay {*}$core -max 460 [get_ports {bin_valid bin_start}]
+set_input_delay {*}$core -max 480 [get_ports {bin_valid bin_start}]
 set_input_delay {*}$core -min 0 [get_ports {bin_valid bin_start}]
 
 # Scan chains, with the budgets of the layout's constraints

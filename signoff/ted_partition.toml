@@ -33,43 +33,43 @@ input_ns = [-0.020, 3.310]
 [[timing.port]]
 name = "bin_valid"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = "bin_valid"
 modes = ["shift"]
-input_ns = [0.0, 3.390]
+input_ns = [0.0, 3.410]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["shift"]
-input_ns = [0.0, 3.390]
+input_ns = [0.0, 3.410]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [0.020, 0.360]
+input_ns = [0.020, 0.490]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.020, 0.340]
+input_ns = [0.020, 0.240]
 
 [[timing.port]]
 name = "corr_*"
-output_ns = [-0.060, 0.240]
+output_ns = [-0.060, 0.260]
 load_ff = 10.0
 
 [[timing.port]]
 name = "ring_rst_n"
-input_ns = [0.030, 3.2]
+input_ns = [0.025, 3.2]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.100, 3.2]
+input_ns = [0.080, 3.2]
 
 [[timing.port]]
 name = "ring_out_*"
@@ -78,7 +78,7 @@ output_ns = [-0.100, 3.2]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.080, 5.5]
+input_ns = [0.085, 5.5]
 
 [[timing.port]]
 name = "scan_out*"
@@ -88,7 +88,7 @@ output_ns = [-0.100, 4.5]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.080, 3.74]
+input_ns = [0.140, 4.12]
 
 [[timing.port]]
 name = "*"
