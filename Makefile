@@ -78,12 +78,15 @@ export HOOK_DIR = $(LAYOUT_HOOKS)
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_DONT_USE) $(LIB_FILES)
 
-$(eval $(call key_rule,$(PARTITION)/synth.key,$(call design_files,ted_partition) $(SDCS_ted_partition) tools/synth.tcl,$(SYNTH_SETTINGS)))
+# The partition is synthesized to the budgets of the RTL freeze (its own
+# synthesis constraints), so that its netlist stays the frozen one
+SYNTH_SDC_ted_partition = constraints/ted_partition_synth.sdc
+$(eval $(call key_rule,$(PARTITION)/synth.key,$(call design_files,ted_partition) $(SYNTH_SDC_ted_partition) tools/synth.tcl,$(SYNTH_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/synth.key,$(call design_files,ted_top) $(SDCS_ted_top) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(PARTITION)/synth.v: $(PARTITION)/synth.key
 	@mkdir -p $(@D)/logs $(@D)/reports
-	DESIGN=ted_partition RTL_FILES="$(call design_files,ted_partition)" SDC_FILE=$(SDC_ted_partition) \
+	DESIGN=ted_partition RTL_FILES="$(call design_files,ted_partition)" SDC_FILE=$(SYNTH_SDC_ted_partition) \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" OUT_DIR=$(@D) BLACKBOXES= DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	$(SYNTH) > $(@D)/logs/synth.log 2>&1
 

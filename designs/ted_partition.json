@@ -85,7 +85,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/ted_partition.sdc",
-      "constraints/ted_partition_common.sdc"
+      "constraints/ted_partition_common.sdc",
+      "constraints/ted_partition_synth.sdc"
     ]
   },
   "goal": {

@@ -49,6 +49,13 @@ foreach {clock_name chain_list} {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}} {
     set back [lreverse [by_x [lrange $by_y $half end]]]
     set south_chain [concat $outward $back]
     set north_chain [lreverse $north_band]
+
+    # Both halves end at a pin that leaves the top's strip, partition 0's
+    # scan input or the scan output, so neither may end on a synchronizer's
+    # first stage
+    if {[llength $south_chain] > 0} {
+      set south_chain [avoid_chain_end $south_chain $sync_first_stage]
+    }
     if {[llength $north_chain] > 0} {
       set north_chain [avoid_chain_end $north_chain $sync_first_stage]
     }
