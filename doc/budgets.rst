@@ -115,6 +115,12 @@ removal checks then serve nothing.
 Partition
 ---------
 
+The partition's budgets as its sign-off holds them, in
+``constraints/ted_partition_budgets.sdc`` and the mode constraints, and in
+the partition's sign-off configuration. Layout was run to the figures in the
+last column where they differ (``ted_partition_common.sdc`` and the layout's
+own constraints), as the next section explains.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,66 +129,79 @@ Partition
      - Max (ps)
      - Min (ps)
      - Source or destination at the top
+     - Layout's max / min
    * - ``bin_data``
      - ``core_clk``
      - 380 (``shift`` 3310)
      - -20
      - the top's pins, unregistered, right below the partition
+     -
    * - ``bin_valid``, ``bin_start``
      - ``core_clk``
-     - 460 (``shift`` 3390)
+     - 480 (``shift`` 3410)
      - 0
      - the top's pins, unregistered, fanned out to all six partitions
+     - 460 / 0
    * - ``coef_*``
      - ``core_clk``
-     - 360
+     - 490
      - 20
      - the south strip's second coefficient register
+     - 360 / 20
    * - ``core_rst_n``
      - ``core_clk``
-     - 340
+     - 240
      - 20
      - the top's core reset register
+     - 340 / 20
    * - ``corr_*`` (out, 10 fF)
      - ``core_clk``
-     - 240
+     - 260
      - -60
      - the pair adders in the north strip
+     - 240 / -60
    * - ``ring_in_*``
      - ``ring_clk``
      - 3200
-     - 100
+     - 80
      - the previous ring node
+     - 3200 / 100
    * - ``ring_rst_n``
      - ``ring_clk``
      - 3200
-     - 30
+     - 25
      - the top's ring reset register
+     - 3200 / 30
    * - ``ring_out_*`` (out, 5 fF)
      - ``ring_clk``
      - 3200
      - -100
      - the next ring node
+     -
    * - ``scan_in``
      - chain's clock
      - 5500 (``shift``)
-     - 80
+     - 85
      - the previous partition's lockup latch, or the top's south strip
+     - 300 / 80 (at the core period)
    * - ``scan_out`` (out, 5 fF)
      - chain's clock
      - 4500 (``shift``)
      - -100
      - the next partition, or the top's north strip
+     - 150 / -100 (at the core period)
    * - ``scan_en``
      - ``core_clk``
-     - 3740 (``shift``)
-     - 80
+     - 4120 (``shift``)
+     - 140
      - the top's west pin
+     - bounded to 2000, min 0
    * - ``partition_index``
      -
      - bounded to 677.97
      -
      - tied at the top
+     -
 
 A negative minimum means that the data may change that long before the mean
 clock arrival, so the partition holds it. A positive one means that the top
@@ -244,12 +263,176 @@ Run r20 found three budgets that the flat design misses: ``coef_*`` by 70 ps
 route takes three repeaters, about 170 ps), ``scan_en`` in ``shift`` by 90 ps
 (the route from the west pin is about 490 ps, not 400) and the ``bin_data``
 minimum by 2 ps. It also found that the first estimates kept far more than
-the top used on ``bin_data``, ``core_rst_n`` and ``corr_*`` maximums, and on
-most minimums, where the -40 ps on ``coef_*`` cost each copy 615 hold
-buffers. ``bin_data`` now has a budget of its own, apart from ``bin_valid``
-and ``bin_start``, whose 460 ps the flat design met with 33 ps to spare.
+the top used on the ``bin_data``, ``core_rst_n`` and ``corr_*`` maximums, and
+on most minimums, where the -40 ps on ``coef_*`` cost each copy 615 hold
+buffers. ``bin_data`` got a budget of its own, apart from ``bin_valid`` and
+``bin_start``, and both levels were laid out again to the rebuilt figures
+(run r21, the layout's column above).
 
-.. include:: budgets_rebuilt.rst
+The top's share then moved. The top is laid out and signed off against the
+partition's timing model, not against its budgets, so where the rebuilt
+budget gave the partition less time the top took what was left. In r21 the
+top's coefficient route took 454 ps where it had taken 320 ps, and its
+``scan_en`` tree, bounded to 2 ns in layout, took 883 ps. The top's repair on
+global routes also changed (the layout records, run r21), so a few other
+figures moved by 10 to 20 ps. Flat timing of r21 passes in every mode and
+corner, but the budgets of r21's layout missed ``coef_*`` by 94 ps,
+``scan_en`` by 343 ps and the ``ring_in_*`` minimum by 2 ps, and kept less
+than the rule on ``bin_valid``, ``corr_*`` and ``ring_rst_n``. We rebuilt
+them once more from r21, in the sign-off constraints only, so that the
+partition's sign-off holds figures that the flat design meets; the
+partition, as laid out, meets them too (its whole sign-off run of r21).
+Laying both levels out again to these figures, and bounding the top's own
+share of each budget in its layout constraints so that it can no longer
+float, is left for the next release.
+
+All figures in ps, at the worst copy. The r20 columns are the first
+estimates against r20's layout; the r21 columns are the figures that sign-off
+now holds against r21's layout (*Partition budgets against flat timing*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - r20 budget
+     - r20 flat
+     - r20 margin
+     - Budget now
+     - r21 flat
+     - r21 margin
+   * - ``bin_data``
+     - max
+     - 460
+     - 339.4
+     - +120.6
+     - 380
+     - 328.3
+     - +51.7
+   * - ``bin_data``
+     - min
+     - 0
+     - -2.1
+     - -2.1
+     - -20
+     - 0.0
+     - +20.0
+   * - ``bin_valid``, ``bin_start``
+     - max
+     - 460
+     - 426.8
+     - +33.2
+     - 480
+     - 447.5
+     - +32.5
+   * - ``bin_valid``, ``bin_start``
+     - min
+     - 0
+     - +24.5
+     - +24.5
+     - 0
+     - +22.1
+     - +22.1
+   * - ``coef_*``
+     - max
+     - 250
+     - 320.3
+     - -70.3
+     - 490
+     - 454.4
+     - +35.6
+   * - ``coef_*``
+     - min
+     - -40
+     - +44.8
+     - +84.8
+     - 20
+     - +43.2
+     - +23.2
+   * - ``core_rst_n``
+     - max
+     - 400
+     - 296.7
+     - +103.3
+     - 240
+     - 202.4
+     - +37.6
+   * - ``core_rst_n``
+     - min
+     - -40
+     - +41.3
+     - +81.3
+     - 20
+     - +35.4
+     - +15.4
+   * - ``corr_*``
+     - max
+     - 300
+     - 200.9
+     - +99.1
+     - 260
+     - 226.7
+     - +33.3
+   * - ``corr_*``
+     - min
+     - -60
+     - -34.1
+     - +25.9
+     - -60
+     - -28.6
+     - +31.4
+   * - ``ring_in_*``
+     - min
+     - -100
+     - +119.0
+     - +219.0
+     - 80
+     - +97.8
+     - +17.8
+   * - ``ring_rst_n``
+     - min
+     - -100
+     - +53.1
+     - +153.1
+     - 25
+     - +44.8
+     - +19.8
+   * - ``scan_in``, chains 0 to 7
+     - min (``shift``)
+     - -40
+     - +106.3
+     - +146.3
+     - 85
+     - +120.5
+     - +35.5
+   * - ``scan_in[8]``
+     - min (``shift``)
+     - -100
+     - +137.7
+     - +237.7
+     - 85
+     - +124.3
+     - +39.3
+   * - ``scan_en``
+     - max (``shift``)
+     - 3600
+     - 3689.5
+     - -89.5
+     - 4120
+     - 4082.9
+     - +37.1
+   * - ``scan_en``
+     - min (``shift``)
+     - 0
+     - +102.4
+     - +102.4
+     - 140
+     - +177.2
+     - +37.2
+
+The maximums on ``ring_clk`` and of the scan chains in ``shift`` keep their
+first figures, which the rule does not bound from above, and the pair
+outputs (``ring_out_*``, ``scan_out``) keep -100 ps, as the rule says.
 
 Clock latency
 -------------
@@ -285,10 +468,10 @@ must lie inside the top window.
      - 75 and 195
    * - ``ring_clk``
      - SS
-     - 185 to 245
-     - 58 to 98
-     - 280 to 320
-     - 100 and 343
+     - 175 to 240
+     - 58 to 100
+     - 270 to 330
+     - 107 and 340
    * - ``ring_clk``
      - FF
      - 125 to 185
@@ -298,7 +481,7 @@ must lie inside the top window.
 
 All figures are in ps. The last column is the worst case of the windows put
 together: the latest of pin plus partition and top against the earliest of
-the same. It stays at least 20 ps inside the 120 ps skew at every corner.
+the same. It stays at least 13 ps inside the 120 ps skew at every corner.
 
 The windows hold the arrivals of runs r20 and r21 with room on each side. In
 r20 the six partition clock pins saw ``core_clk`` at 96 to 115 ps at SS and the
@@ -308,7 +491,11 @@ budgets, the partition's tree came out 13 ps shorter for ``core_clk`` and
 20 ps shorter for ``ring_clk``, and the top delivered ``ring_clk`` to partition
 5 30 ps later. A first set of windows, drawn 20 ps around r20 alone, missed 22
 of its 52 items on r21, so each window is now wide enough for a run-to-run
-change of that size, and the check still bounds the sum. The plan had allowed
+change of that size, and the check still bounds the sum. Laying the top out
+again with its coefficient inputs held longer moved the top's ``ring_clk``
+flops 14 ps later once more, and run r22 (the frozen netlist again) 10 ps
+earlier than r20, which the ``ring_clk`` windows at SS now allow for on both
+sides. Their sum is 107 ps, the closest of the four to the 120 ps limit. The plan had allowed
 300 ps to the pins and 250 ps inside, but a tree of BUFx12 cells on M5 needs
 far less, and a shorter tree costs less OCV on the paths between the levels.
 ``ring_clk`` arrives later because its tree runs along the north strip from the
