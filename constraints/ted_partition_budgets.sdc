@@ -1,5 +1,5 @@
 # Partition port budgets that sign-off holds, rebuilt from flat timing of
-# run r21 (Port budgets and constraints, "Rebuilt from flat timing")
+# runs r21 and r22 (Port budgets and constraints, "Rebuilt from flat timing")
 #
 # They replace the figures of the common constraints, which layout was run
 # to. For coef_*, corr_*, bin_valid and bin_start the top takes more than
@@ -7,14 +7,14 @@
 # as laid out. The other changes give the partition time or hold that layout
 # did not need.
 
-set_input_delay {*}$core -max 490 [get_ports coef_*]
-set_input_delay {*}$core -min 20 [get_ports coef_*]
+set_input_delay {*}$core -max 500 [get_ports coef_*]
+set_input_delay {*}$core -min 10 [get_ports coef_*]
 
-set_output_delay {*}$core -max 260 [get_ports corr_*]
+set_output_delay {*}$core -max 280 [get_ports corr_*]
 set_output_delay {*}$core -min -60 [get_ports corr_*]
 
-set_input_delay {*}$core -max 240 [get_ports core_rst_n]
-set_input_delay {*}$core -min 20 [get_ports core_rst_n]
+set_input_delay {*}$core -max 330 [get_ports core_rst_n]
+set_input_delay {*}$core -min 15 [get_ports core_rst_n]
 
 set_input_delay {*}$ring -max 3200 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 25 [get_ports ring_rst_n]

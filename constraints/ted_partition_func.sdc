@@ -20,7 +20,7 @@ source constraints/ted_partition_budgets.sdc
 # below each partition.
 set_input_delay {*}$core -max 380 [get_ports bin_data*]
 set_input_delay {*}$core -min -20 [get_ports bin_data*]
-set_input_delay {*}$core -max 480 [get_ports {bin_valid bin_start}]
+set_input_delay {*}$core -max 490 [get_ports {bin_valid bin_start}]
 set_input_delay {*}$core -min 0 [get_ports {bin_valid bin_start}]
 
 # Scan chains, with the budgets of the layout's constraints

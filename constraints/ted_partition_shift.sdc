@@ -18,12 +18,12 @@ source constraints/ted_partition_budgets.sdc
 # Bins from the top's pins, at the top's shift budget
 set_input_delay {*}$core -max 3310 [get_ports bin_data*]
 set_input_delay {*}$core -min -20 [get_ports bin_data*]
-set_input_delay {*}$core -max 3410 [get_ports {bin_valid bin_start}]
+set_input_delay {*}$core -max 3420 [get_ports {bin_valid bin_start}]
 set_input_delay {*}$core -min 0 [get_ports {bin_valid bin_start}]
 
 # Shift enable from the top's west pin, across the top
 set_input_delay {*}$core -max 4120 [get_ports scan_en]
-set_input_delay {*}$core -min 140 [get_ports scan_en]
+set_input_delay {*}$core -min 80 [get_ports scan_en]
 
 # Scan chains
 # A chain enters from the previous partition's lockup latch, which launches on

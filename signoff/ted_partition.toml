@@ -33,34 +33,34 @@ input_ns = [-0.020, 3.310]
 [[timing.port]]
 name = "bin_valid"
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.490]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.490]
 
 [[timing.port]]
 name = "bin_valid"
 modes = ["shift"]
-input_ns = [0.0, 3.410]
+input_ns = [0.0, 3.420]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["shift"]
-input_ns = [0.0, 3.410]
+input_ns = [0.0, 3.420]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [0.020, 0.490]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.020, 0.240]
+input_ns = [0.015, 0.330]
 
 [[timing.port]]
 name = "corr_*"
-output_ns = [-0.060, 0.260]
+output_ns = [-0.060, 0.280]
 load_ff = 10.0
 
 [[timing.port]]
@@ -88,7 +88,7 @@ output_ns = [-0.100, 4.5]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.140, 4.12]
+input_ns = [0.080, 4.12]
 
 [[timing.port]]
 name = "*"
