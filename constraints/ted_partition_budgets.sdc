@@ -8,7 +8,7 @@
 # did not need.
 
 set_input_delay {*}$core -max 500 [get_ports coef_*]
-set_input_delay {*}$core -min 10 [get_ports coef_*]
+set_input_delay {*}$core -min 20 [get_ports coef_*]
 
 set_output_delay {*}$core -max 280 [get_ports corr_*]
 set_output_delay {*}$core -min -60 [get_ports corr_*]

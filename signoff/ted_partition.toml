@@ -52,7 +52,7 @@ input_ns = [0.0, 3.420]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [0.010, 0.500]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "core_rst_n"
