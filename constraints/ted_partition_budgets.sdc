@@ -2,10 +2,9 @@
 # runs r21 and r22 (Port budgets and constraints, "Rebuilt from flat timing")
 #
 # They replace the figures of the common constraints, which layout was run
-# to. For coef_*, corr_*, bin_valid and bin_start the top takes more than
-# layout allowed for, and sign-off shows the partition meeting these figures
-# as laid out. The other changes give the partition time or hold that layout
-# did not need.
+# to. Where they ask more of the partition than layout did (the maximums on
+# coef_* and corr_*, the minimums on core_rst_n, ring_rst_n and ring_in_*),
+# the partition's sign-off shows it meeting them as laid out.
 
 set_input_delay {*}$core -max 500 [get_ports coef_*]
 set_input_delay {*}$core -min 20 [get_ports coef_*]

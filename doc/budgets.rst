@@ -138,25 +138,25 @@ own constraints), as the next section explains.
      -
    * - ``bin_valid``, ``bin_start``
      - ``core_clk``
-     - 480 (``shift`` 3410)
+     - 490 (``shift`` 3420)
      - 0
      - the top's pins, unregistered, fanned out to all six partitions
      - 460 / 0
    * - ``coef_*``
      - ``core_clk``
-     - 490
+     - 500
      - 20
      - the south strip's second coefficient register
      - 360 / 20
    * - ``core_rst_n``
      - ``core_clk``
-     - 240
-     - 20
+     - 330
+     - 15
      - the top's core reset register
      - 340 / 20
    * - ``corr_*`` (out, 10 fF)
      - ``core_clk``
-     - 260
+     - 280
      - -60
      - the pair adders in the north strip
      - 240 / -60
@@ -193,7 +193,7 @@ own constraints), as the next section explains.
    * - ``scan_en``
      - ``core_clk``
      - 4120 (``shift``)
-     - 140
+     - 80
      - the top's west pin
      - bounded to 2000, min 0
    * - ``partition_index``
@@ -270,25 +270,29 @@ buffers. ``bin_data`` got a budget of its own, apart from ``bin_valid`` and
 (run r21, the layout's column above).
 
 The top's share then moved. The top is laid out and signed off against the
-partition's timing model, not against its budgets, so where the rebuilt
-budget gave the partition less time the top took what was left. In r21 the
+partition's timing model, not against its budgets, so where a rebuilt budget
+gave the partition less time the top took what was left, and where the
+partition's own layout changed the top's repair moved with it. In r21 the
 top's coefficient route took 454 ps where it had taken 320 ps, and its
-``scan_en`` tree, bounded to 2 ns in layout, took 883 ps. The top's repair on
-global routes also changed (the layout records, run r21), so a few other
-figures moved by 10 to 20 ps. Flat timing of r21 passes in every mode and
-corner, but the budgets of r21's layout missed ``coef_*`` by 94 ps,
-``scan_en`` by 343 ps and the ``ring_in_*`` minimum by 2 ps, and kept less
-than the rule on ``bin_valid``, ``corr_*`` and ``ring_rst_n``. We rebuilt
-them once more from r21, in the sign-off constraints only, so that the
-partition's sign-off holds figures that the flat design meets; the
-partition, as laid out, meets them too (its whole sign-off run of r21).
-Laying both levels out again to these figures, and bounding the top's own
-share of each budget in its layout constraints so that it can no longer
-float, is left for the next release.
+``scan_en`` tree, bounded to 2 ns in layout, took 883 ps. The budgets were
+rebuilt from r21 in the sign-off constraints only. r22, the frozen netlist
+laid out again (the layout records), moved the top's share once more (its
+core reset route took 298 ps against 240, and ``scan_en`` came 42 ps earlier
+than its new minimum), and the sign-off budgets were rebuilt a third time,
+from r22. Flat timing passed on all three layouts in every mode and corner.
+Each round the partition, as laid out, met the rebuilt figures at its own
+sign-off.
+
+The budgets therefore hold for this top, measured, and not for any top that
+the chip could build, since nothing bounds the top's share in its own
+layout. Bounding it, by timing each partition pin in the top's layout
+constraints against the budget, and laying both levels out again to the
+sign-off figures, is left open (the README's open items).
 
 All figures in ps, at the worst copy. The r20 columns are the first
-estimates against r20's layout; the r21 columns are the figures that sign-off
-now holds against r21's layout (*Partition budgets against flat timing*).
+estimates against r20's layout; the last three are the figures that sign-off
+now holds against the final layout, r22 (*Partition budgets against flat
+timing*).
 
 .. list-table::
    :header-rows: 1
@@ -299,140 +303,147 @@ now holds against r21's layout (*Partition budgets against flat timing*).
      - r20 flat
      - r20 margin
      - Budget now
-     - r21 flat
-     - r21 margin
+     - r22 flat
+     - r22 margin
    * - ``bin_data``
      - max
      - 460
      - 339.4
      - +120.6
      - 380
-     - 328.3
-     - +51.7
+     - 321.7
+     - +58.3
    * - ``bin_data``
      - min
      - 0
      - -2.1
      - -2.1
      - -20
-     - 0.0
-     - +20.0
+     - -3.2
+     - +16.8
    * - ``bin_valid``, ``bin_start``
      - max
      - 460
      - 426.8
      - +33.2
-     - 480
-     - 447.5
-     - +32.5
+     - 490
+     - 456.1
+     - +33.9
    * - ``bin_valid``, ``bin_start``
      - min
      - 0
      - +24.5
      - +24.5
      - 0
-     - +22.1
-     - +22.1
+     - +21.7
+     - +21.7
    * - ``coef_*``
      - max
      - 250
      - 320.3
      - -70.3
-     - 490
-     - 454.4
-     - +35.6
+     - 500
+     - 464.6
+     - +35.4
    * - ``coef_*``
      - min
      - -40
      - +44.8
      - +84.8
      - 20
-     - +43.2
-     - +23.2
+     - +30.2
+     - +10.2
    * - ``core_rst_n``
      - max
      - 400
      - 296.7
      - +103.3
-     - 240
-     - 202.4
-     - +37.6
+     - 330
+     - 298.2
+     - +31.8
    * - ``core_rst_n``
      - min
      - -40
      - +41.3
      - +81.3
-     - 20
-     - +35.4
-     - +15.4
+     - 15
+     - +32.8
+     - +17.8
    * - ``corr_*``
      - max
      - 300
      - 200.9
      - +99.1
-     - 260
-     - 226.7
-     - +33.3
+     - 280
+     - 246.8
+     - +33.2
    * - ``corr_*``
      - min
      - -60
      - -34.1
      - +25.9
      - -60
-     - -28.6
-     - +31.4
+     - -21.0
+     - +39.0
    * - ``ring_in_*``
      - min
      - -100
      - +119.0
      - +219.0
      - 80
-     - +97.8
-     - +17.8
+     - +96.5
+     - +16.5
    * - ``ring_rst_n``
      - min
      - -100
      - +53.1
      - +153.1
      - 25
-     - +44.8
-     - +19.8
+     - +56.0
+     - +31.0
    * - ``scan_in``, chains 0 to 7
      - min (``shift``)
      - -40
      - +106.3
      - +146.3
      - 85
-     - +120.5
-     - +35.5
+     - +114.3
+     - +29.3
    * - ``scan_in[8]``
      - min (``shift``)
      - -100
      - +137.7
      - +237.7
      - 85
-     - +124.3
-     - +39.3
+     - +136.5
+     - +51.5
    * - ``scan_en``
      - max (``shift``)
      - 3600
      - 3689.5
      - -89.5
      - 4120
-     - 4082.9
-     - +37.1
+     - 3859.5
+     - +260.5
    * - ``scan_en``
      - min (``shift``)
      - 0
      - +102.4
      - +102.4
-     - 140
-     - +177.2
-     - +37.2
+     - 80
+     - +97.9
+     - +17.9
 
-The maximums on ``ring_clk`` and of the scan chains in ``shift`` keep their
-first figures, which the rule does not bound from above, and the pair
-outputs (``ring_out_*``, ``scan_out``) keep -100 ps, as the rule says.
+The ``coef_*`` minimum keeps 10.2 ps, under the rule's 15 ps: at 10 ps the
+partition as laid out missed hold by 0.13 ps at ``coef_data[61]`` in its own
+sign-off, since the pin where the top leaves least margin is not the one
+where the partition holds least. It stays at the layout's 20 ps until both
+levels are laid out again. ``scan_in[8]`` keeps 51.5 ps on its minimum, above the rule's 40 ps, since
+one entry of the sign-off configuration serves every scan input; the cost is
+a few hold buffers at six pins. ``scan_en``'s maximum in ``shift`` and the
+maximums on ``ring_clk`` keep their room, which the rule does not bound from
+above, and the pair outputs (``ring_out_*``, ``scan_out``) keep -100 ps, as
+the rule says.
 
 Clock latency
 -------------

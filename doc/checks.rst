@@ -5,22 +5,26 @@ Sign-off judges each level by itself. It times the top against the
 partition's Liberty view, counts only a level's own registers in its clock
 figures, and traces no scan chain. The scripts in ``scripts/`` cover the
 targets of the specification that it leaves out: flat timing across both
-levels, the clock table, the share of hold buffers and of SLVT cells, the sum
-of the two levels' IR drops, a scan shift simulation and a four-state
-simulation from an unknown start. Each prints one line that starts with
-``PASS`` or ``FAIL`` and carries its figure. A missing input, a missing report
-section, a crash or a time-out is a ``FAIL``.
+levels, the clock table and the clock-latency budgets of every partition
+copy, the share of hold buffers and of SLVT cells, the sum of the two levels'
+IR drops, a scan shift simulation, a four-state simulation from an unknown
+start, and the top's timing model against flat timing. Each prints one line
+that starts with ``PASS`` or ``FAIL`` and carries its figure. A missing input,
+a missing report section, a crash or a time-out is a ``FAIL``.
 
 Running them
 ------------
 
-``make checks`` runs all seven and fails if any of them fails, and
-``make check-NAME`` runs one. They read the routed levels, that is each
-level's ``route.def``, ``route.spef`` and scan chain report under
+``make checks`` runs all nine and fails if any of them fails, and
+``make check-NAME`` runs one. ``make signoff`` runs them after both whole
+sign-off runs. They read the routed levels, that is each level's ``route.def``, ``route.spef`` and scan chain report under
 ``build/LEVEL``, and sign-off's whole runs under ``build/signoff``. The
 netlists that the timing and the simulations read are written from the routed
 DEF by ``scripts/checks_netlist.tcl``, without taps and other cells that have
-no signal pins. Results and logs go to ``build/checks``.
+no signal pins. Results and logs go to ``build/checks``. The top-model check
+is the exception: it reads sign-off's netlists and parasitics of both levels
+and the committed model in ``views/``, and writes to
+``build/handoff/top_model``.
 
 Make variables name other inputs: ``CHECK_STAGE_ted_top=cts`` takes the top
 after its clock tree, and ``CHECK_SPEF_ted_partition`` and
@@ -28,6 +32,11 @@ after its clock tree, and ``CHECK_SPEF_ted_partition`` and
 ``SS`` or ``FF`` (for example sign-off's own extraction,
 ``build/signoff/ted_partition/parasitics/CORNER.spef``). ``CHECK_THREADS``
 (4 by default) bounds the threads of each run.
+
+``make budget-table`` times the same netlists and parasitics to measure what
+the top takes of each of the partition's port budgets, and writes *Partition
+budgets against flat timing*. It is a measurement with no limit of its own,
+and fails only when a session or a port group gives no figure.
 
 ``make checks-bad`` gives each check its bad input from ``tests/cases`` and
 passes only if every check fails on it, for the reason that the input plants.
@@ -60,6 +69,17 @@ passes only if every check fails on it, for the reason that the input plants.
        ``build/checks/clock_table.rst``. Passes when every flop and SRAM
        clock pin of a clock is reached within 640 ps, and the spread of
        their arrivals over both levels is at most 120 ps.
+   * - Clock latency
+     - ``check-clock-latency``
+     - Takes the arrivals of the functional flat sessions at SS and FF and
+       holds every partition copy to the windows of
+       ``constraints/clock_latency.toml``, for each clock and corner: the
+       arrival at the copy's clock pin, the copy's own insertion from that
+       pin to its flops and SRAM clock pins, and the arrival at the top's
+       flops. Passes when every figure lies in its window, the windows
+       themselves add up to at most 120 ps of skew and 640 ps of insertion,
+       and the clock table's targets hold. The comparison goes to
+       ``build/checks/clock_latency.rst``.
    * - Hold buffers
      - ``check-hold-buffers``
      - The area of hold repair's buffers (instances ``holdN``) against the
@@ -81,8 +101,9 @@ passes only if every check fails on it, for the reason that the input plants.
        once, then lowers ``scan_en`` in mid-cycle for one capture edge,
        raises it again and shifts the captured state out. Passes when every
        chain shows its bits at ``scan_out`` after exactly its length, every
-       flop captured its D input or held its value, and the unloaded bits
-       equal the captured state.
+       flop captured its D input or held its value, the unloaded bits
+       equal the captured state, and both enables of all 18 SRAMs stayed low
+       through shift and capture.
    * - Four-state start
      - ``check-xprop``
      - Simulates the same netlists from an unknown state: both resets, then
@@ -91,6 +112,14 @@ passes only if every check fails on it, for the reason that the input plants.
        ``scan_out`` are never unknown once each domain has been three of its
        cycles in reset, ``tcorr_valid`` was unknown before, and all four
        corrections came.
+   * - Top model
+     - ``check-top-model``
+     - Times the top's Liberty model in ``views/`` and the flat routed top
+       at SS and FF, both from the same ports, and compares every port's
+       setup, hold or clock-to-output, group by group (``bin_*``,
+       ``tcorr_*``, ``scan_en`` and so on). Passes when no group's model is
+       more than 8 ps optimistic or 20 ps pessimistic. The table of groups
+       goes to ``build/handoff/top_model/table.rst``.
 
 Details
 -------
@@ -113,6 +142,15 @@ read at the first cell behind it. A port register is a register that a port
 of its level reaches through buffers and inverters alone, at the top also the
 registers that face the partitions' pins.
 
+*Clock latency.* The windows are derived in *Port budgets and constraints*,
+section "Clock latency", as late arrivals from the top's clock ports. A copy's
+own insertion is the arrival at each of its flops and SRAM clock pins less the
+arrival at its clock pin, with the same sinks as the clock table. The windows'
+sum takes the latest end of pin plus partition or of the top's window, and
+the earliest start, so a design whose every copy lies in its windows meets
+the skew and insertion targets. The check runs the clock table's script with
+the windows added, so its line starts with ``clock_table``.
+
 *Scan shift.* The chain lengths come from the chain reports of the layout,
 the top's south and north parts with the partition's chain between them six
 times. Lockup latches add no cycle. ASAP7's scan flop has only QN, so every
@@ -124,16 +162,29 @@ only, so the LVT and SLVT cells get copies under their own names, written to
 ``build/checks``. With every delay zero, a flop on a short branch of a clock
 tree would change its output before a flop on a deeper branch samples the same
 edge. The copies give the flops' and latches' outputs 10 ps of delay to avoid
-that race.
+that race. The SRAM enables are read at the falling edge of each SRAM clock,
+where the next rising edge samples them.
+
+*Top model.* Both views are timed with every port at zero delay from its
+clock's edge and no uncertainty, with the 5% derates, so that a port's slack
+reads as its own setup, hold or clock-to-output. The flat side reads
+sign-off's netlists and parasitics of both levels, and keeps its results
+until one of those inputs changes. An optimistic model hides a miss at the chip, so it may err by no more than
+the 8 ps of hold uncertainty that every path carries. A pessimistic one only
+costs margin, and may err by the 20 ps of setup uncertainty. Hold is not
+compared on the resets and ``test_mode``, whose hold the layout does not
+time either.
 
 Latest figures
 --------------
 
-The figures below come from one run of every target (``make checks``) on the
-routed layouts of run r20, built from the tree of commit a618d97
-(``route.def`` sha256 ``50eaa747`` for the partition and ``beea4f65`` for the
-top), with both whole sign-off runs of that build under ``build/signoff``.
-Timing reads the flow's own extraction (``route.spef``), not sign-off's.
+The figures below come from the own checks that ``make signoff`` ran on the
+routed layouts of run r22, in a fresh clone built from commit 16105d0 and
+pulled to 87880e4 before the checks ran (``route.def`` sha256 ``5a6939ce``
+for the partition and ``fde19346`` for the top), with both whole sign-off runs
+of that build under ``build/signoff``. Timing reads the flow's own
+extraction (``route.spef``), but for the top-model check, which reads
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -146,49 +197,56 @@ Timing reads the flow's own extraction (``route.spef``), not sign-off's.
      - PASS
      - Every group between the levels, and every path anywhere, meets setup
        and hold in both modes at both corners. Between the levels the worst
-       hold is +12.0 ps (``func`` and ``shift``, FF, ``bin_data`` into
-       partition 0) and the worst setup +91.0 ps (``func``, SS, from the
-       top's ring node into partition 0's scan input). Anywhere, the worst
-       setup is +12.2 ps (``func``, SS, inside partition 1's upper Jones
-       stage) and the worst hold +10.1 ps (FF, inside partition 1's
-       coefficient table).
+       hold is +31.2 ps (FF, the top's coefficient register into partition
+       3) and the worst setup +67.1 ps (``func``, SS, ``bin_start`` into
+       partition 0). Anywhere, the worst setup is +10.6 ps (``func``, SS,
+       into partition 0's lower Jones stage) and the worst hold +10.3 ps
+       (FF, inside partition 3's coefficient table).
    * - Clock table
      - PASS
-     - ``core_clk``: 228.7 to 282.1 ps of insertion, skew 53.4 ps over
-       35,622 flops and SRAM clock pins. ``ring_clk``: 275.3 to 306.2 ps,
-       skew 30.9 ps over 581 flops. The run record *Clock table of the flat
-       design* gives an excerpt.
+     - ``core_clk``: 234.4 to 260.2 ps of insertion, skew 25.8 ps over
+       35,622 flops and SRAM clock pins. ``ring_clk``: 274.9 to 295.7 ps,
+       skew 20.8 ps over 581 flops.
+   * - Clock latency
+     - PASS
+     - All 52 windows met at SS and FF, on the windows of 87880e4.
    * - Hold buffers
      - PASS
-     - Partition 5.08% (3,499 buffers, 271.1 of 5,332.0 um2), top 2.89%
-       (1,395 buffers, 115.3 of 3,993.9 um2).
+     - Partition 5.19% (3,470 buffers, 275.9 of 5,318.1 um2), top 1.97%
+       (974 buffers, 76.5 of 3,889.1 um2).
    * - SLVT share
      - PASS
-     - Partition 14.90% (5,428 of 36,418 cells), top 27.19% (7,504 of
-       27,602).
+     - Partition 13.84% (5,001 of 36,122 cells), top 29.59% (8,028 of
+       27,129).
    * - IR drop sum
      - PASS
-     - 0.598% in the partition and 1.784% at the top, 2.382% together.
+     - 0.598% in the partition and 1.656% at the top, 2.254% together.
    * - Scan shift
      - PASS
      - Nine chains: eight on ``core_clk`` of 4,443 to 4,450 flops and one
-       on ``ring_clk`` of 579. 4,490 shifted and 39,858 unloaded bits checked, none
-       wrong. 16,431 flops took new data at the capture edge, and 768 took
-       an unknown value from the SRAMs, whose enables ``test_mode`` holds
-       low.
+       on ``ring_clk`` of 579. 4,490 shifted and 39,858 unloaded bits
+       checked, none wrong. 15,031 flops took new data at the capture edge,
+       and 768 took an unknown value from the SRAMs, whose enables stayed
+       low at all 18 macros through shift and capture.
    * - Four-state start
      - PASS
      - No unknown control output in 389 core and 33 ring cycles after the
        resets, four corrections for four blocks.
+   * - Top model
+     - FAIL
+     - 9 of 38 port groups beyond the tolerance: up to 34.8 ps pessimistic
+       (``ring_in_frame`` setup at SS) and up to 20.9 ps optimistic
+       (``ring_in_*`` hold), with ``scan_in``, ``coef_*`` and ``ring_out_*``
+       also out. The row ``top_model`` of ``signoff/pending`` lists it.
 
-Earlier layouts of the same morning showed what the checks find. On the
-rebuild that ended at 08:49, flat timing failed in shift mode on hold from
-the ``scan_en`` pin to the SE pins of the top's own registers (-21.5 ps at
-FF), and on the rebuild that ended at 09:06 the top's SLVT share was 36.2%.
-On the rebuild that ended at 09:18, the scan check failed with 1,772 wrong
-bits, because a new placement of the top had rewritten its chain report
-after that routing. The check now refuses a chain report newer than its routed
-layout.
+Rebuilds ahead of r20 showed what the checks find. On one, flat timing
+failed in shift mode on hold from the ``scan_en`` pin to the SE pins of the
+top's own registers (-21.5 ps at FF), and on another the top's SLVT share was
+36.2%. On a third, the scan check failed with 1,772 wrong bits, because a new
+placement of the top had rewritten its chain report after that routing. The
+check now refuses a chain report newer than its routed layout. On r21, flat
+timing missed hold by 0.29 ps at the top's coefficient pin register, and the
+clock-latency check missed 22 of its first 52 windows.
 
 Bad inputs
 ----------
@@ -208,6 +266,11 @@ Bad inputs
      - ``check-clock-table-bad``, ``tests/cases/clock_table/``
      - Arrivals of a flat session cut down, with one SRAM clock pin of
        partition 5 at 700 ps. Insertion and skew are over their limits.
+   * - Clock latency
+     - ``check-clock-latency-bad``, ``tests/cases/clock_latency/``
+     - Arrivals of flat sessions at SS and FF cut down, with partition 3's
+       ``core_clk`` pin and all its sinks 40 ps late at SS. The pin misses
+       its window.
    * - Hold buffers
      - ``check-hold-buffers-bad``, ``tests/cases/hold_buffers/ted_partition.def``
      - Ten cells, three of them hold buffers with 28% of the area.
@@ -222,7 +285,23 @@ Bad inputs
      - The partition's chain report with two pairs of neighbouring flops
        exchanged (chains 3 and 8), as if the chains had been stitched out of
        their reported order. The unloaded bits differ from the captured state.
+   * - Scan shift
+     - ``check-scan-shift-bad``, ``tests/cases/scan_shift/tie_sram_enables.py``
+     - A copy of the partition's netlist, written at run time, with both
+       enables of every SRAM tied high past ``test_mode``. The enable check
+       counts errors.
    * - Four-state start
      - ``check-xprop-bad``, ``tests/cases/xprop/``
      - A top written by hand whose ``tcorr_valid`` comes from a flop that no
        reset reaches, so that ``tcorr_valid`` stays unknown.
+   * - Top model
+     - ``check-top-model-bad``, ``tests/cases/top_model/make_bad_model.py``
+     - The committed model at SS with every ``tcorr_*`` clock-to-output
+       moved 60 ps early, written at run time. The ``tcorr_*`` group is
+       beyond the optimistic tolerance.
+
+Sign-off's release run (``make release``, after ``make signoff``) plants five
+of these bad inputs as faults of the top's configuration: flat timing, clock
+latency, hold buffers, SLVT share and IR sum. Each is planted in a copy of the
+project and its build, and the run shows the check passing on a clean copy
+and failing, with its message, on the copy with the fault.

@@ -41,6 +41,34 @@ Levels and sizes
 ``LANES`` is 2 (1 is allowed) and is set in ``ted_pkg``. It is never
 overridden at the instance, since a hardened block has one netlist.
 
+The requirements estimate about 45,000 cells a partition and 30,000 at the
+top, about 300,000 as placed. At ``LANES`` = 2, its largest value, the frozen
+RTL synthesizes to fewer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells (taps, fill, tree and repair included)
+   * - ``ted_partition``, each
+     - 30,666
+     - 36,122
+   * - ``ted_top``, own cells
+     - 17,166
+     - 27,129
+   * - Six partitions and the top
+     - 201,162
+     - 243,861
+
+The figures are sign-off's ``synth_cells`` and ``placed_cells`` of run r22.
+The cells came out larger on average than the estimate assumed (about
+0.15 um2 of standard-cell area a cell in the partition, against the 0.11 um2
+that 45,000 cells in the planned area imply), because synthesis maps the
+multipliers and adders to wide compound cells. The area, from which the
+outline was derived, is the planned one. Neither level was padded nor cut to
+reach the estimate.
+
 Data flow
 ---------
 
@@ -355,7 +383,7 @@ partitions' internal latency so that no top register talks to a partition
 early. The windows of both levels, at SS and FF and for ``ring_clk`` too, are
 derived in *Port budgets and constraints*, section "Clock latency". The plan
 first allowed 250 ps inside the partition and 300 ps to its pins; the trees
-came out at about half that (runs r20 and r21), and the windows now follow them. Port
+came out at about half that (runs r20 to r22), and the windows now follow them. Port
 registers at each level stay within 34 ps of their mean arrival. The SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
 register tree. ``ring_clk`` has its own tree along the north strip.

@@ -335,6 +335,46 @@ the one routed run.
      - 0
      - 3,994
      - r20_top_grid.rst
+   * - r21
+     - partition
+     - detailed routing, extracted with via resistance; rebuilt budgets
+     - +12.0
+     - 0
+     - +10.1
+     - 0.099
+     - 0
+     - 5,238
+     - r22_closure.rst
+   * - r21
+     - top
+     - detailed routing, extracted with via resistance
+     - +20.3
+     - 0
+     - +11.2
+     - 0.099
+     - 0
+     - 3,878
+     - r22_closure.rst
+   * - r22
+     - partition
+     - detailed routing; frozen netlist; release 1.0
+     - +10.5
+     - 0
+     - +10.2
+     - 0.099
+     - 0
+     - 5,318
+     - r22_closure.rst, release_1.0.rst
+   * - r22
+     - top
+     - detailed routing; chain ends kept off synchronizers; release 1.0
+     - +19.3
+     - 0
+     - +12.3
+     - 0.099
+     - 0
+     - 3,889
+     - r22_closure.rst, release_1.0.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
 FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,

@@ -5,8 +5,8 @@ import argparse
 import sys
 from pathlib import Path
 
-SETUP_CHECKS = {("max", "setup"), ("max", "output setup"), ("max", "recovery")}
-HOLD_CHECKS = {("min", "hold"), ("min", "output hold"), ("min", "removal")}
+SETUP_CHECKS = {("max", "setup"), ("max", "output setup"), ("max", "recovery"), ("max", "latch setup")}
+HOLD_CHECKS = {("min", "hold"), ("min", "output hold"), ("min", "removal"), ("min", "latch hold")}
 
 
 def path_class(start, end):
