@@ -32,7 +32,7 @@ design_files = $(if $(wildcard designs/$(1).json),$(call describe,$(1),files),$(
 design_sdcs = $(if $(wildcard designs/$(1).json),$(call describe,$(1),sdc),constraints/$(1).sdc)
 SDC_ted_partition = $(firstword $(call design_sdcs,ted_partition))
 SDC_ted_top = $(firstword $(call design_sdcs,ted_top))
-SDCS_ted_partition = $(call design_sdcs,ted_partition)
+SDCS_ted_partition = $(call design_sdcs,ted_partition) constraints/ted_partition_budgets.sdc
 SDCS_ted_top = $(call design_sdcs,ted_top)
 
 # Cells barred from synthesis and layout: the platform's congested sizes,
@@ -110,9 +110,15 @@ define run_layout
 endef
 
 BLOCK_LEFS_ted_top = $(PARTITION)/ted_partition.lef
+# The top's layout holds its share of the partition budgets (after its
+# constraints), from each copy's mean insertion, once the tree is built
+BOUND_ted_top = BUDGET_BOUND=flow/ted_top/budget_bound.tcl
+PARTITION_CLOCKS = $(PARTITION)/routed/ted_partition_ss_clock.tcl $(PARTITION)/routed/ted_partition_ff_clock.tcl
+BOUND_INPUTS = constraints/ted_partition_budgets.sdc flow/ted_top/budget_bound.tcl
 BLOCK_LIBS_ted_top = $(PARTITION)/ted_partition_ss.lib
 BLOCK_FAST_LIBS_ted_top = $(PARTITION)/ted_partition_ff.lib
-ROUTED_BLOCK_LIBS = BLOCK_LIBS=$(PARTITION)/routed/ted_partition_ss.lib BLOCK_FAST_LIBS=$(PARTITION)/routed/ted_partition_ff.lib
+ROUTED_BLOCK_LIBS = BLOCK_LIBS=$(PARTITION)/routed/ted_partition_ss.lib BLOCK_FAST_LIBS=$(PARTITION)/routed/ted_partition_ff.lib \
+	PARTITION_CLOCK_FILES="$(PARTITION_CLOCKS)"
 
 $(eval $(call key_rule,$(PARTITION)/floorplan.key,$(PARTITION)/synth.v $(SDCS_ted_partition) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_partition/setup.tcl flow/ted_partition/floorplan.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/place.key,$(PARTITION)/floorplan.odb $(SDCS_ted_partition) flow/place.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_partition/place.tcl),$(LAYOUT_SETTINGS)))
@@ -120,8 +126,8 @@ $(eval $(call key_rule,$(PARTITION)/cts.key,$(PARTITION)/place.odb $(SDCS_ted_pa
 $(eval $(call key_rule,$(PARTITION)/route.key,$(PARTITION)/cts.odb $(SDCS_ted_partition) flow/route.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl flow/ted_partition/eco.tcl,$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/abstract.key,$(PARTITION)/place.odb $(SDCS_ted_partition) flow/abstract.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(PARTITION)/routed_views.key,$(PARTITION)/route.odb $(PARTITION)/route.spef $(SDCS_ted_partition) flow/abstract.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/cts.key,$(TOP)/place.odb $(SDCS_ted_top) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/cts.tcl),$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/route.key,$(TOP)/cts.odb $(SDCS_ted_top) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/route.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/eco.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/route.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/cts.key,$(TOP)/place.odb $(SDCS_ted_top) $(BOUND_INPUTS) $(PARTITION_CLOCKS) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/cts.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/route.key,$(TOP)/cts.odb $(SDCS_ted_top) $(BOUND_INPUTS) $(PARTITION_CLOCKS) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/route.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/eco.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/route.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/floorplan.key,$(TOP)/synth.v $(SDCS_ted_top) $(BLOCK_LEFS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_top/setup.tcl flow/ted_top/floorplan.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/place.key,$(TOP)/floorplan.odb $(SDCS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/place.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/place.tcl),$(LAYOUT_SETTINGS)))
 
@@ -150,13 +156,13 @@ $(PARTITION)/ted_partition_tt.lib: $(PARTITION)/abstract.key
 $(PARTITION)/ted_partition_ff.lib: $(PARTITION)/abstract.key
 	$(call run_layout,ted_partition,abstract,$(PLACED_VIEWS) $(FF_LIBS),_ff)
 
-$(PARTITION)/routed/ted_partition.lef $(PARTITION)/routed/ted_partition_ss.lib &: $(PARTITION)/routed_views.key
+$(PARTITION)/routed/ted_partition.lef $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ss_clock.tcl &: $(PARTITION)/routed_views.key
 	@mkdir -p $(@D)
 	$(call run_layout,ted_partition,abstract,$(ROUTED_VIEWS) VIEW_CORNER=ss,_routed)
 $(PARTITION)/routed/ted_partition_tt.lib: $(PARTITION)/routed_views.key
 	@mkdir -p $(@D)
 	$(call run_layout,ted_partition,abstract,$(ROUTED_VIEWS) $(TT_LIBS),_routed_tt)
-$(PARTITION)/routed/ted_partition_ff.lib: $(PARTITION)/routed_views.key
+$(PARTITION)/routed/ted_partition_ff.lib $(PARTITION)/routed/ted_partition_ff_clock.tcl &: $(PARTITION)/routed_views.key
 	@mkdir -p $(@D)
 	$(call run_layout,ted_partition,abstract,$(ROUTED_VIEWS) $(FF_LIBS),_routed_ff)
 
@@ -165,9 +171,9 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call run_layout,ted_top,place)
 $(TOP)/cts.odb: $(TOP)/cts.key
-	$(call run_layout,ted_top,cts,$(ROUTED_BLOCK_LIBS))
+	$(call run_layout,ted_top,cts,$(ROUTED_BLOCK_LIBS) $(BOUND_ted_top))
 $(TOP)/route.odb $(TOP)/route.spef $(TOP)/route.v &: $(TOP)/route.key
-	$(call run_layout,ted_top,route,$(ROUTED_BLOCK_LIBS))
+	$(call run_layout,ted_top,route,$(ROUTED_BLOCK_LIBS) $(BOUND_ted_top))
 
 # GDS of the routed levels: the DEF with the cells' layouts merged in by
 # KLayout through the platform's layer map, and at the top the partition's

@@ -20,25 +20,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# Coefficients from the top's south-strip registers
-set_input_delay {*}$core -max 360 [get_ports coef_*]
-set_input_delay {*}$core -min 20 [get_ports coef_*]
-
-# Correlations to the top's capture registers
-set_output_delay {*}$core -max 240 [get_ports corr_*]
-set_output_delay {*}$core -min -60 [get_ports corr_*]
-
-# Resets from the top's reset registers
-set_input_delay {*}$core -max 340 [get_ports core_rst_n]
-set_input_delay {*}$core -min 20 [get_ports core_rst_n]
-set_input_delay {*}$ring -max 3200 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 30 [get_ports ring_rst_n]
-
-# Register ring
-set_input_delay {*}$ring -max 3200 [get_ports ring_in_*]
-set_input_delay {*}$ring -min 100 [get_ports ring_in_*]
-set_output_delay {*}$ring -max 3200 [get_ports ring_out_*]
-set_output_delay {*}$ring -min -100 [get_ports ring_out_*]
+# The port budgets, in one table that layout, sign-off and the top's
+# layout read; each level's constraints apply the rows of their mode
+source constraints/ted_partition_budgets.sdc
 
 # Clock-domain crossings
 # A macro's timing model puts the pins of both clocks on one cell, so macros

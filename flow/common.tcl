@@ -45,8 +45,12 @@ proc read_parasitics {spef} {
   }
 }
 
+# A level's layout-only bounds follow its constraints (BUDGET_BOUND)
 proc read_constraints {sdc} {
   read_sdc $sdc
+  if {[info exists ::env(BUDGET_BOUND)] && $::env(BUDGET_BOUND) ne ""} {
+    uplevel #0 [list source $::env(BUDGET_BOUND)]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -9,6 +9,7 @@ source flow/$design/setup.tcl
 
 # Options of the tree builder beyond OpenROAD's own, from the tool's hook
 set ::tree_limits {}
+set ::hold_repair_options {}
 hook cts
 
 source flow/$design/clock.tcl
@@ -20,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 detailed_placement
 check_placement
 

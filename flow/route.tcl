@@ -8,12 +8,13 @@ load_stage cts
 set_propagated_clock [all_clocks]
 source flow/$design/setup.tcl
 set ::route_repair_options {}
+set ::hold_repair_options {}
 hook route
 
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup {*}$::route_repair_options
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -2,7 +2,6 @@
 """Partition port budgets against flat timing, and hold buffers and hold slack between levels."""
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -36,6 +35,38 @@ GROUPS = [
     ("scan_out[8]", lambda pin: pin == "scan_out[8]", ("shift",), "ring_clk"),
     ("scan_en", lambda pin: pin == "scan_en", ("shift",), "core_clk"),
 ]
+
+
+# The rule of "Port budgets and constraints": a maximum keeps at least 30 ps
+# for the top, and on functional core_clk ports at most 60; a minimum keeps
+# 15 to 40 ps. The maximums on ring_clk and in shift have only the lower
+# bound, and the outputs of the pairs between copies keep their -100 ps
+# minimum whatever the margin.
+RULE_MAX = (30.0, 60.0)
+RULE_MIN = (15.0, 40.0)
+PAIR_OUTPUTS = ("ring_out_*", "scan_out, chains 0 to 7", "scan_out[8]")
+
+
+def rule_bounds(name, mode, check, clock):
+    """(least, most) margin in ps that the rule allows for a row; most is None where it has no upper bound."""
+    if check == "max":
+        upper = RULE_MAX[1] if mode == "func" and clock == "core_clk" and name not in PAIR_OUTPUTS else None
+        return RULE_MAX[0], upper
+    if name in PAIR_OUTPUTS:
+        return None, None
+    return RULE_MIN
+
+
+def rule_miss(name, mode, check, clock, margin):
+    """A phrase for a margin outside the rule, or None."""
+    least, most = rule_bounds(name, mode, check, clock)
+    if margin is None:
+        return None
+    if least is not None and margin < least:
+        return f"keeps {margin:.1f} ps, under {least:g}"
+    if most is not None and margin > most:
+        return f"keeps {margin:.1f} ps, over {most:g}"
+    return None
 
 
 class InputError(Exception):
@@ -116,19 +147,98 @@ def read_budgets(path):
     return entries
 
 
+def name_matches(pattern, pin):
+    """A port name against a configuration pattern, as sign-off matches them: '*' for any
+    characters, all else literal, and any bus index after it."""
+    expression = ".*".join(map(re.escape, str(pattern).split("*"))) + r"(\[\d+\])*"
+    return re.fullmatch(expression, pin) is not None
+
+
 def budget_of(entries, pin, direction, mode):
     """The [min, max] budget in ps of the first entry that names the port, or None."""
-    base = pin.split("[")[0]
     key = "input_ns" if direction == "input" else "output_ns"
     for entry in entries:
         if entry.get("name") == "*" or key not in entry:
             continue
         if "modes" in entry and mode not in entry["modes"]:
             continue
-        if fnmatch.fnmatchcase(base, entry["name"]):
+        if name_matches(entry["name"], pin):
             low, high = entry[key]
             return (1000.0 * low, 1000.0 * high)
     return None
+
+
+def tcl_words(text):
+    """The elements of a Tcl list, braces nesting; no substitution is done."""
+    words = []
+    index = 0
+    while index < len(text):
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index >= len(text):
+            break
+        if text[index] == "{":
+            depth = 0
+            start = index + 1
+            while True:
+                if index >= len(text):
+                    raise InputError("unbalanced braces in the budget table")
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            words.append(text[start:index])
+            index += 1
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_budget_table(path):
+    """Rows (ports, clock, modes, direction, min, max) of the constraints' budget table."""
+    text = Path(path).read_text()
+    match = re.search(r"^set ::partition_budgets \{\n(.*?)^\}", text, re.S | re.M)
+    if not match:
+        raise InputError(f"{path}: no partition_budgets table")
+    rows = []
+    for row in tcl_words(match.group(1)):
+        fields = tcl_words(row)
+        if len(fields) != 6 or fields[2] not in ("func", "shift", "both") or fields[3] not in ("input", "output"):
+            raise InputError(f"{path}: unparsed budget row: {' '.join(row.split())[:100]}")
+        try:
+            low, high = float(fields[4]), float(fields[5])
+        except ValueError:
+            raise InputError(f"{path}: unparsed budget row: {' '.join(row.split())[:100]}")
+        rows.append((tcl_words(fields[0]), fields[1], fields[2], fields[3], low, high))
+    if not rows:
+        raise InputError(f"{path}: the budget table is empty")
+    return rows
+
+
+def compare_budgets(table, entries):
+    """Problems where the constraints' table and the sign-off configuration give a port different budgets."""
+    problems = []
+    for ports, clock, modes, direction, low, high in table:
+        for mode in (("func", "shift") if modes == "both" else (modes,)):
+            for port in ports:
+                pin = port.replace("*", "[0]") if port.endswith("*") else port
+                configured = budget_of(entries, pin, direction, mode)
+                if configured is None:
+                    # Sign-off's functional mode cuts the scan ports, so its configuration names them in shift alone
+                    if mode == "func" and port.startswith("scan_"):
+                        continue
+                    problems.append(f"{port} {mode}: the constraints' table gives [{low:g}, {high:g}] ps, "
+                                    "the sign-off configuration nothing")
+                elif abs(configured[0] - low) > 0.05 or abs(configured[1] - high) > 0.05:
+                    problems.append(f"{port} {mode}: the constraints' table gives [{low:g}, {high:g}] ps, the sign-off "
+                                    f"configuration [{configured[0]:g}, {configured[1]:g}]")
+    return problems
 
 
 def measure(session, pin, clock, check):
@@ -549,18 +659,25 @@ def write_document(path, arguments, rows, results, groups, buffers):
         "Port budgets",
         "------------",
         "",
-        "The budget is read from the partition's sign-off configuration. The worst copy is the one with the",
-        "least margin. A pin without a timed path in the check is counted apart and never as a zero.",
-        "Figures are in picoseconds.",
+        "The budget is read from the partition's sign-off configuration, which gives the figures of the",
+        "constraints' budget table (the check fails where the two differ). The worst copy is the one with",
+        "the least margin. A pin without a timed path in the check is counted apart and never as a zero.",
+        "Figures are in picoseconds. The rule column gives the margins that the rule of \"Port budgets and",
+        "constraints\" allows (the outputs of the pairs between copies keep their -100 ps minimum whatever",
+        "the margin), and whether the margin lies within them; the check fails on a margin outside.",
         "",
     ]
     body = []
+    clocks = {name: clock for name, matches, group_modes, clock in GROUPS}
     for name, mode, check, budget, value, partition, pin, margin, measured, untimed, slack in rows:
+        least, most = rule_bounds(name, mode, check, clocks[name])
+        bounds = "any" if least is None else f"{least:g} to {most:g}" if most is not None else f">= {least:g}"
+        verdict = "outside" if rule_miss(name, mode, check, clocks[name], margin) else "within"
         body.append([f"``{name}``", mode, check, figure(budget), figure(value), f"``{pin}``" if pin else "",
                      partition.replace("u_partition_", "") if partition else "", figure(margin),
-                     figure(slack), str(measured), str(len(untimed))])
-    lines += rst_table(["Pins", "Mode", "Check", "Budget", "Measured", "Worst pin", "Copy", "Margin", "Flat slack",
-                        "Pins timed", "Pins untimed"], body)
+                     f"{bounds}, {verdict}", figure(slack), str(measured), str(len(untimed))])
+    lines += rst_table(["Pins", "Mode", "Check", "Budget", "Measured", "Worst pin", "Copy", "Margin", "Rule",
+                        "Flat slack", "Pins timed", "Pins untimed"], body)
     lines += ["Flat slack is the worst slack of the check through the worst pin.", ""]
     untimed_rows = [row for row in rows if row[9]]
     if not untimed_rows:
@@ -651,6 +768,8 @@ def main():
     parser.add_argument("--top-spef", required=True, help="CORNER stands for SS or FF")
     parser.add_argument("--sdc", default="constraints/ted_top_MODE.sdc", help="MODE stands for func or shift")
     parser.add_argument("--config", default="signoff/ted_partition.toml", help="the partition's sign-off configuration")
+    parser.add_argument("--budgets", default="constraints/ted_partition_budgets.sdc",
+                        help="the constraints' budget table, which must give the configuration's figures")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for pin directions")
     parser.add_argument("--run", required=True, help="the layout run that the netlists come from")
     parser.add_argument("--out", required=True, help="folder for the sessions' logs and results")
@@ -665,7 +784,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     modes = arguments.modes.split(",")
     sessions = [session for session in SESSIONS if session[0] in modes]
-    inputs = [arguments.partition_netlist, arguments.top_netlist, arguments.config] + arguments.lef
+    inputs = [arguments.partition_netlist, arguments.top_netlist, arguments.config, arguments.budgets] + arguments.lef
     inputs += [arguments.sdc.replace("MODE", mode) for mode in modes]
     inputs += [spef.replace("CORNER", corner) for spef in (arguments.partition_spef, arguments.top_spef)
                for corner in ("SS", "FF")]
@@ -690,7 +809,9 @@ def main():
         for mode, corner, check in sessions:
             results[(mode, corner)] = read_session(out / f"{mode}_{corner}.tsv")
         entries = read_budgets(arguments.config)
-        rows, table_problems = evaluate(results, entries, modes)
+        table_problems = compare_budgets(read_budget_table(arguments.budgets), entries)
+        rows, evaluate_problems = evaluate(results, entries, modes)
+        table_problems += evaluate_problems
         liberty = [path for path in corner_libraries("SS", out / "liberty_netlist") if "_SEQ_" in path.name]
         buffers = hold_buffers([arguments.partition_netlist, arguments.top_netlist], arguments.lef, liberty)
     except (InputError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
@@ -736,10 +857,23 @@ def main():
             print(f"budget_table: {problem}")
         print(f"FAIL budget_table: {len(problems)} problems, {arguments.doc} not written")
         return 1
+
+    # Every budget against the rule, which a rebuild would restore
+    clocks = {name: clock for name, matches, group_modes, clock in GROUPS}
+    misses = []
+    for name, mode, check, budget, value, partition, pin, margin, measured, untimed, slack in rows:
+        miss = rule_miss(name, mode, check, clocks[name], margin)
+        if miss:
+            misses.append(f"{name} {mode} {check}: budget {figure(budget)} ps {miss} (at {partition}/{pin})")
     write_document(arguments.doc, arguments, rows, results, groups, buffers)
+    for miss in misses:
+        print(f"budget_table rule: {miss}")
+    if misses:
+        print(f"FAIL budget_table: {len(misses)} of {len(rows)} budgets outside the rule, written to {arguments.doc}")
+        return 1
     least = min((row for row in rows if row[7] is not None), key=lambda row: row[7])
-    print(f"PASS budget_table: {len(rows)} rows written to {arguments.doc}; least margin {figure(least[7])} ps "
-          f"({least[0]} {least[1]} {least[2]}, {least[5]})")
+    print(f"PASS budget_table: {len(rows)} rows written to {arguments.doc}, every budget within the rule; "
+          f"least margin {figure(least[7])} ps ({least[0]} {least[1]} {least[2]}, {least[5]})")
     return 0
 
 

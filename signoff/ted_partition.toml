@@ -19,66 +19,72 @@ sdc = ["constraints/ted_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/ted_partition_shift.sdc"]
 
-# Port budgets, derived in "Port budgets and constraints"
+# Port budgets, derived in "Port budgets and constraints": the figures of
+# constraints/ted_partition_budgets.sdc, which make budget-table holds equal
 [[timing.port]]
 name = "bin_data*"
 modes = ["func"]
-input_ns = [-0.020, 0.380]
+input_ns = [-0.025, 0.380]
 
 [[timing.port]]
 name = "bin_data*"
 modes = ["shift"]
-input_ns = [-0.020, 3.310]
+input_ns = [-0.025, 3.310]
 
 [[timing.port]]
 name = "bin_valid"
 modes = ["func"]
-input_ns = [0.0, 0.490]
+input_ns = [0.030, 0.500]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["func"]
-input_ns = [0.0, 0.490]
+input_ns = [0.030, 0.500]
 
 [[timing.port]]
 name = "bin_valid"
 modes = ["shift"]
-input_ns = [0.0, 3.420]
+input_ns = [0.030, 3.440]
 
 [[timing.port]]
 name = "bin_start"
 modes = ["shift"]
-input_ns = [0.0, 3.420]
+input_ns = [0.030, 3.440]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [0.020, 0.500]
+input_ns = [0.025, 0.378]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.330]
+input_ns = [0.062, 0.310]
 
 [[timing.port]]
 name = "corr_*"
-output_ns = [-0.060, 0.280]
+output_ns = [-0.055, 0.190]
 load_ff = 10.0
 
 [[timing.port]]
 name = "ring_rst_n"
-input_ns = [0.025, 3.2]
+input_ns = [0.098, 3.2]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.080, 3.2]
+input_ns = [0.141, 3.2]
 
 [[timing.port]]
 name = "ring_out_*"
 output_ns = [-0.100, 3.2]
 
 [[timing.port]]
+name = "scan_in[8]"
+modes = ["shift"]
+input_ns = [0.182, 5.5]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.085, 5.5]
+input_ns = [0.168, 5.5]
 
 [[timing.port]]
 name = "scan_out*"
@@ -133,6 +139,14 @@ registers = ["g_lane*.u_lane.u_lower_jones.*", "g_lane*.u_lane.u_upper_jones.*"]
 reason = "synthesis names the Jones stages' two-dimensional arrays by their packed dimensions, so their registers find no partner by name; the equivalence checker proves the routed netlist equal to the RTL (make equivalence)"
 
 # Hand-off views, written by make handoff from the routed partition and committed in views/
+[[rebuilt]]
+committed = "views/ted_partition.lef"
+built = "build/handoff/ted_partition/ted_partition.lef"
+
+[[rebuilt]]
+committed = "views/ted_partition_*.lib"
+built = "build/handoff/ted_partition/ted_partition_*.lib"
+
 [[rebuilt]]
 committed = "views/ted_partition_*.sdc"
 built = "build/handoff/ted_partition/ted_partition_*.sdc"

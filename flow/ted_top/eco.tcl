@@ -8,7 +8,7 @@ global_route -start_incremental
 # Ends within 20 ps of a miss on the extracted layout are repaired too, since
 # extraction moves the combiner, determinant and phase paths by a few ps
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 if {[layout_signature] ne $eco_before} {
