@@ -2,7 +2,9 @@
 # As the flow writes the partition's views (flow/abstract.tcl), each corner in
 # a session of its own and with the constraints' set_driving_cell ignored,
 # since the model would count the clock port's driver into every arc. The
-# parasitics are sign-off's, which flat timing of the routed levels reads too.
+# parasitics are sign-off's own extraction (SPEF_FILE), which flat timing of
+# the routed levels reads too. At the top the partitions are timed through
+# the hand-off models of the partition (BLOCK_LIBS).
 
 source flow/common.tcl
 

@@ -25,7 +25,7 @@ CHECK_SPEF_ted_top ?= $(TOP)/route.spef
 CHECK_SIGNOFF_OUT ?= $(BUILD)/signoff
 
 CHECK_NETLISTS = $(CHECKS)/ted_partition.v $(CHECKS)/ted_top.v
-CHECK_NAMES = flat-timing clock-table clock-latency hold-buffers slvt-cells ir-drop-sum scan-shift xprop top-model
+CHECK_NAMES = flat-timing clock-table clock-latency hold-buffers slvt-cells ir-drop-sum scan-shift xprop top-model partition-model budget-table
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES)))
 
@@ -53,7 +53,7 @@ $(eval $(call check_netlist,ted_top))
 # parasitics are no prerequisites, since the flow's own rules would then
 # rebuild the layouts; the flow writes them with the DEF.
 CHECK_FLAT_INPUTS = $(CHECK_NETLISTS) $(SDCS_ted_top) constraints/ted_top_func.sdc constraints/ted_top_shift.sdc \
-	scripts/check_flat_timing.py scripts/flat_timing.tcl
+	scripts/check_flat_timing.py scripts/flat_timing.tcl scripts/flat_design.tcl scripts/unannotated_drivers.tcl
 $(CHECKS)/flat_timing.log: $(CHECK_FLAT_INPUTS)
 	-python3 scripts/check_flat_timing.py --partition-netlist $(CHECKS)/ted_partition.v --top-netlist $(CHECKS)/ted_top.v \
 	  --partition-spef $(CHECK_SPEF_ted_partition) --top-spef $(CHECK_SPEF_ted_top) \

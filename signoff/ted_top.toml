@@ -6,6 +6,9 @@ patience = 3
 # The layout stage that the checks read, the flow's last by default
 [vars]
 layout = "route"
+# The partition's hand-off views: the committed ones, or the build of make
+# handoff-views while it writes them (-D partition_views=build/handoff/ted_partition)
+partition_views = "views"
 
 [files]
 synth = "build/ted_top/synth.v"
@@ -24,11 +27,14 @@ sdc = ["constraints/ted_top_shift.sdc"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# The partition's hand-off abstract and timing models, written by make
+# handoff-views from the routed partition and sign-off's extraction of it;
+# the partition's sign-off holds them equal to that build ([[rebuilt]])
 [[macro]]
 name = "ted_partition"
-lef = "build/ted_partition/routed/ted_partition.lef"
+lef = "$partition_views/ted_partition.lef"
 gds = "build/ted_partition/route.gds"
-lib = { slow = "build/ted_partition/routed/ted_partition_ss.lib", typical = "build/ted_partition/routed/ted_partition_tt.lib", fast = "build/ted_partition/routed/ted_partition_ff.lib" }
+lib = { slow = "$partition_views/ted_partition_ss.lib", typical = "$partition_views/ted_partition_tt.lib", fast = "$partition_views/ted_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }

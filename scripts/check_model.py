@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's timing model against flat timing of the routed top, port by port, at SS and FF."""
+"""A level's timing model against flat timing of its routed netlist, port by port, at SS and FF."""
 
 import argparse
 import hashlib
@@ -12,31 +12,29 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).parent))
 from check_flat_timing import corner_libraries, flat_environment, run_sta  # noqa: E402
 
-SESSION = Path(__file__).with_name("check_top_model.tcl")
+SESSION = Path(__file__).with_name("check_model.tcl")
 CORNERS = ["SS", "FF"]
 PERIODS = {"core_clk": 677.97, "ring_clk": 8000.0}
 RING_PORTS = re.compile(r"^(ring_\w+(\[\d+\])?|scan_in\[8\]|scan_out\[8\])$")
 
 # Tolerance, in ps of a port's setup, hold or clock-to-output, model against
-# flat, by the side on which the model errs. Both views are timed from
-# sign-off's parasitics of the top, so what remains is the partition's own
-# timing model inside the top's, written from the flow's extraction where the
-# flat design has the partition's netlist and sign-off's, and the model's
-# table lookup between its slew and load points. An optimistic model hides a
+# flat, by the side on which the model errs. The models are written from
+# sign-off's extraction, which the flat side reads too, so what remains is
+# the model's table lookup between its slew and load points and, at the top,
+# the partition's model in place of its netlist. An optimistic model hides a
 # miss at the chip, so it may err by the 8 ps of hold uncertainty that every
 # path carries for errors of this kind, and no more; the top's own hold
 # margin at sign-off is about 10 ps. A pessimistic one only costs margin, and
-# may err by the 20 ps of setup uncertainty. On run r20 the model erred by
-# 5 ps at most on the optimistic side, and by 17 ps on the pessimistic side
-# at scan_en, whose tree reaches every scan flop of the six partitions. The
-# bad model in tests/cases/top_model is 60 ps wrong on purpose.
+# may err by the 20 ps of setup uncertainty. The bad models in
+# tests/cases/top_model and tests/cases/partition_model are 60 ps wrong on
+# purpose.
 OPTIMISTIC_PS = 8.0
 PESSIMISTIC_PS = 20.0
 
 
 def group_of(port):
     base = port.split("[")[0]
-    for prefix in ("bin_", "coef_", "ring_in_", "ring_out_", "tcorr_"):
+    for prefix in ("bin_", "coef_", "ring_in_", "ring_out_", "tcorr_", "corr_"):
         if base.startswith(prefix):
             return prefix + "*"
     return base
@@ -99,12 +97,13 @@ def write_wrapper(model, path):
         width = f"[{port['range'][0]}:{port['range'][1]}] " if port["kind"] == "bus" else ""
         declarations.append(f"  {port['direction']} {width}{port['name']};")
         connections.append(f"    .{port['name']}({port['name']})")
+    module = f"{cell}_model"
     lines = [f"// Written by {Path(__file__).name} around the model's cell",
-             f"module {cell}_model ({', '.join(port['name'] for port in ports)});"]
+             f"module {module} ({', '.join(port['name'] for port in ports)});"]
     lines += declarations
     lines += [f"  {cell} u_model (", ",\n".join(connections), "  );", "endmodule"]
     Path(path).write_text("\n".join(lines) + "\n")
-    return len(ports)
+    return module
 
 
 def file_sums(paths):
@@ -125,13 +124,16 @@ def run_session(view, corner, libraries, arguments, out):
     log = folder / f"{view}_{corner}.log"
     environment = dict(os.environ)
     environment.update({"VIEW": view, "OUT_FILE": str(tsv), "LIB_FILES": " ".join(str(path) for path in libraries)})
+    environment["LEVEL"] = arguments.level
     if view == "flat":
         environment.update(flat_environment(arguments, corner))
+        netlists = [environment["PARTITION_NETLIST"], environment["PARTITION_SPEF"]]
+        if arguments.level == "top":
+            netlists += [environment["TOP_NETLIST"], environment["TOP_SPEF"]]
         # Flat results are kept with the sums of everything that they were
         # timed from, and timed again only when one of those changes
         key = folder / f"{view}_{corner}.key"
-        sums = file_sums([SESSION, *libraries, environment["PARTITION_NETLIST"], environment["TOP_NETLIST"],
-                          environment["PARTITION_SPEF"], environment["TOP_SPEF"]])
+        sums = file_sums([SESSION, *libraries, *netlists])
         if tsv.is_file() and key.is_file() and key.read_text() == sums:
             return None
         key.unlink(missing_ok=True)
@@ -139,10 +141,10 @@ def run_session(view, corner, libraries, arguments, out):
         model = arguments.model.replace("CORNER", corner.lower())
         wrapper = out / f"wrapper_{corner}.v"
         try:
-            write_wrapper(model, wrapper)
+            module = write_wrapper(model, wrapper)
         except (OSError, ValueError) as error:
             return f"{view} {corner}: {error}"
-        environment.update({"MODEL_LIB": model, "WRAPPER_NETLIST": str(wrapper)})
+        environment.update({"MODEL_LIB": model, "WRAPPER_NETLIST": str(wrapper), "MODEL_TOP": module})
     tsv.unlink(missing_ok=True)
     failure = run_sta(SESSION, environment, log, tsv, arguments.timeout, f"{view} {corner}")
     if failure:
@@ -178,11 +180,13 @@ def figure(port, check, slack, direction):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["top", "partition"], default="top",
+                        help="the top with six partitions, or the partition alone")
     parser.add_argument("--model", required=True, help="the model's Liberty; CORNER stands for ss or ff")
     parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-netlist", help="needed at the top")
     parser.add_argument("--partition-spef", required=True, help="CORNER stands for SS or FF")
-    parser.add_argument("--top-spef", required=True, help="CORNER stands for SS or FF")
+    parser.add_argument("--top-spef", help="needed at the top; CORNER stands for SS or FF")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--out", required=True)
     parser.add_argument("--flat-out", help="folder of the flat sessions, kept across runs; default --out")
@@ -191,30 +195,39 @@ def main():
     parser.add_argument("--table", help="write the comparison by port group here as reStructuredText")
     arguments = parser.parse_args()
 
+    label = f"{arguments.level}_model"
     corners = arguments.corners.split(",")
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    inputs = [arguments.partition_netlist, arguments.top_netlist]
+    if arguments.level == "top" and not (arguments.top_netlist and arguments.top_spef):
+        print(f"FAIL {label}: the top needs --top-netlist and --top-spef")
+        return 1
+    if arguments.level == "partition":
+        # Only the partition's own netlist and parasitics are read
+        arguments.top_netlist = arguments.top_spef = ""
+    netlists = [arguments.partition_netlist, arguments.top_netlist]
+    inputs = [path for path in netlists if path]
     inputs += [arguments.model.replace("CORNER", corner.lower()) for corner in corners]
-    inputs += [spef.replace("CORNER", corner) for spef in (arguments.partition_spef, arguments.top_spef) for corner in corners]
+    inputs += [spef.replace("CORNER", corner) for spef in (arguments.partition_spef, arguments.top_spef) if spef
+               for corner in corners]
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
-        print(f"FAIL top_model: missing input {', '.join(missing)}")
+        print(f"FAIL {label}: missing input {', '.join(missing)}")
         return 1
 
     # The run-time copies of the libraries are written once a corner, ahead of the sessions that read them
     try:
         libraries = {corner: corner_libraries(corner, out / f"liberty_{corner}") for corner in corners}
     except FileNotFoundError as error:
-        print(f"FAIL top_model: {error}")
+        print(f"FAIL {label}: {error}")
         return 1
     sessions = [(view, corner, libraries[corner]) for corner in corners for view in ("flat", "model")]
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
         failures = [failure for failure in pool.map(lambda session: run_session(*session, arguments, out), sessions) if failure]
     if failures:
         for failure in failures:
-            print(f"top_model: {failure}")
-        print(f"FAIL top_model: {len(failures)} of {len(sessions)} sessions did not finish")
+            print(f"{label}: {failure}")
+        print(f"FAIL {label}: {len(failures)} of {len(sessions)} sessions did not finish")
         return 1
 
     problems = []
@@ -234,7 +247,7 @@ def main():
                 problems.append(f"{corner}: {port} is missing from the model")
                 continue
             if key not in flat:
-                problems.append(f"{corner}: {port} is not a port of the routed top")
+                problems.append(f"{corner}: {port} is not a port of the routed {arguments.level}")
                 continue
             flat_slack, model_slack = flat[key]["slack"], model[key]["slack"]
             if flat_slack is None and model_slack is None:
@@ -261,7 +274,7 @@ def main():
     for (corner, group, name), row in sorted(rows.items()):
         _, pessimism, port, flat_value, model_value = row["worst"]
         table.append((corner, group, name, row["count"], port, flat_value, model_value, row["low"], row["high"], pessimism))
-        print(f"top_model {corner} {group:<12} {name:<20} {row['count']:>4} ports, furthest {port}: "
+        print(f"{label} {corner} {group:<12} {name:<20} {row['count']:>4} ports, furthest {port}: "
               f"flat {flat_value:8.1f} ps, model {model_value:8.1f} ps; pessimism of the model "
               f"{row['low']:+6.1f} to {row['high']:+6.1f} ps")
     if arguments.table:
@@ -272,13 +285,13 @@ def main():
         problems.append(f"{corner}: no port compared")
     if problems:
         for problem in problems[:40]:
-            print(f"top_model: {problem}")
-        print(f"FAIL top_model: {len(problems)} ports or sections not compared")
+            print(f"{label}: {problem}")
+        print(f"FAIL {label}: {len(problems)} ports or sections not compared")
         return 1
     beyond = [entry for entry in table if entry[7] < -OPTIMISTIC_PS or entry[8] > PESSIMISTIC_PS]
     shown = max(beyond or table, key=lambda entry: abs(entry[-1]))
     verdict = "FAIL" if beyond else "PASS"
-    print(f"{verdict} top_model: worst difference {shown[-1]:+.1f} ps at {shown[4]} ({shown[0]} {shown[2].replace('_', ' ')}), "
+    print(f"{verdict} {label}: worst difference {shown[-1]:+.1f} ps at {shown[4]} ({shown[0]} {shown[2].replace('_', ' ')}), "
           f"tolerance {OPTIMISTIC_PS:g} ps optimistic and {PESSIMISTIC_PS:g} ps pessimistic, "
           f"{len(beyond)} of {len(table)} groups beyond it, {sum(entry[3] for entry in table)} port checks")
     return 0 if verdict == "PASS" else 1
@@ -286,7 +299,7 @@ def main():
 
 def write_table(path, table):
     lines = [
-        ".. Written by scripts/check_top_model.py",
+        ".. Written by scripts/check_model.py",
         "",
         ".. list-table::",
         "   :header-rows: 1",
