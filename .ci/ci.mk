@@ -17,23 +17,39 @@ CI_STAGE_ted_partition ?= route
 CI_STAGE_ted_top ?= route
 CI_FLOW_TARGETS ?= route routed-views
 
+# The function checks read only the RTL and the bench, so they run beside
+# the flow and the steps that read its layout: the flow at THREADS (8) and
+# the function checks at CI_CORES (4) on the 15 cores. Each step's output is
+# kept apart and printed whole once both lines have ended.
 CI_STEPS = function flow slack early layout floorplan floorplan-bad equivalence
+CI_LAYOUT_STEPS = $(filter-out function,$(CI_STEPS))
+CI_LOGS = build/ci
 
 # A miss that signoff/pending lists under the project's own key passes, and its row is printed
 listed = grep -E '^$(1)[[:space:]]' signoff/pending
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-layout-steps $(addprefix ci-,$(CI_STEPS))
 
 # Every step runs, and the run fails at the end if any step failed
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== ci-$$step"; \
-	  $(MAKE) --no-print-directory ci-$$step || failed="$$failed $$step"; \
-	done; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.failed; \
+	start=$$(date +%s); \
+	$(if $(filter function,$(CI_STEPS)),{ $(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 \
+	  || touch $(CI_LOGS)/function.failed; } & function_job=$$!;) \
+	$(MAKE) --no-print-directory ci-layout-steps; \
+	$(if $(filter function,$(CI_STEPS)),wait $$function_job; echo "== ci-function"; cat $(CI_LOGS)/function.log;) \
+	failed=""; \
+	for step in $(CI_STEPS); do test ! -f $(CI_LOGS)/$$step.failed || failed="$$failed $$step"; done; \
 	total=$(words $(CI_STEPS)); misses=$$(echo $$failed | wc -w); \
-	echo "ci: $$((total - misses)) passed, $$misses failed"; \
+	echo "ci: $$((total - misses)) passed, $$misses failed, $$(( $$(date +%s) - start )) s"; \
 	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+
+# The steps on the layout, one after the other, each marked when it fails
+ci-layout-steps:
+	@for step in $(CI_LAYOUT_STEPS); do \
+	  echo "== ci-$$step"; \
+	  $(MAKE) --no-print-directory ci-$$step || touch $(CI_LOGS)/$$step.failed; \
+	done
 
 # Sign-off's function checks on the RTL
 ci-function:
