@@ -115,11 +115,12 @@ removal checks then serve nothing.
 Partition
 ---------
 
-The partition's budgets as its sign-off holds them, in
-``constraints/ted_partition_budgets.sdc`` and the mode constraints, and in
-the partition's sign-off configuration. Layout was run to the figures in the
-last column where they differ (``ted_partition_common.sdc`` and the layout's
-own constraints), as the next section explains.
+The partition's budgets are one table, ``constraints/ted_partition_budgets.sdc``,
+which the partition's layout constraints, both of its sign-off modes and the
+top's layout read. The partition's sign-off configuration lists the same
+figures under ``[[timing.port]]``, and ``make budget-table`` fails where the
+two differ. Synthesis alone keeps the budgets of the RTL freeze
+(``ted_partition_synth.sdc``), so that the netlist stays the frozen one.
 
 .. list-table::
    :header-rows: 1
@@ -129,79 +130,81 @@ own constraints), as the next section explains.
      - Max (ps)
      - Min (ps)
      - Source or destination at the top
-     - Layout's max / min
    * - ``bin_data``
      - ``core_clk``
      - 380 (``shift`` 3310)
-     - -20
+     - -25
      - the top's pins, unregistered, right below the partition
-     -
    * - ``bin_valid``, ``bin_start``
      - ``core_clk``
-     - 490 (``shift`` 3420)
-     - 0
+     - 500 (``shift`` 3440)
+     - 30
      - the top's pins, unregistered, fanned out to all six partitions
-     - 460 / 0
    * - ``coef_*``
      - ``core_clk``
-     - 500
-     - 20
+     - 378
+     - 25
      - the south strip's second coefficient register
-     - 360 / 20
    * - ``core_rst_n``
      - ``core_clk``
-     - 330
-     - 15
+     - 310
+     - 62
      - the top's core reset register
-     - 340 / 20
    * - ``corr_*`` (out, 10 fF)
      - ``core_clk``
-     - 280
-     - -60
+     - 190
+     - -55
      - the pair adders in the north strip
-     - 240 / -60
    * - ``ring_in_*``
      - ``ring_clk``
      - 3200
-     - 80
+     - 141
      - the previous ring node
-     - 3200 / 100
    * - ``ring_rst_n``
      - ``ring_clk``
      - 3200
-     - 25
+     - 98
      - the top's ring reset register
-     - 3200 / 30
    * - ``ring_out_*`` (out, 5 fF)
      - ``ring_clk``
      - 3200
      - -100
      - the next ring node
-     -
-   * - ``scan_in``
-     - chain's clock
+   * - ``scan_in``, chains 0 to 7
+     - ``core_clk``
      - 5500 (``shift``)
-     - 85
+     - 168
      - the previous partition's lockup latch, or the top's south strip
-     - 300 / 80 (at the core period)
+   * - ``scan_in[8]``
+     - ``ring_clk``
+     - 5500 (``shift``)
+     - 182 (``shift``)
+     - the previous partition's ring chain, or the top's ring node
    * - ``scan_out`` (out, 5 fF)
      - chain's clock
      - 4500 (``shift``)
      - -100
      - the next partition, or the top's north strip
-     - 150 / -100 (at the core period)
    * - ``scan_en``
      - ``core_clk``
      - 4120 (``shift``)
      - 80
      - the top's west pin
-     - bounded to 2000, min 0
    * - ``partition_index``
      -
      - bounded to 677.97
      -
      - tied at the top
-     -
+
+Layout times every mode at the functional period, so the table also gives
+the scan ports a functional row, which sign-off's functional mode cuts:
+300 / 168 ps at the first eight scan inputs, 3200 / 186 ps at
+``scan_in[8]`` and 150 / -100 ps at the scan outputs. ``scan_in[8]``'s
+functional minimum, which the partition's hold repair works to, is 4 ps
+later than its shift minimum: the shift row was moved last, from 186 to
+182 ps, on the top's side alone (run r38), and the partition's hold repair
+keeps 10 ps beyond its check. Layout leaves ``scan_en`` free, bounded to
+2 ns, so that shift paths get hold repair.
 
 A negative minimum means that the data may change that long before the mean
 clock arrival, so the partition holds it. A positive one means that the top
@@ -262,188 +265,205 @@ Run r20 found three budgets that the flat design misses: ``coef_*`` by 70 ps
 (the south-strip register is clocked about 37 ps after copy 0's mean, and the
 route takes three repeaters, about 170 ps), ``scan_en`` in ``shift`` by 90 ps
 (the route from the west pin is about 490 ps, not 400) and the ``bin_data``
-minimum by 2 ps. It also found that the first estimates kept far more than
-the top used on the ``bin_data``, ``core_rst_n`` and ``corr_*`` maximums, and
-on most minimums, where the -40 ps on ``coef_*`` cost each copy 615 hold
-buffers. ``bin_data`` got a budget of its own, apart from ``bin_valid`` and
-``bin_start``, and both levels were laid out again to the rebuilt figures
-(run r21, the layout's column above).
+minimum by 2 ps. The sign-off budgets were then rebuilt from flat timing of
+r20, r21 and r22, each time in the sign-off constraints alone, while layout
+kept the first rebuilt figures and the top was laid out against the
+partition's model, so that its share moved by up to 134 ps from one layout to
+the next. Release 1.0 (r22) left the ``coef_*`` minimum at 10.2 ps and the
+``scan_in[8]`` minimum at 51.5 ps, outside the rule.
 
-The top's share then moved. The top is laid out and signed off against the
-partition's timing model, not against its budgets, so where a rebuilt budget
-gave the partition less time the top took what was left, and where the
-partition's own layout changed the top's repair moved with it. In r21 the
-top's coefficient route took 454 ps where it had taken 320 ps, and its
-``scan_en`` tree, bounded to 2 ns in layout, took 883 ps. The budgets were
-rebuilt from r21 in the sign-off constraints only. r22, the frozen netlist
-laid out again (the layout records), moved the top's share once more (its
-core reset route took 298 ps against 240, and ``scan_en`` came 42 ps earlier
-than its new minimum), and the sign-off budgets were rebuilt a third time,
-from r22. Flat timing passed on all three layouts in every mode and corner.
-Each round the partition, as laid out, met the rebuilt figures at its own
-sign-off.
+One table, bounded in the top's layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The budgets therefore hold for this top, measured, and not for any top that
-the chip could build, since nothing bounds the top's share in its own
-layout. Bounding it, by timing each partition pin in the top's layout
-constraints against the budget, and laying both levels out again to the
-sign-off figures, is left open (the README's open items).
+Since r24 the partition's layout and both of its sign-off modes read the one
+table, and the top's layout holds each partition pin to it
+(``flow/ted_top/budget_bound.tcl``). Each pin gets the budget less the rule's
+margin as an output delay at an input pin, or an input delay at an output
+pin, referenced to the copy's clock pin and counted, like the budget, from
+the partition's own mean insertion behind that pin, which the routed
+partition's views give at SS and FF. The delay takes the place of the
+model's check at the pin. A maximum asks 15 ps and the top's ECO, which
+repairs setup with 20 ps to spare, the rest; a minimum asks the rule's 15 ps
+and every hold repair keeps 10 ps more. Maximums hold from the clock tree on,
+minimums from routing on; the correlation outputs' minimum and the pair
+outputs are left to the partition's model (the bound's header gives the
+reasons). ``scan_in[8]``'s minimum asks 2 ps instead of 15: flat timing in
+shift mode reads its hold about 16 ps later than the top's functional layout
+constraints do, and with 15 ps it came out at 41.0 to 47.3 ps in four runs
+(r32 to r38).
 
-All figures in ps, at the worst copy. The r20 columns are the first
-estimates against r20's layout; the last three are the figures that sign-off
-now holds against the final layout, r22 (*Partition budgets against flat
-timing*).
+Sixteen layouts of both levels, r24 to r39, went into the table
+(``runs/r39_budget_bound.rst``). What they taught:
+
+* Without the bound the top took what the partition's model left. On the
+  same partition, a top laid out against the model alone took 476 ps of the
+  coefficient budget (465 ps) and 351 ps of the core reset's (335 ps).
+* The layout's hold repair by default also pads ends that meet its margin
+  narrowly. Against the bound that put 1,500 to 3,500 hold buffers into the
+  top and pushed the minimums 60 to 120 ps past their bound, far outside the
+  rule's 40 ps. Mending only the ends that miss (a setting of the layout
+  tool's, in ``tools/hooks/ted_top``) took the top from 2,538 to 668 hold
+  buffers on the same partition (r30, r31).
+* Hold repaired on placement's wire estimates came out 50 to 100 ps late
+  once the wires were routed (r26), so the minimums hold from routing on.
+* The top's share of a maximum also follows the partition's own layout: the
+  coefficient routes, timed at placement against the partition's model,
+  came out between 312 and 436 ps from one partition layout to the next, so
+  that the budget was moved and the levels laid out again until one layout
+  measured inside the rule (r39).
+
+The budgets that r39 was laid out to and signed off with, against r22's:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Check
-     - r20 budget
-     - r20 flat
-     - r20 margin
-     - Budget now
+     - r22 budget
      - r22 flat
      - r22 margin
+     - Budget now
+     - r39 flat
+     - r39 margin
    * - ``bin_data``
      - max
-     - 460
-     - 339.4
-     - +120.6
      - 380
      - 321.7
      - +58.3
+     - 380
+     - 331.8
+     - +48.2
    * - ``bin_data``
      - min
-     - 0
-     - -2.1
-     - -2.1
      - -20
      - -3.2
      - +16.8
+     - -25
+     - -0.3
+     - +24.7
    * - ``bin_valid``, ``bin_start``
      - max
-     - 460
-     - 426.8
-     - +33.2
      - 490
      - 456.1
      - +33.9
+     - 500
+     - 452.2
+     - +47.8
    * - ``bin_valid``, ``bin_start``
      - min
      - 0
-     - +24.5
-     - +24.5
-     - 0
      - +21.7
      - +21.7
+     - 30
+     - +54.0
+     - +24.0
    * - ``coef_*``
      - max
-     - 250
-     - 320.3
-     - -70.3
      - 500
      - 464.6
      - +35.4
+     - 378
+     - 329.0
+     - +49.0
    * - ``coef_*``
      - min
-     - -40
-     - +44.8
-     - +84.8
      - 20
      - +30.2
      - +10.2
+     - 25
+     - +48.4
+     - +23.4
    * - ``core_rst_n``
      - max
-     - 400
-     - 296.7
-     - +103.3
      - 330
      - 298.2
      - +31.8
+     - 310
+     - 271.4
+     - +38.6
    * - ``core_rst_n``
      - min
-     - -40
-     - +41.3
-     - +81.3
      - 15
      - +32.8
      - +17.8
+     - 62
+     - +91.7
+     - +29.7
    * - ``corr_*``
      - max
-     - 300
-     - 200.9
-     - +99.1
      - 280
      - 246.8
      - +33.2
+     - 190
+     - 150.7
+     - +39.3
    * - ``corr_*``
      - min
      - -60
-     - -34.1
-     - +25.9
-     - -60
      - -21.0
      - +39.0
+     - -55
+     - -35.8
+     - +19.2
    * - ``ring_in_*``
      - min
-     - -100
-     - +119.0
-     - +219.0
      - 80
      - +96.5
      - +16.5
+     - 141
+     - +158.4
+     - +17.4
    * - ``ring_rst_n``
      - min
-     - -100
-     - +53.1
-     - +153.1
      - 25
      - +56.0
      - +31.0
+     - 98
+     - +123.8
+     - +25.8
    * - ``scan_in``, chains 0 to 7
      - min (``shift``)
-     - -40
-     - +106.3
-     - +146.3
      - 85
      - +114.3
      - +29.3
+     - 168
+     - +196.1
+     - +28.1
    * - ``scan_in[8]``
      - min (``shift``)
-     - -100
-     - +137.7
-     - +237.7
      - 85
      - +136.5
      - +51.5
+     - 182
+     - +212.9
+     - +30.9
    * - ``scan_en``
      - max (``shift``)
-     - 3600
-     - 3689.5
-     - -89.5
      - 4120
      - 3859.5
      - +260.5
+     - 4120
+     - 3995.5
+     - +124.5
    * - ``scan_en``
      - min (``shift``)
-     - 0
-     - +102.4
-     - +102.4
      - 80
      - +97.9
      - +17.9
+     - 80
+     - +113.4
+     - +33.4
 
-The ``coef_*`` minimum keeps 10.2 ps, under the rule's 15 ps: at 10 ps the
-partition as laid out missed hold by 0.13 ps at ``coef_data[61]`` in its own
-sign-off, since the pin where the top leaves least margin is not the one
-where the partition holds least. It stays at the layout's 20 ps until both
-levels are laid out again. ``scan_in[8]`` keeps 51.5 ps on its minimum, above the rule's 40 ps, since
-one entry of the sign-off configuration serves every scan input; the cost is
-a few hold buffers at six pins. ``scan_en``'s maximum in ``shift`` and the
-maximums on ``ring_clk`` keep their room, which the rule does not bound from
-above, and the pair outputs (``ring_out_*``, ``scan_out``) keep -100 ps, as
-the rule says.
+Every budget of r39 lies within the rule, the least margin being 17.4 ps
+(``ring_in_*`` minimum), and ``make budget-table`` on that layout passes: the
+table needs no rebuild. The check runs inside ``make signoff`` and fails on
+a budget outside the rule, or on a difference between the table and the
+sign-off configuration; it is shown failing on a configuration whose
+coefficient minimum asks 80 ps (``make budget-table-rule-bad``). The
+partition's minimums on the ring and scan inputs rose by 60 to 90 ps, which
+the top now holds: its hold buffers on paths into the partitions went from 7
+at r22 to 169, and the partition's from its inputs from 503 to 620 a copy,
+with fewer inside.
 
 Clock latency
 -------------
@@ -467,16 +487,16 @@ must lie inside the top window.
      - Skew and insertion the windows allow
    * - ``core_clk``
      - SS
-     - 85 to 130
+     - 85 to 135
      - 110 to 165
-     - 240 to 295
-     - 100 and 295
+     - 225 to 295
+     - 105 and 300
    * - ``core_clk``
      - FF
-     - 55 to 90
+     - 55 to 95
      - 65 to 105
-     - 150 to 190
-     - 75 and 195
+     - 140 to 190
+     - 80 and 200
    * - ``ring_clk``
      - SS
      - 175 to 240
@@ -485,14 +505,16 @@ must lie inside the top window.
      - 107 and 340
    * - ``ring_clk``
      - FF
-     - 125 to 185
+     - 120 to 185
      - 35 to 68
-     - 180 to 225
-     - 93 and 253
+     - 180 to 240
+     - 98 and 253
 
 All figures are in ps. The last column is the worst case of the windows put
 together: the latest of pin plus partition and top against the earliest of
 the same. It stays at least 13 ps inside the 120 ps skew at every corner.
+Each top window's lower end lies above the sum of the pin's and the
+partition's lower ends, so it does not set the sum.
 
 The windows hold the arrivals of runs r20 and r21 with room on each side. In
 r20 the six partition clock pins saw ``core_clk`` at 96 to 115 ps at SS and the
@@ -506,7 +528,17 @@ change of that size, and the check still bounds the sum. Laying the top out
 again with its coefficient inputs held longer moved the top's ``ring_clk``
 flops 14 ps later once more, and run r22 (the frozen netlist again) 10 ps
 earlier than r20, which the ``ring_clk`` windows at SS now allow for on both
-sides. Their sum is 107 ps, the closest of the four to the 120 ps limit. The plan had allowed
+sides. Their sum is 107 ps, the closest of the four to the 120 ps limit. Runs r26
+to r38, with the bound of the partition's budgets in the top's layout,
+brought the top's own flops up to 15 ps earlier at SS (``core_clk``) and
+7 ps later at FF (``ring_clk``) than their windows, and three partition
+clock pins up to 5 ps outside theirs, from one layout to the next. The top
+windows were widened downwards at ``core_clk`` and upwards at ``ring_clk``
+FF, which leaves the sums as they were, and the pin windows of ``core_clk``
+by 5 ps at the top and of ``ring_clk`` at FF by 5 ps at the bottom, which
+adds 5 ps to three sums, now 105, 80 and 98 ps. ``ring_clk`` at SS, at
+107 ps, stays the closest to the 120 ps limit. Run r39 meets all 52
+windows. The plan had allowed
 300 ps to the pins and 250 ps inside, but a tree of BUFx12 cells on M5 needs
 far less, and a shorter tree costs less OCV on the paths between the levels.
 ``ring_clk`` arrives later because its tree runs along the north strip from the

@@ -8,7 +8,7 @@ targets of the specification that it leaves out: flat timing across both
 levels, the clock table and the clock-latency budgets of every partition
 copy, the share of hold buffers and of SLVT cells, the sum of the two levels'
 IR drops, a scan shift simulation, a four-state simulation from an unknown
-start, and the top's timing model against flat timing. Each prints one line
+start, and the timing models of both levels against flat timing. Each prints one line
 that starts with ``PASS`` or ``FAIL`` and carries its figure. A missing input,
 a missing report section, a crash or a time-out is a ``FAIL``.
 
@@ -21,10 +21,10 @@ sign-off runs. They read the routed levels, that is each level's ``route.def``, 
 ``build/LEVEL``, and sign-off's whole runs under ``build/signoff``. The
 netlists that the timing and the simulations read are written from the routed
 DEF by ``scripts/checks_netlist.tcl``, without taps and other cells that have
-no signal pins. Results and logs go to ``build/checks``. The top-model check
-is the exception: it reads sign-off's netlists and parasitics of both levels
-and the committed model in ``views/``, and writes to
-``build/handoff/top_model``.
+no signal pins. Results and logs go to ``build/checks``. The two model checks
+are the exception: they read sign-off's netlists and parasitics and the
+committed models in ``views/``, and write to ``build/handoff/top_model`` and
+``build/handoff/partition_model``.
 
 Make variables name other inputs: ``CHECK_STAGE_ted_top=cts`` takes the top
 after its clock tree, and ``CHECK_SPEF_ted_partition`` and
@@ -33,10 +33,13 @@ after its clock tree, and ``CHECK_SPEF_ted_partition`` and
 ``build/signoff/ted_partition/parasitics/CORNER.spef``). ``CHECK_THREADS``
 (4 by default) bounds the threads of each run.
 
-``make budget-table`` times the same netlists and parasitics to measure what
-the top takes of each of the partition's port budgets, and writes *Partition
-budgets against flat timing*. It is a measurement with no limit of its own,
-and fails only when a session or a port group gives no figure.
+``make budget-table`` (the check ``check-budget-table``) times the same
+netlists and parasitics to measure what the top takes of each of the
+partition's port budgets, and writes *Partition budgets against flat
+timing*. It fails when a session or a port group gives no figure, when a
+budget's margin lies outside the rule of *Port budgets and constraints*, or
+when the budget table of the constraints and the partition's sign-off
+configuration differ.
 
 ``make checks-bad`` gives each check its bad input from ``tests/cases`` and
 passes only if every check fails on it, for the reason that the input plants.
@@ -120,6 +123,23 @@ passes only if every check fails on it, for the reason that the input plants.
        ``tcorr_*``, ``scan_en`` and so on). Passes when no group's model is
        more than 8 ps optimistic or 20 ps pessimistic. The table of groups
        goes to ``build/handoff/top_model/table.rst``.
+   * - Budget table
+     - ``check-budget-table``
+     - Flat timing of both levels, as above, per partition pin group: the
+       latest (SS) and earliest (FF) arrival at the pins, or what the pins'
+       loads ask of an output, counted from each copy's mean register clock
+       arrival, against the budget. Passes when every margin lies within the
+       rule (a maximum keeps 30 to 60 ps on functional ``core_clk`` ports
+       and at least 30 elsewhere, a minimum 15 to 40 ps, the pair outputs
+       exempt) and the two lists of budgets agree. Writes
+       ``doc/budgets_measured.rst``.
+   * - Partition model
+     - ``check-partition-model``
+     - The same comparison for the partition's Liberty model in ``views/``
+       against its own routed netlist, alone, at SS and FF (groups
+       ``bin_*``, ``coef_*``, ``corr_*`` and so on), with the same
+       tolerances. The table goes to
+       ``build/handoff/partition_model/table.rst``.
 
 Details
 -------
@@ -165,26 +185,36 @@ edge. The copies give the flops' and latches' outputs 10 ps of delay to avoid
 that race. The SRAM enables are read at the falling edge of each SRAM clock,
 where the next rising edge samples them.
 
-*Top model.* Both views are timed with every port at zero delay from its
-clock's edge and no uncertainty, with the 5% derates, so that a port's slack
-reads as its own setup, hold or clock-to-output. The flat side reads
-sign-off's netlists and parasitics of both levels, and keeps its results
-until one of those inputs changes. An optimistic model hides a miss at the chip, so it may err by no more than
-the 8 ps of hold uncertainty that every path carries. A pessimistic one only
+*Models.* Both checks run ``scripts/check_model.py``, with ``--level top`` or
+``--level partition``. Both views are timed with every port at zero delay
+from its clock's edge and no uncertainty, with the 5% derates, so that a
+port's slack reads as its own setup, hold or clock-to-output. The flat side
+reads sign-off's netlists and parasitics, at the top with the partition's in
+all six copies, and keeps its results until one of those inputs changes. An
+optimistic model hides a miss at the chip, so it may err by no more than the
+8 ps of hold uncertainty that every path carries. A pessimistic one only
 costs margin, and may err by the 20 ps of setup uncertainty. Hold is not
-compared on the resets and ``test_mode``, whose hold the layout does not
-time either.
+compared on ``test_mode``, nor at the top on the resets, whose hold the
+layout does not time either. The partition's strap ``partition_index`` is
+left untimed, since the top ties it.
+
+The models are written by ``make handoff-views`` from sign-off's own
+extraction of each level, which it gets first from a run of sign-off's
+parasitics check alone (``signoff run --only parasitics``, into
+``build/signoff/extraction_LEVEL``). The layout tool's extraction
+(``route.spef``) gives 8% more wire capacitance than sign-off's at the top and
+11% more in the partition, with the same rules and via resistances. Models
+written from it were up to 34.8 ps pessimistic and 20.9 ps optimistic at the
+top on run r22, where flat timing reads sign-off's parasitics.
 
 Latest figures
 --------------
 
 The figures below come from the own checks that ``make signoff`` ran on the
-routed layouts of run r22, in a fresh clone built from commit 16105d0 and
-pulled to 87880e4 before the checks ran (``route.def`` sha256 ``5a6939ce``
-for the partition and ``fde19346`` for the top), with both whole sign-off runs
-of that build under ``build/signoff``. Timing reads the flow's own
-extraction (``route.spef``), but for the top-model check, which reads
-sign-off's.
+routed layouts of run r39, in a fresh clone of commit 7c26806 with an empty
+build folder, with both whole sign-off runs of that build under
+``build/signoff``. Timing reads the flow's own extraction (``route.spef``),
+but for the two model checks, which read sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -197,35 +227,35 @@ sign-off's.
      - PASS
      - Every group between the levels, and every path anywhere, meets setup
        and hold in both modes at both corners. Between the levels the worst
-       hold is +31.2 ps (FF, the top's coefficient register into partition
-       3) and the worst setup +67.1 ps (``func``, SS, ``bin_start`` into
-       partition 0). Anywhere, the worst setup is +10.6 ps (``func``, SS,
-       into partition 0's lower Jones stage) and the worst hold +10.3 ps
-       (FF, inside partition 3's coefficient table).
+       hold is +35.7 ps (FF, partition 1's correlation outputs into the top)
+       and the worst setup +80.7 ps (``func``, SS, from the top's ring node
+       to a flop's scan input inside partition 0). Anywhere, the worst setup is +8.2 ps
+       (``func``, SS, inside the top's combiner) and the worst hold +10.3 ps
+       (FF, inside the top's combiner).
    * - Clock table
      - PASS
-     - ``core_clk``: 234.4 to 260.2 ps of insertion, skew 25.8 ps over
-       35,622 flops and SRAM clock pins. ``ring_clk``: 274.9 to 295.7 ps,
-       skew 20.8 ps over 581 flops.
+     - ``core_clk``: 231.5 to 275.8 ps of insertion, skew 44.3 ps over
+       35,622 flops and SRAM clock pins. ``ring_clk``: 264.7 to 301.2 ps,
+       skew 36.4 ps over 581 flops.
    * - Clock latency
      - PASS
-     - All 52 windows met at SS and FF, on the windows of 87880e4.
+     - All 52 windows met at SS and FF.
    * - Hold buffers
      - PASS
-     - Partition 5.19% (3,470 buffers, 275.9 of 5,318.1 um2), top 1.97%
-       (974 buffers, 76.5 of 3,889.1 um2).
+     - Partition 4.51% (3,144 buffers, 239.3 of 5,310.7 um2), top 1.82%
+       (922 buffers, 69.8 of 3,830.7 um2).
    * - SLVT share
      - PASS
-     - Partition 13.84% (5,001 of 36,122 cells), top 29.59% (8,028 of
-       27,129).
+     - Partition 15.97% (5,759 of 36,062 cells), top 27.62% (7,316 of
+       26,490).
    * - IR drop sum
      - PASS
-     - 0.598% in the partition and 1.656% at the top, 2.254% together.
+     - 0.598% in the partition and 1.679% at the top, 2.277% together.
    * - Scan shift
      - PASS
      - Nine chains: eight on ``core_clk`` of 4,443 to 4,450 flops and one
        on ``ring_clk`` of 579. 4,490 shifted and 39,858 unloaded bits
-       checked, none wrong. 15,031 flops took new data at the capture edge,
+       checked, none wrong. 14,785 flops took new data at the capture edge,
        and 768 took an unknown value from the SRAMs, whose enables stayed
        low at all 18 macros through shift and capture.
    * - Four-state start
@@ -233,11 +263,33 @@ sign-off's.
      - No unknown control output in 389 core and 33 ring cycles after the
        resets, four corrections for four blocks.
    * - Top model
-     - FAIL
-     - 9 of 38 port groups beyond the tolerance: up to 34.8 ps pessimistic
-       (``ring_in_frame`` setup at SS) and up to 20.9 ps optimistic
-       (``ring_in_*`` hold), with ``scan_in``, ``coef_*`` and ``ring_out_*``
-       also out. The row ``top_model`` of ``signoff/pending`` lists it.
+     - PASS
+     - No group of 38 beyond the tolerance: at most 6.1 ps pessimistic
+       (``core_rst_n`` setup at SS) and 2.1 ps optimistic (``ring_in_*``
+       hold at SS), over 3,714 port checks.
+   * - Partition model
+     - PASS
+     - No group of 42 beyond the tolerance: at most 11.9 ps pessimistic
+       (``ring_in_data[4]`` setup at SS) and 1.5 ps optimistic
+       (``scan_out`` earliest clock-to-output at FF), over 1,930 port checks.
+   * - Budget table
+     - PASS
+     - All 42 budgets within the rule, the least margin 17.4 ps
+       (``ring_in_*`` minimum, partition 2); the table and the sign-off
+       configuration agree.
+
+On r22 the top's model had failed, with 9 of 38 groups out, up to 34.8 ps
+pessimistic (``ring_in_frame`` setup at SS) and 20.9 ps optimistic
+(``ring_in_*`` hold); it had been written from the layout tool's extraction.
+Both model checks were then run on r22 outside ``make signoff``, on a build
+that is gone, on models written as ``make handoff-views`` now writes them, from sign-off's extraction
+of the same layouts. The top's model passed, 6.7 ps pessimistic at worst
+(``core_rst_n`` setup at SS) and 3.1 ps optimistic (``scan_in`` hold at SS),
+with no group of 38 out. The partition's passed, 10.5 ps pessimistic
+(``ring_in_data[4]`` setup at SS) and 1.6 ps optimistic, with no group of 42
+out. The partition's routed views of r22, which are written from the layout
+tool's extraction, passed too, at 15.8 ps pessimistic and 6.9 ps optimistic
+(``corr_*`` earliest clock-to-output at SS).
 
 Rebuilds ahead of r20 showed what the checks find. On one, flat timing
 failed in shift mode on hold from the ``scan_en`` pin to the SE pins of the
@@ -295,10 +347,25 @@ Bad inputs
      - A top written by hand whose ``tcorr_valid`` comes from a flop that no
        reset reaches, so that ``tcorr_valid`` stays unknown.
    * - Top model
-     - ``check-top-model-bad``, ``tests/cases/top_model/make_bad_model.py``
+     - ``check-top-model-bad``, ``tests/cases/make_bad_model.py``
      - The committed model at SS with every ``tcorr_*`` clock-to-output
        moved 60 ps early, written at run time. The ``tcorr_*`` group is
        beyond the optimistic tolerance.
+   * - Partition model
+     - ``check-partition-model-bad``,
+       ``tests/cases/make_bad_model.py``
+     - The committed model at SS with every ``coef_*`` hold requirement
+       60 ps shorter, written at run time. The ``coef_*`` hold group is
+       beyond the optimistic tolerance.
+   * - Budget table
+     - ``check-budget-table-bad``, ``tests/cases/budget_table/``
+     - Three faults, each with the flat sessions of ``make budget-table``:
+       the functional sessions with the cells that drive the correlation
+       outputs switched off, so that ``corr_*`` has no measured pin; a
+       configuration and a budget table whose coefficient minimum asks
+       80 ps, more than the top gives, so that its margin falls under the
+       rule; and that configuration beside the committed table, which it
+       contradicts.
 
 Sign-off's release run (``make release``, after ``make signoff``) plants five
 of these bad inputs as faults of the top's configuration: flat timing, clock

@@ -31,7 +31,7 @@ run that covers it. A run named in the last column is a testbench run
      - serious
      - Every clock gate's enable is ORed with its domain's reset.
      - four-state reset run (``make check-xprop``) and sign-off's
-       gate-level runs from all ones, both passing on run r22
+       gate-level runs from all ones, both passing on run r39
    * - DR-3
      - After a reset of one domain the ring and core copies disagreed, and a
        toggle qualifier could fire falsely depending on the parity of earlier
@@ -56,7 +56,7 @@ run that covers it. A run named in the last column is a testbench run
      - Case analysis on ``scan_en`` only in ``func``; in ``shift`` it is a
        timed input.
      - sign-off timing in both modes and the scan shift simulation
-       (``make check-scan-shift``), passing on run r22
+       (``make check-scan-shift``), passing on run r39
    * - DR-6
      - South-strip registers clocked at the trunk, 250 ps ahead of the
        partitions' registers, would need about 1,850 hold buffers.
@@ -64,22 +64,22 @@ run that covers it. A run named in the last column is a testbench run
      - Top registers on branches delayed to the partitions' internal latency.
      - flat timing, clock table and clock-latency windows
        (``make check-flat-timing``, ``make check-clock-table``,
-       ``make check-clock-latency``), passing on run r22
+       ``make check-clock-latency``), passing on run r39
    * - DR-7
      - Top port registers spread by about 250 ps against a window of
        +-34 ps.
      - serious
      - All port registers at the partitions' arrival; budgets counted from
        that mean.
-     - sign-off clock check at both levels, passing on run r22 (port skew
-       7.2 ps in the partition, 16.2 ps at the top)
+     - sign-off clock check at both levels, passing on run r39 (port skew
+       4.8 ps in the partition, 12.2 ps at the top)
    * - DR-8
      - One feed point per bump gave 2.5 to 2.9% drop at the top against its
        2% share.
      - serious
      - Feed points along the M9 straps under each 16 um pad.
-     - sign-off ir check at both levels, passing on run r22:
-       0.60% in the partition, 1.66% at the top, 2.25% together
+     - sign-off ir check at both levels, passing on run r39:
+       0.60% in the partition, 1.68% at the top, 2.28% together
        (``make check-ir-drop-sum``)
    * - DR-9
      - OCV on the split clock branches cost about 1.5 hold buffers on every
@@ -89,7 +89,7 @@ run that covers it. A run named in the last column is a testbench run
        ``coef_*`` in the partition budgets so hold buffers sit inside the
        partition.
      - flat hold at SS and FF and the hold-buffer area
-       (``make check-hold-buffers``), passing on run r22; where the hold
+       (``make check-hold-buffers``), passing on run r39; where the hold
        buffers sit is in *Partition budgets against flat timing*
    * - DR-10
      - The latency recount reached 45 to 46 cycles.
@@ -103,12 +103,13 @@ run that covers it. A run named in the last column is a testbench run
        input budget for the farthest copy.
      - sign-off timing of the bin inputs, and their budgets against flat
        timing (``make budget-table``): ``bin_valid`` and ``bin_start`` take
-       456.1 ps of the 490 ps budget at the farthest copy (run r22)
+       452.2 ps of the 500 ps budget at the farthest copy (run r39), and the
+       top's layout holds them to it
    * - DR-12
      - Scan chains skipped the south strip.
      - minor
      - Chains take the south strip before partition 0.
-     - scan shift simulation, passing on all nine chains on run r22
+     - scan shift simulation, passing on all nine chains on run r39
    * - DR-13
      - Core-to-ring readback could tear.
      - minor
@@ -125,13 +126,13 @@ run that covers it. A run named in the last column is a testbench run
        34 ps window.
      - minor
      - Port registers are not gated.
-     - sign-off clock check at the partition, passing on run r22
+     - sign-off clock check at the partition, passing on run r39
    * - DR-16
      - The area arithmetic of the partition.
      - minor
      - SRAMs counted at their LEF area.
      - the outline derivation in the plan, held by sign-off's goal on
-       ``die_area_um2`` at both levels (run r22)
+       ``die_area_um2`` at both levels (run r39)
    * - R2-1
      - Accumulators closed only when the next block started, so a block
        followed by a pause had no correction until the next block.

@@ -16,32 +16,30 @@ and tested from its views alone. *Interfaces of the timing-error detector*
 specifies its ports, registers and protocols in full, and we cite it by
 section.
 
-Every figure below is of layout run r22, built from the tree of commit 16105d0
-with the RTL of commit 54805b9. The Run column names its source: r22's sign-off
-reports (``build/signoff/LEVEL/report.json``), its own checks (*Own checks*),
-or its views and models, and "constraints" for a setting that no run measures.
-Later commits, up to 87880e4, changed only the partition's sign-off budgets,
-the ``ring_clk`` clock-latency windows at SS, the partition's constraint views
-and documents, so ``views/`` holds r22's views. r22 replaced run r21, whose
-whole sign-off failed at both levels (run record *r21 and r22: budgets rebuilt
-from flat timing, and both levels signed off again*).
+Every figure below is of layout run r39, release 1.0.1, built from the
+tree of commit 7c26806 with the RTL of commit 54805b9 (as in release 1.0,
+run r22). The Run column names its source: r39's sign-off reports
+(``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or
+its views and models, and "constraints" for a setting that no run measures.
+Later commits change only documents and run records, so ``views/`` holds
+r39's views. r39 is the last of sixteen layouts that moved the partition's
+port budgets until the top, now held to them in its own layout, measured
+within their rule (run record *Runs r23 to r39*).
 
-``make signoff`` rebuilt both levels in a fresh clone of commit 16105d0, and
-both whole sign-off runs gave SIGNOFF PASS. The own checks then read the tree
-of 87880e4, and so did both release runs (``make release``), which signed off
-the same layout to the final budgets with the release bars. Every own check
-passed but the one that compares the top's timing models with flat timing
-(see Timing model), which ``signoff/pending`` lists as the one open item.
+``make signoff`` rebuilt both levels in a fresh clone of that commit, and both
+whole sign-off runs gave SIGNOFF PASS, with every own check passing, both
+timing-model checks among them; both release runs (``make release``) in the
+same clone gave SIGNOFF PASS with the release bars.
 
 Views
 -----
 
 ``make handoff-views`` writes the text views of both levels into
 ``build/handoff/`` from the routed databases, and ``make views`` copies them
-into ``views/``. In r22's sign-off runs the committed views equalled the built
+into ``views/``. In r39's sign-off runs the committed views equalled the built
 ones (each level's ``rebuilt`` check). ``make handoff`` adds the GDS, DEF,
 netlists, sign-off's SPEF, the power feed table and a manifest with each
-file's checksum; the run record of release 1.0 gives the checksums of r22's.
+file's checksum; the run record of release 1.0.1 gives the checksums of r39's.
 
 ===============================  =========================================================
 View                             Path
@@ -53,9 +51,10 @@ Constraints by mode              ``views/ted_top_func.sdc``, ``views/ted_top_shi
 Pin table                        ``views/ted_top_pins.txt``
 Scan description                 ``views/ted_top_scan.txt``, with every flop in order in
                                  ``build/handoff/ted_top/ted_top_scan_order.txt``
-Partition                        ``views/ted_partition_func.sdc``,
-                                 ``views/ted_partition_shift.sdc``, and its LEF and
-                                 Liberty in ``build/handoff/ted_partition/``
+Partition                        ``views/ted_partition.lef``,
+                                 ``views/ted_partition_ss.lib`` (also ``_tt``, ``_ff``),
+                                 ``views/ted_partition_func.sdc``,
+                                 ``views/ted_partition_shift.sdc``
 Power feeds                      ``build/handoff/ted_top/ted_top_power.txt``
 GDS, DEF, netlists, SPEF         ``build/handoff/ted_top/``, and the partition's in
                                  ``build/handoff/ted_partition/``
@@ -77,19 +76,19 @@ halo outside its outline.
 ==============================  =============================================  ============
 Item                            Value                                          Run
 ==============================  =============================================  ============
-Outline                         461.328 x 154.170 um (71,122.9 um2)            r22 LEF
-Core                            459.162 x 152.010 um                           r22 sign-off
-Partition outline               62.208 x 125.820 um, six copies, all R0        r22 sign-off
-Partition origins               x = 14.064 + 74.208 k um (k = 0 to 5),         r22 DEF
+Outline                         461.328 x 154.170 um (71,122.9 um2)            r39 LEF
+Core                            459.162 x 152.010 um                           r39 sign-off
+Partition outline               62.208 x 125.820 um, six copies, all R0        r39 sign-off
+Partition origins               x = 14.064 + 74.208 k um (k = 0 to 5),         r39 DEF
                                 y = 8.128 um
-SRAMs                           18 (three ``fakeregfile_32x46`` a partition)   r22 DEF
+SRAMs                           18 (three ``fakeregfile_32x46`` a partition)   r39 DEF
 ==============================  =============================================  ============
 
 The router takes signals on M2 to M6 in the partitions and M2 to M7 at the top,
 and clock nets on M4 and above. M1 carries only the cells' own pins and the
 supply rails, and M8 and M9 only the top's supply grid. Sign-off's wire lengths
-of r22 show exactly this use: no signal wire on M1, M8 or M9 at either level,
-none on M7 in the partition, and 18,562 um on M7 at the top, which reaches the
+of r39 show exactly this use: no signal wire on M1, M8 or M9 at either level,
+none on M7 in the partition, and 19,058 um on M7 at the top, which reaches the
 partitions' M6 pins from there.
 
 Pins
@@ -106,7 +105,7 @@ central buses, which can move when the block is laid out again, so the chip
 must take them from the views of the layout that it integrates.
 
 ========  =====  ==============================================  =====  ====================================
-Edge      Layer  Pins                                            Count  Position (um, r22 pin table)
+Edge      Layer  Pins                                            Count  Position (um, r39 pin table)
 ========  =====  ==============================================  =====  ====================================
 south     M5     ``bin_data[128p+127:128p]``, partition *p*      768    x = 46.860 to 59.052, plus 74.208 p
 south     M5     ``tcorr_data``, ``tcorr_valid``                 17     x = 218.700 to 220.140, 220.332
@@ -141,25 +140,25 @@ them.
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
 Period                                          677.97 ps (1.475 GHz) at SS, 0.63 V, 100 C          constraints
-Pin capacitance                                 2.50 fF SS, 2.69 fF TT, 2.99 fF FF                  r22 models
-Mean arrival at the top's registers             239.1 ps SS, 184.3 ps TT, 155.1 ps FF               r22 sign-off
-Top's port registers, off that mean             at most 4.5 ps at SS (limit 33.9 ps)                r22 sign-off
-Flops and SRAM clock pins, both levels          234.4 to 260.2 ps at SS, skew 25.8 ps               r22 clock table
-Arrival at the partitions' clock pins           111.6 to 116.2 ps at SS                             r22 clock table
-Clock tree path of the model, 20 ps at the pin  208.3 ps min, 245.5 ps max (rise, SS)               r22 SS model
-Minimum period of the model                     658.64 ps SS, 488.18 ps TT, 396.94 ps FF            r22 models
-Minimum pulse width of the model                92.8 ps high, 124.5 ps low (SS, 0 ps transition)    r22 SS model
+Pin capacitance                                 2.73 fF SS, 2.92 fF TT, 3.22 fF FF                  r39 models
+Mean arrival at the top's registers             250.1 ps SS, 195.5 ps TT, 166.9 ps FF               r39 sign-off
+Top's port registers, off that mean             at most 8.9 ps at SS (limit 33.9 ps)                r39 sign-off
+Flops and SRAM clock pins, both levels          231.5 to 275.8 ps at SS, skew 44.3 ps               r39 clock table
+Arrival at the partitions' clock pins           102.2 to 113.3 ps at SS                             r39 clock table
+Clock tree path of the model, 20 ps at the pin  205.1 ps min, 264.0 ps max (rise, SS)               r39 SS model
+Minimum period of the model                     667.13 ps SS, 492.05 ps TT, 402.38 ps FF            r39 models
+Minimum pulse width of the model                92.5 ps high, 124.7 ps low (SS, 0 ps transition)    r39 SS model
 ==============================================  ==================================================  ===============
 
 The clock table is ``make check-clock-table``, which takes every arrival from
 the flat timing of both levels. A partition's registers see ``core_clk`` on
-average 135.0 ps at SS and 87.6 ps at FF after its clock pin (the partition's
-r22 sign-off). The budgets of ``bin_*``, ``coef_*`` and ``tcorr_*`` count from
+average 137.6 ps at SS and 89.1 ps at FF after its clock pin (the partition's
+r39 sign-off). The budgets of ``bin_*``, ``coef_*`` and ``tcorr_*`` count from
 the mean arrival of ``core_clk`` at the top's own registers, not from the pin,
 and the top's port registers are clocked within a few ps of that mean. The
 chip must therefore clock its registers at the far end of these buses (the
 equalizer's bin and coefficient registers and the interpolator's input
-register) at that same instant, 239.1 ps at SS and 155.1 ps at FF after its
+register) at that same instant, 250.1 ps at SS and 166.9 ps at FF after its
 clock reaches our ``core_clk`` pin. Any error in that balance comes straight
 off a budget. For example, equalizer registers clocked 40 ps after ours leave
 230 ps of the 270 ps, and registers clocked 40 ps before ours need 40 ps of
@@ -178,8 +177,8 @@ west edge with the ring ports, and it is constrained like ``core_clk``.
 ==============================================  ==================================================  ===============
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
-Mean arrival at the top's registers             279.6 ps SS, 225.8 ps TT, 197.5 ps FF               r22 sign-off
-Arrival at every flop of both levels            274.9 to 295.7 ps at SS, skew 20.8 ps               r22 clock table
+Mean arrival at the top's registers             268.9 ps SS, 212.0 ps TT, 181.8 ps FF               r39 sign-off
+Arrival at every flop of both levels            264.7 to 301.2 ps at SS, skew 36.4 ps               r39 clock table
 ==============================================  ==================================================  ===============
 
 In scan test the tester drives both clock pins at 10 ns (100 MHz), in phase.
@@ -197,23 +196,25 @@ the rising edge, 5% OCV included, counted from the block's clock pin: at each
 partition's clock pin, from that pin to the partition's own flops and SRAM
 clock pins, and at the top's own flops. ``make check-clock-latency`` checks
 every copy against them at SS and FF. The table gives each window in ps, with
-the range of r22's arrivals over the six copies in parentheses.
+the range of r39's arrivals over the six copies in parentheses.
 
 ============  ======  ===========================  ===========================  ===========================
 Clock         Corner  Partition clock pin          Partition's own tree         Top's flops
 ============  ======  ===========================  ===========================  ===========================
-``core_clk``  SS      85 to 130 (111.6 to 116.2)   110 to 165 (122.9 to 144.0)  240 to 295 (246.7 to 259.9)
-``core_clk``  FF      55 to 90 (77.8 to 82.4)      65 to 105 (75.3 to 94.8)     150 to 190 (154.7 to 169.6)
-``ring_clk``  SS      175 to 240 (183.0 to 193.6)  58 to 100 (91.9 to 96.4)     270 to 330 (276.4 to 295.7)
-``ring_clk``  FF      125 to 185 (128.1 to 139.4)  35 to 68 (61.1 to 64.5)      180 to 225 (186.2 to 208.4)
+``core_clk``  SS      85 to 135 (102.2 to 113.3)   110 to 165 (129.3 to 150.7)  225 to 295 (258.3 to 275.8)
+``core_clk``  FF      55 to 95 (69.5 to 81.4)      65 to 105 (82.0 to 97.9)     140 to 190 (164.1 to 185.0)
+``ring_clk``  SS      175 to 240 (183.2 to 217.4)  58 to 100 (80.0 to 86.1)     270 to 330 (284.0 to 291.2)
+``ring_clk``  FF      120 to 185 (123.9 to 149.1)  35 to 68 (54.3 to 59.1)      180 to 240 (189.0 to 196.2)
 ============  ======  ===========================  ===========================  ===========================
 
-Put together, the windows allow at most 100 ps of skew and 295 ps of
-insertion for ``core_clk`` at SS (75 ps and 195 ps at FF), inside the
+Put together, the windows allow at most 105 ps of skew and 300 ps of
+insertion for ``core_clk`` at SS (80 ps and 200 ps at FF), inside the
 specification's 120 ps and 640 ps. In ``make signoff`` the check found none
-of its 52 items outside these windows. The ``ring_clk`` windows at SS were
-widened after r22 was laid out, because its clock reached partitions 0 and 1
-and the earliest top flops up to 3.6 ps before the earlier windows opened.
+of its 52 items outside these windows. The top windows, the ``core_clk`` pin
+windows and the ``ring_clk`` pin window at FF were widened by 5 to 15 ps
+after the layouts of r26 to r38, whose trees reached the top's own flops and
+three partition clock pins up to that much outside them (*Port budgets and
+constraints*, section "Clock latency").
 The chip sees the windows only through the models' clock tree path, but a
 chip clock with a slower transition at the pin than the 16 ps assumed here
 moves every arrival later, and the chip must then check them again.
@@ -227,7 +228,7 @@ the top and once in each partition, and every functional flop takes it
 synchronously. The clock of a domain must therefore run while its reset is
 low. Each pin is bounded to 677.97 ps to its synchronizer with no removal
 check, so the chip can drive either reset from any clock or from none. The
-synchronizer's recovery check passed with 538.3 ps of slack at SS (r22
+synchronizer's recovery check passed with 564.0 ps of slack at SS (r39
 sign-off). The timing models cannot carry that bound (see Timing model).
 
 A power-on sequence is:
@@ -260,18 +261,18 @@ Every input is constrained as driven by a ``BUFx4_ASAP7_75t_L``. Budgets are
 in ps from the mean clock arrival at the top's own registers (see Clocks).
 
 ================================  =====  ===================  ===================  =====  ==============================
-Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r22)
+Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r39)
 ================================  =====  ===================  ===================  =====  ==============================
 ``bin_*``                         in     270 / 0              3200 / 0                    met
 ``coef_*``                        in     300 / 0              3200 / 0                    met
-``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +138.1 ps setup SS,
-                                                                                          +54.5 ps hold FF
+``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +132.9 ps setup SS,
+                                                                                          +59.9 ps hold FF
 ``ring_in_*``                     in     3200 / 0             3200 / 0                    met
 ``ring_out_*``                    out    3200 / 0             3200 / 0             5 fF   met
 ``scan_in``, ``scan_out``         both   cut                  3200 / 0             5 fF   met
 ``scan_en``                       in     held at 0            3200 / 0                    met
 ``test_mode``                     in     held at 0            held at 1
-``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +538.3 ps SS
+``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +564.0 ps SS
 ================================  =====  ===================  ===================  =====  ==============================
 
 The ring ports are timed against ``ring_clk`` and ``scan_in[8]`` and
@@ -283,18 +284,19 @@ specification's minimum of 0, which the chip must meet.
 
 In functional operation the chip must tie ``scan_en`` and ``test_mode`` low,
 and it should tie the ``scan_in`` pins low or drive them from its test
-controller. At the worst paths the top has +22.9 ps of setup slack at SS and
-+11.9 ps of hold slack at FF, and the partition +14.5 ps and +8.9 ps (r22
-sign-off, the partition's figures from its release run). Sign-off timed the
-top with the partition's timing model. Our flat timing of both levels passed
-in both modes at SS and FF, with +10.6 ps of setup and +10.3 ps of hold slack
-at the worst paths, and +67.1 ps and +31.2 ps between the levels.
+controller. At the worst paths the top has +11.1 ps of setup slack at SS and
++8.5 ps of hold slack at FF, and the partition +19.6 ps and +10.2 ps (r39
+sign-off). Sign-off timed the top with the partition's timing model in
+``views/``. Our flat timing of both levels passed in both modes at SS and FF,
+with +8.2 ps of setup and +10.3 ps of hold slack at the worst paths (both
+inside the top's combiner, on the flow's extraction), and +80.7 ps and
++35.7 ps between the levels.
 
 *Bins.* A block is 12 consecutive cycles of ``bin_valid``, the first with
 ``bin_start``, with any gap or none between blocks (*Interfaces of the
 timing-error detector*, section "Bin port"). At full rate a correction leaves
 every 12 cycles, 37 cycles after row 11 of its block is at the pins (bench
-figures of r22's sign-off, against a bound of 45).
+figures of r39's sign-off, against a bound of 45).
 
 *Coefficients.* Each ``coef_valid`` cycle writes two groups, so a full refresh
 of all 72 groups takes 36 cycles. A group presented in pin cycle *t* applies to
@@ -318,30 +320,26 @@ I, so the first correction is 62 and the one after 100 blocks 62 + 97 = 159.
 Timing model
 ------------
 
-The Liberty models are written from the routed top with the flow's extraction
-and the partition's routed models, one corner in each session, from the
-layout's constraints without their driving cells. ``make check-top-model``
-compares the SS and FF models with flat timing of the routed top on
-sign-off's parasitics, port group by port group, for setup, hold and
-clock-to-output. A model may be at most 8 ps optimistic (the hold uncertainty
-that every path carries) and 20 ps pessimistic (the setup uncertainty).
+The Liberty models of both levels are written from the routed layouts with
+sign-off's own extraction (a run of its parasitics check alone), one corner
+in each session, from the layout's constraints without their driving cells;
+the top's is written on the partition's. ``make check-top-model`` compares
+the top's SS and FF models with flat timing of the routed top on sign-off's
+parasitics, port group by port group, for setup, hold and clock-to-output,
+and ``make check-partition-model`` does the same for the partition's models
+against its own routed netlist. A model may be at most 8 ps optimistic (the
+hold uncertainty that every path carries) and 20 ps pessimistic (the setup
+uncertainty).
 
-On r22 the check failed in 9 of its 38 groups of ports, checks and corners
-(3,714 port checks in all). The models are optimistic on hold at the ring and
-scan inputs and on the latest clock-to-output of ``ring_out_*``, so the chip
-must add the errors below to its own margins at these ports, or time them
-from the netlist and SPEF with the constraints in ``views/``.
-
-=================  ======================  ======  ==================================
-Ports              Check                   Corner  Error of the model
-=================  ======================  ======  ==================================
-``ring_in_*``      hold                    SS, FF  20.9 ps, 15.6 ps optimistic
-``scan_in``        hold                    SS, FF  15.6 ps, 11.4 ps optimistic
-``ring_out_*``     clock to output, max    SS, FF  11.1 ps, 10.6 ps optimistic
-``coef_*``         hold                    SS      8.5 ps optimistic
-``ring_in_*``      setup                   SS      34.8 ps pessimistic
-``test_mode``      setup                   SS      20.9 ps pessimistic
-=================  ======================  ======  ==================================
+On r39 both pass. The top's model is at most 6.1 ps pessimistic
+(``core_rst_n`` setup at SS) and 2.1 ps optimistic (``ring_in_*`` hold at
+SS), over 38 groups and 3,714 port checks; the partition's at most 11.9 ps
+pessimistic (``ring_in_data[4]`` setup at SS) and 1.5 ps optimistic, over 42
+groups and 1,930 port checks. The models of r22 had been written from the
+layout tool's own extraction, which gives 8 to 11% more wire capacitance
+than sign-off's with the same rules; the top's then missed the check in 9
+of 38 groups, by up to 34.8 ps. The chip needs no margin for the models
+beyond the check's tolerance.
 
 The chip must also keep three things in mind when it times the block by its
 models:
@@ -393,7 +391,7 @@ The block has one supply pair, VDD and VSS, at 0.70 V typical (0.63 V at SS),
 and no power ring. Its only supply pins are its M9 straps, 2.0 um wide, which
 run the full height of the block (y = 1.071 to 153.099 um) and take the chip's
 bumps from above. VSS has 76 of them, the first at x = 1.08 um, and VDD 75,
-each 3.04 um east of a VSS strap, so every rail has a strap every 6.08 um (r22
+each 3.04 um east of a VSS strap, so every rail has a strap every 6.08 um (r39
 LEF).
 
 Sign-off fed each rail at the bumps of a 50 um grid with 16 um pads, each bump
@@ -406,16 +404,16 @@ configuration) and the top's ``ir`` check run again.
 ======  =====  ========================================  ===========  ===================================  ============
 Rail    Bumps  Bump centres (um)                         Feed points  Current                              Run
 ======  =====  ========================================  ===========  ===================================  ============
-VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          455.1 mA, 16.9 mA a bump on average  r22 sign-off
+VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          460.4 mA, 17.1 mA a bump on average  r39 sign-off
                125
-VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          455.1 mA, 16.9 mA a bump on average  r22 sign-off
+VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          460.4 mA, 17.1 mA a bump on average  r39 sign-off
                150
 ======  =====  ========================================  ===========  ===================================  ============
 
-The current is the block's 318.5 mW on the testbench's workload at the typical
+The current is the block's 322.3 mW on the testbench's workload at the typical
 corner, over the 0.70 V of the analysis. Of that power the six partitions draw
-304.3 mW (50.71 mW each, 28.71 mW of it in the three SRAMs) and the top's own
-cells 14.3 mW (r22 sign-off). The power feed table lists every feed point of
+308.1 mW (51.35 mW each, 28.71 mW of it in the three SRAMs) and the top's own
+cells 14.2 mW (r39 sign-off). The power feed table lists every feed point of
 every bump.
 
 The specification's limit of 3% static drop per rail is shared between the
@@ -427,15 +425,15 @@ in these figures and must be budgeted by the chip on top of them.
 ===============  =====  =======================  =======================  ==============
 Level            Limit  VDD                      VSS                      Run
 ===============  =====  =======================  =======================  ==============
-Partition        1%     0.586% (4.1 mV)          0.598% (4.19 mV)         r22 sign-off
-Top              2%     1.498% (10.5 mV, at      1.656% (11.6 mV, at      r22 sign-off
+Partition        1%     0.586% (4.1 mV)          0.598% (4.19 mV)         r39 sign-off
+Top              2%     1.516% (10.6 mV, at      1.679% (11.8 mV, at      r39 sign-off
                         ``u_partition_4``)       ``u_partition_1``)
-Both levels      3%     2.084%                   2.254%                   r22 sign-off
+Both levels      3%     2.102%                   2.277%                   r39 sign-off
 ===============  =====  =======================  =======================  ==============
 
 The top's worst places lie at mid-height over the partitions (y = 70 to
 71 um), between bumps. Our IR sum check (``make check-ir-drop-sum``) adds the
-worse rail of each level and gave 2.254%.
+worse rail of each level and gave 2.277%.
 
 Scan
 ----
@@ -463,7 +461,7 @@ Chain  Clock       Length  Odd    Top south  Each partition  Top north
 8      ring_clk    579     yes    113        68              58
 =====  ==========  ======  =====  =========  ==============  =========
 
-The lengths come from r22's chain reports through ``views/ted_top_scan.txt``,
+The lengths come from r39's chain reports through ``views/ted_top_scan.txt``,
 which also names the first and last flop of every part and gives the
 protocol. ``test_mode`` is high for the whole test, which takes both resets
 past their synchronizers and holds the SRAM enables low, and the resets are
@@ -474,7 +472,7 @@ after a shift edge, one rising edge of both clocks captures, and ``scan_en``
 rises again before the next edge. ``scan_en`` is also the test enable of every
 clock gate.
 
-Our scan shift simulation (``make check-scan-shift``) of r22's routed
+Our scan shift simulation (``make check-scan-shift``) of r39's routed
 netlists shifted through all nine chains at once, captured once and unloaded,
 with no wrong bit among 4,490 shifted and 39,858 unloaded bits, and the
 enables of all 18 SRAMs stayed low. At that capture 768 flops took an unknown
@@ -484,7 +482,7 @@ must mask those flops.
 Known limitations
 -----------------
 
-The rows come mostly from sign-off's notes in r22's reports, and each leaves
+The rows come mostly from sign-off's notes in r39's reports, and each leaves
 something unchecked that a chip team would otherwise assume.
 
 .. list-table::
@@ -492,11 +490,11 @@ something unchecked that a chip team would otherwise assume.
    :widths: 28 72
 
    * - Limitation
-     - What it means for the chip (r22)
+     - What it means for the chip (r39)
    * - DRC on sampled windows
      - The deck ran on 36 of the partition's 91 windows and 151 of the top's
-       752. Markers in rules that stock blocks also break (24,337 in 12 rules
-       at the partition, 259,579 in 17 at the top) are not judged. The chip's
+       752. Markers in rules that stock blocks also break (24,836 in 12 rules
+       at the partition, 260,584 in 15 at the top) are not judged. The chip's
        full DRC is the first to see every window.
    * - LVS without device extraction
      - ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to
@@ -515,7 +513,7 @@ something unchecked that a chip team would otherwise assume.
        left out. One set of RC rules serves both corners (see Timing model).
        The kit has no antenna rules, and none were checked.
    * - Equivalence with the RTL
-     - Every compare point was proved except 16 of the top's 14,147 and 1,739
+     - Every compare point was proved except 21 of the top's 14,147 and 1,741
        of the partition's 16,566, which rest on 64 random runs of 20,000
        cycles without a difference. Both comparisons held ``scan_en`` at 0 and
        left out the scan outputs.
@@ -526,22 +524,24 @@ something unchecked that a chip team would otherwise assume.
        block.
    * - Testbench
      - Negative saturation of the integrator and of ``tcorr_data`` was never
-       reached in simulation (r22 sign-off's coverage), and the mutants that
+       reached in simulation (r39 sign-off's coverage), and the mutants that
        survive are listed in *Verification plan*, section "Known weaknesses".
 
 Open items
 ----------
 
-No target of the specification is missed on r22, and both levels pass
-sign-off. Left open:
+No target of the specification is missed on r39, both levels pass sign-off,
+and every own check passes, both timing-model checks among them. Left for
+the chip to know:
 
-* The top's timing models differ from flat timing by more than that check
-  allows at the ports listed under Timing model.
-* The partition's sign-off budgets were rebuilt from flat timing of r22 in
-  the sign-off constraints only. They hold for this top as measured, since
-  nothing bounds the top's share in its own layout. Laying both levels out
-  again to them is left for a later release (*Port budgets and constraints*,
-  section "Rebuilt from flat timing").
-* ``make handoff`` on r22 wrote every view with its manifest of sizes and
-  checksums; the run record of release 1.0 gives the checksums of the large
-  ones.
+* The margins that fell from release 1.0: the top's setup slack at sign-off
+  (+11.1 ps, from +22.9 ps) and hold slack (+8.5 ps, from +11.9 ps), flat
+  timing's worst setup (+8.2 ps, from +10.6 ps) and the core clock's skew
+  over both levels (44.3 ps, from 25.8 ps). All are inside their limits.
+* The partition's budgets hold for this top as measured, and the top's
+  layout is held to them; a partition laid out again may move the top's
+  share and need the budgets moved once more (*Port budgets and
+  constraints*, section "One table, bounded in the top's layout").
+* ``make handoff`` on r39 wrote every view with its manifest of sizes and
+  checksums; the run record of release 1.0.1 gives the checksums of the
+  large ones.

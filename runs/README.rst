@@ -375,6 +375,36 @@ the one routed run.
      - 0
      - 3,889
      - r22_closure.rst, release_1.0.rst
+   * - r23 to r38
+     - both
+     - detailed routing; one table of partition budgets, bounded in the top's layout
+     - see record
+     -
+     - see record
+     -
+     -
+     -
+     - r39_budget_bound.rst
+   * - r39
+     - partition
+     - detailed routing; budgets within the rule; release 1.0.1
+     - +15.5
+     - 0
+     - +10.9
+     - 0.100
+     - 0
+     - 5,311
+     - r39_budget_bound.rst, release_1.0.1.rst
+   * - r39
+     - top
+     - detailed routing; partition pins held to the budgets; release 1.0.1
+     - +5.4
+     - 0
+     - +10.2
+     - 0.100
+     - 0
+     - 3,831
+     - r39_budget_bound.rst, release_1.0.1.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
 FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,

@@ -15,116 +15,142 @@ three SRAMs), placed six times in a row along the south edge, and the top
 `ted_top`, which owns the clock and holds the combiner, determinant, CORDIC
 and loop filter along the north edge.
 
-![Top level, routed (run r22)](runs/r22_ted_top.png)
+![Top level, routed (run r39)](runs/r39_ted_top.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is layout run r22, built from the tree of commit 16105d0 (RTL
-frozen at commit 54805b9) and signed off with the files of commit 87880e4;
-the commits between changed only the partition's sign-off budgets, the
-clock-latency windows, the views of the partition's constraints and
-documents, and the commits after 87880e4 change only documents and run
-records. The whole sign-off runs, of 16105d0's files, give SIGNOFF PASS at
-`ted_partition` (29 checks passed) and `ted_top` (30 passed, the levels check
-included). The release runs with `--release`, of 87880e4's files, give
-SIGNOFF PASS at both levels with nothing open on that commit's pending list
-(30 and 32 passed, the top's with the five faults of the project's own
-checks). Every own check passes but one: the top's timing model does not yet
-agree with flat timing within the check's tolerance, now the one row of
-`signoff/pending`. `runs/r22_closure.rst` records the runs, and
-`runs/release_1.0.rst` holds excerpts of both release runs and the hand-off
-checksums.
+Release 1.0.1 is layout run r39, built and signed off from the tree of
+commit 7c26806 (RTL frozen at commit 54805b9, as in 1.0) in a fresh clone
+with an empty build folder, where `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS at both levels and every own check passing, `make release` gave
+SIGNOFF PASS at both levels with `--release` (30 and 32 checks passed, the top's with the five faults of the own checks) and `make handoff` wrote every view. Later commits change only
+documents and run records. `runs/release_1.0.1.rst` records the commands,
+times, report excerpts and hand-off checksums, and `runs/r39_budget_bound.rst`
+the sixteen layouts that led to r39.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 677.97 ps (1.475 GHz) at SS | setup slack +14.5 ps partition, +22.9 ps top | sign-off, r22 |
-| Hold, SS and FF, 5% OCV | met on every path | +9.0 ps partition (+8.9 ps in its release run), +11.9 ps top | sign-off, r22 |
-| Flat timing across both levels | met in both modes at SS and FF | worst setup +10.6 ps, worst hold +10.3 ps; between levels +67.1 ps setup, +31.2 ps hold | own flat timing, r22 |
-| Partition budgets against flat timing | the rule in `doc/budgets.rst` | met on every budget but the `coef_*` minimum (10.2 ps of 15) | `make budget-table`, r22 |
-| Clock skew, SRAM clock pins included | 120 ps | 25.8 ps (core_clk), 20.8 ps (ring_clk) | own clock table, r22 |
-| Insertion delay at every flop and SRAM clock pin | 640 ps | 260.2 ps (core_clk), 295.7 ps (ring_clk) | own clock table, r22 |
-| Clock-latency windows of every copy | `constraints/clock_latency.toml` | 52 of 52 met at SS and FF | own check, r22 |
-| Hold buffers | under 7% of cell area | 5.19% partition, 1.97% top | own check, r22 |
-| SLVT cells | at most 35% | 13.8% partition, 29.6% top | own check, r22 |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.60% partition, 1.66% top (VSS; VDD 1.50%), 2.25% together | sign-off and own sum, r22 |
-| Power at the signed-off period | (estimate) | 50.7 mW a partition, 318.5 mW in all | sign-off, r22 |
-| Loop latency | 45 cycles | 37 cycles | bench, workload, r22 sign-off |
-| Correction interval | 12 cycles | 12 cycles | bench, workload, r22 sign-off |
-| Cells, synthesized | about 45,000 a partition, 30,000 top | 30,666 a partition, 17,166 top, 201,162 in all | sign-off, r22 |
-| Cells, placed | about 300,000 in all | 36,122 a partition, 27,129 top, 243,861 in all | sign-off, r22 |
-| Outline | fixed at the RTL freeze | 62.208 x 125.820 um partition, 461.328 x 154.170 um die | sign-off goals, r22 |
-| Top timing model against flat timing | 8 ps optimistic, 20 ps pessimistic | fails: 9 of 38 port groups out, up to 34.8 ps pessimistic and 20.9 ps optimistic (open item) | `make check-top-model`, r22 |
+What changed since 1.0:
 
-The cells came out a third fewer than the requirements' estimate at two
-lanes, without padding or cutting the function: they are larger than the
-estimate assumed, so the outline is the planned one (*Specification*, "Levels
-and sizes"). Sign-off counts each SRAM at its Liberty power plus the
-specification's 1.5 mW, about 9.6 mW a macro, which makes its IR figures
-conservative. Figures that rest on the SRAM's typical-only Liberty or on the
-partition's timing model at the top are estimates.
+- **One set of partition budgets.** The partition's layout and both of its
+  sign-off modes read one table, `constraints/ted_partition_budgets.sdc`;
+  its sign-off configuration lists the same figures, and the budget check
+  fails where the two differ. Synthesis keeps the freeze's budgets, which
+  keep the frozen netlist.
+- **The top is built to the budgets.** The top's layout holds every
+  partition pin to its budget less the rule's margin
+  (`flow/ted_top/budget_bound.tcl`), and the top's hold repair mends only the
+  ends that miss its margin. Flat timing of r39 measures every budget within
+  the rule of *Port budgets and constraints*; `make budget-table` now fails
+  on a budget outside the rule, runs inside `make signoff`, and on r39 needs
+  no rebuild.
+- **Timing models that agree with flat timing.** Both levels' Liberty models
+  are written from sign-off's own extraction; the layout tool's extraction
+  gives 8 to 11% more wire capacitance, which left the top's model of r22 up
+  to 34.8 ps off. The partition's LEF and its SS, TT and FF Liberty are now
+  hand-off views in `views/`, held by the partition's sign-off, and the top
+  is signed off through them. A new check compares the partition's model
+  with its routed netlist as the top's check does.
+- **CI** runs the function checks beside the flow: `.ci/run` took 12 minutes
+  (721 s, exit 0) from a fresh clone of 7c26806 with an empty HOME, beside
+  the release runs on the same machine. Release 1.0's CI took 32 minutes
+  on the machine of its day.
+- The clock-latency windows of the top's own flops and of three partition
+  clock pins were widened by 5 to 15 ps, the sums of the windows staying
+  inside the 120 ps skew (*Port budgets and constraints*, "Clock latency").
 
-What sign-off itself says it left out, as its notes in the r22 runs read:
-its DRC deck ran on a sample of windows (36 of the partition's 91 and 151 of
-the top's 752), and markers in rules that stock blocks break too are not
-judged; the SRAMs have no layout and are black boxes in DRC and LVS; ASAP7
-has no LVS deck, so LVS traced metal and vias to the cells' pins without
-extracting devices; the comparison with the RTL rests on 20,000 random cycles
-for 1,739 of the partition's 16,566 and 16 of the top's 14,147 compare
-points; the SS and FF parasitics come from one set of RC rules; power leaves
-out glitches.
+| Target | Limit | 1.0.1 (r39) | 1.0 (r22) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 677.97 ps (1.475 GHz) | +19.6 ps partition, +11.1 ps top | +14.5, +22.9 ps | sign-off |
+| Hold, SS and FF, 5% OCV | met on every path | +10.2 ps partition, +8.5 ps top | +8.9, +11.9 ps | sign-off |
+| Flat timing across both levels | met in both modes at SS and FF | worst setup +8.2 ps, worst hold +10.3 ps; between levels +80.7 ps setup, +35.7 ps hold | +10.6 / +10.3 ps | own check |
+| Partition budgets against flat timing | the rule in `doc/budgets.rst` | all 42 within, least margin 17.4 ps | 2 outside | own check |
+| Clock skew, SRAM clock pins included | 120 ps | 44.3 ps (core_clk), 36.4 ps (ring_clk) | 25.8, 20.8 ps | own clock table |
+| Insertion delay | 640 ps | 275.8 ps (core_clk), 301.2 ps (ring_clk) | 260.2, 295.7 ps | own clock table |
+| Clock-latency windows of every copy | `constraints/clock_latency.toml` | 52 of 52 met | 52 of 52 | own check |
+| Hold buffers | under 7% of cell area | 4.51% partition, 1.82% top | 5.19%, 1.97% | own check |
+| SLVT cells | at most 35% | 15.97% partition, 27.62% top | 13.8%, 29.6% | own check |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.60% partition, 1.68% top (VSS; VDD 1.52%), 2.28% together | 0.60%, 1.66%, 2.25% | sign-off and own sum |
+| Timing models against flat timing | 8 ps optimistic, 20 ps pessimistic | both pass: top at most 6.1 ps pessimistic and 2.1 ps optimistic, partition 11.9 and 1.5 ps | top: 9 of 38 groups out | own checks |
+| Power at the signed-off period | (estimate) | 51.35 mW a partition, 322.3 mW in all | 50.7 mW a partition, 318.5 mW | sign-off |
+| Loop latency | 45 cycles | 37 cycles | 37 | bench |
+| Correction interval | 12 cycles | 12 cycles | 12 | bench |
+| Cells, placed | about 300,000 in all | 36,062 a partition, 26,490 top, 242,862 in all | 243,861 | sign-off |
+| Outline | fixed at the RTL freeze | 62.208 x 125.820 um partition, 461.328 x 154.170 um die | same | sign-off goals |
+
+Where a margin moved from 1.0: the partition's setup rose with its new
+layout, whose worst path is again inside a lane (pair stage into the lower
+Jones stage). The top's setup fell from +22.9 to +11.1 ps on a path inside
+the combiner (a correlation register into a pair adder): the top's repairs
+at routing now also hold 2,784 partition pins to their budgets, whose own
+checks are the flow's worst ends (+5.4 ps in the flow, which sign-off does
+not time). The top's hold fell from +11.9 to +8.5 ps because hold repair no
+longer pads ends that already meet its 10 ps margin, which took the top's
+hold buffers below r22's; sign-off reads the ends 1 to 2 ps tighter than the
+flow. The partition's SLVT share rose 2.2 points with its new layout. The core
+clock's skew over both levels rose from 25.8 to 44.3 ps: the top's tree,
+built against the partition's model, now clocks the top's own flops at 258
+to 276 ps at SS and the partitions' flops at 232 to 243 ps, inside the
+120 ps limit and every clock-latency window. Flat timing's worst setup fell from
++10.6 to +8.2 ps, on the combiner path that also sets the top's sign-off
+setup. The
+figures of this table come from the whole sign-off runs and own checks of
+`make signoff` in the fresh clone of 7c26806.
+
+What sign-off itself says it left out, as its notes in the r39 runs read:
+its DRC deck ran on a sample of windows; the SRAMs have no layout and are
+black boxes in DRC and LVS; ASAP7 has no LVS deck, so LVS traced metal and
+vias to the cells' pins without extracting devices; the comparison with the
+RTL rests partly on 20,000 random cycles; the SS and FF parasitics come from
+one set of RC rules; power leaves out glitches. Sign-off counts each SRAM at
+its Liberty power plus the specification's 1.5 mW, and figures that rest on
+the SRAM's typical-only Liberty are estimates.
+
+### Releases
+
+| Release | Tree built and signed off | Layout run | RTL | Record |
+|---|---|---|---|---|
+| 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
+| 1.0 | 16105d0 (sign-off files of 87880e4) | r22 | 54805b9 | `runs/release_1.0.rst` |
+
+To rebuild a release, check out its tree into a fresh clone with an empty
+build folder and run the commands below.
 
 ### Closed
 
 The specification, model, RTL at full size (frozen at commit 54805b9), the
 testbench (12 runs; coverage; mutants, with one survivor that no output can
-show), constraints by mode, the partition's port budgets measured against
-flat timing and rebuilt, the clock-latency windows of both levels, the flow
-through routing, ECO step and GDS at both levels, equivalence of both routed
-netlists with the RTL, scan chains stitched and simulated with the SRAM
-enables checked, the four-state reset run, the hand-off views and the
-integration notes, the whole and release sign-off runs of both levels, and
-the own checks, each also shown failing on its bad input, five of them inside
-the top's release run.
+show), constraints by mode, one table of partition budgets that layout and
+sign-off read and the top's layout is held to, measured against flat timing
+within its rule, the clock-latency windows of both levels, the flow through
+routing, ECO step and GDS at both levels, equivalence of both routed netlists
+with the RTL, scan chains stitched and simulated with the SRAM enables
+checked, the four-state reset run, the hand-off views of both levels with
+timing models checked against flat timing, the integration notes, the whole
+and release sign-off runs of both levels, and the own checks, each also shown
+failing on its bad input, five of them inside the top's release run.
 
 ### Open
 
-What stays open, with its reason:
+Nothing is listed in `signoff/pending`: both levels' whole and release
+sign-off runs pass and every own check passes on r39. What stays open:
 
-- The top's timing model in `views/` misses its own check against flat
-  timing of the routed levels (the row `top_model` of `signoff/pending`): up
-  to 34.8 ps pessimistic on `ring_in_frame`'s setup at SS and up to 20.9 ps
-  optimistic on the hold of `ring_in_*`, with `scan_in`, `coef_*` and
-  `ring_out_*` also out of tolerance, 9 of 38 port groups in all (r22). On
-  r20 the same comparison stayed within 17 ps. The cause is not traced yet;
-  until it is, the integration notes give the chip each group's error as a
-  margin to add, and the netlist with sign-off's parasitics times the block
-  exactly. The release runs were made before this row was written, with the
-  pending list empty.
-
-- The partition's budgets hold for this top, as flat timing measures it, but
-  nothing bounds the top's share in its own layout, which is timed against
-  the partition's model: its share moved by up to 134 ps between r20, r21 and
-  r22, and the sign-off budgets were rebuilt each time. The partition's
-  layout constraints still carry the first rebuilt figures, which differ from
-  sign-off's. Timing the partition pins in the top's layout constraints
-  against the budgets, and laying both levels out again to the sign-off
-  figures, is the next step (*Port budgets and constraints*, "Rebuilt from
-  flat timing"). Until then the `coef_*` minimum keeps 10.2 ps of the rule's
-  15 ps.
-- The partition's setup slack fell from r20's +16.6 ps to +14.5 ps, on an
-  internal path from the pair stage into a lane's Jones multiplier that its
-  new placement made longer; the top's rose to +22.9 ps.
-- `make signoff` was not shown passing as one command on the final tree: it
-  ran in a fresh clone of 16105d0 with an empty build folder, and the clone
-  was pulled to 87880e4 while the top's run was in progress, so the own
-  checks ran on the final files; the partition's whole run is that of
-  16105d0's budgets, and its release run that of 87880e4's (it took 82 minutes and exited with an error, on the failing top-model check alone).
+- The margins that fell from 1.0, explained above: the top's sign-off setup
+  (+22.9 to +11.1 ps) and hold (+11.9 to +8.5 ps), flat timing's worst setup
+  (+10.6 to +8.2 ps) and the core clock's skew (25.8 to 44.3 ps). Each is
+  inside its limit; none was won back in this release.
+- The fresh clone's whole sign-off runs stood where sign-off found no locked
+  limits beside the project, so their lock check was not applicable; the
+  locked limits were compared in the release runs (`runs/release_1.0.1.rst`).
 - Scan test has chains, a shift simulation and a capture check, but no test
   patterns, fault coverage or memory test.
 - The bench's known weaknesses (one mutant that no output can show, the
   loop filter's negative saturation unreached) are in `doc/verification.rst`.
 - The locked limits give 90,000 and 60,000 planned cells, twice the
   requirements' estimates; sign-off uses them only as a ceiling.
+- The top's share of a budget follows the partition's own layout, since the
+  top is placed against the partition's model: the coefficient routes came
+  out between 312 and 436 ps over sixteen layouts. Laying the partition out
+  again may therefore need the budgets moved once more, as the budget check
+  will say (`runs/r39_budget_bound.rst`).
 
 ### Rebuilding
 
@@ -132,16 +158,14 @@ From a fresh clone with `build/` empty (a link to a large disk is fine):
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make release THREADS=8
-    make handoff THREADS=4 HANDOFF_RUN=r22
+    make handoff THREADS=4 HANDOFF_RUN=r39
 
-`make signoff` rebuilds both levels (about 9 minutes of layout), writes the
-hand-off views, runs both whole sign-off runs one after the other and the own
-checks: 82 minutes on 8 threads for r22. The machine's memory in use peaked
-at 37.5 GB during that run, with a CI rehearsal and other work beside it, so
-the run itself needs less. `make release` took about 25 minutes for the
-partition and 50 for the top on 6 and 8 threads, side by side
-once `make signoff` is done. The sign-off command and the installed tools are
-required (`tools/README.rst`).
+`make signoff` took 43 minutes 51 seconds on 8 threads in the clone of
+7c26806: 3 minutes of layout for both levels, the GDS, 3.5 minutes of
+hand-off views with sign-off's extraction of both levels, 9.5 minutes for
+the partition's whole sign-off run, 18 for the top's and 10 for the own
+checks. `make release` took 36 minutes, both runs one after the other on 8 threads, and `make handoff` 6 minutes on 4 threads. The sign-off command and the installed tools are required
+(`tools/README.rst`).
 
 ## Documents
 
@@ -152,9 +176,10 @@ required (`tools/README.rst`).
   in the chip, from the hand-off views.
 - `doc/verification.rst`: the testbench, its vectors and runs, and its known
   weaknesses.
-- `doc/budgets.rst`: the partition's port and clock-latency budgets, and how
-  they were rebuilt from flat timing; `doc/budgets_measured.rst` is the
-  measurement (generated by `make budget-table`).
+- `doc/budgets.rst`: the partition's port and clock-latency budgets, how
+  they were set from flat timing and how the top's layout is held to them;
+  `doc/budgets_measured.rst` is the measurement (generated by `make
+  budget-table`).
 - `doc/checks.rst`: the project's own checks beside sign-off.
 - `doc/design_review.rst`: the review of the plan and where each finding is
   covered.
@@ -179,12 +204,13 @@ README names them and their versions.
 | `make release` | after `make signoff`: both levels' release runs, with the own checks' faults |
 | `make handoff` | after `make signoff`: every hand-off view, with a manifest of sizes and checksums, under `build/handoff` |
 | `make checks`, `make checks-bad` | the own checks, and each check on its bad input |
-| `make budget-table` | the partition's budgets against flat timing |
+| `make budget-table` | the partition's budgets against flat timing; fails on a budget outside the rule or on a difference between the budget table and the sign-off configuration |
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 
 The test command is `make ci`. It runs the sign-off command's function checks
-(lock, design, bench, coverage and mutants) on both levels, the flow at full size
-through detailed routing, the early constraint checks on the placed levels,
+(lock, design, bench, coverage and mutants) on both levels, in the background
+at 4 cores, beside the flow at full size through detailed routing (8 threads)
+and the steps that read its layout: the early constraint checks on the placed levels,
 the layout checks, equivalence of the routed netlists with the RTL, and the
 floorplan check, which is also shown to reject a floorplan with planted
 faults.
