@@ -263,3 +263,4 @@ include scripts/checks.mk
 include scripts/budgets.mk
 -include .ci/ci.mk
 include scripts/handoff.mk
+include eco/integrator_preset/eco.mk

@@ -1,0 +1,28 @@
+# Integrator preset ECO settings
+
+# Chains that the new flops may join, by clock: the ring_clk chain, and the
+# core_clk chains of the south strip, where the loop filter and ring node lie
+set eco_chains {
+  ring_clk {8_south 8_north}
+  core_clk {0_south 1_south 2_south 3_south 4_south 5_south 6_south 7_south}
+}
+
+# Legalization keeps new cells within this distance of their logic (um)
+set eco_max_displacement {80 40}
+
+# Repair margins, as in the top's own routing ECO
+set eco_setup_margin 20
+set eco_hold_margin 10
+
+# Free sites kept each side of a new cell in legalization
+set eco_padding 2
+
+# Boxes (um) for the cells of register groups, by name pattern; none is
+# needed. A box in the free channel between partitions 0 and 1 for the ring
+# side of the register drew 168 repair buffers onto the long wires back to
+# the ring node (run e05).
+set eco_regions {}
+
+# Rounds of the global router's own overflow cure after the change. With
+# none, the detailed router was left with 651 violations (run e06).
+set eco_congestion_iterations 50
