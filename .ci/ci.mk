@@ -21,14 +21,14 @@ CI_FLOW_TARGETS ?= route routed-views
 # the flow and the steps that read its layout: the flow at THREADS (8) and
 # the function checks at CI_CORES (4) on the 15 cores. Each step's output is
 # kept apart and printed whole once both lines have ended.
-CI_STEPS = function flow slack early layout floorplan floorplan-bad equivalence
+CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad equivalence
 CI_LAYOUT_STEPS = $(filter-out function,$(CI_STEPS))
 CI_LOGS = build/ci
 
 # A miss that signoff/pending lists under the project's own key passes, and its row is printed
 listed = grep -E '^$(1)[[:space:]]' signoff/pending
 
-.PHONY: ci ci-layout-steps $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-layout-steps $(addprefix ci-,$(CI_STEPS)) ci-floorplan-eco
 
 # Every step runs, and the run fails at the end if any step failed
 ci:
@@ -99,6 +99,22 @@ ci-floorplan-bad:
 	  grep -q "^FAIL $$item:" build/floorplan_bad.log || { echo "planted fault not caught: $$item"; exit 1; }; \
 	done
 	@echo "floorplan check caught all $(words $(CI_PLANTED)) planted faults"
+
+# The scan check must reject a chain that mixes clocks: the routed top with a
+# ring_clk flop moved into core_clk chain 0
+SCAN_CLOCKS_BAD = build/scan_clocks_bad
+ci-scan-clocks-bad:
+	@python3 tests/cases/scan_clocks_bad/make_bad.py build/ted_top/$(CI_STAGE_ted_top).def $(SCAN_CLOCKS_BAD)
+	@! python3 scripts/check_floorplan.py ted_top $(SCAN_CLOCKS_BAD)/ted_top.def \
+	  --lef build/ted_partition/routed/ted_partition.lef > $(SCAN_CLOCKS_BAD)/check.log
+	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log | grep -qF -f $(SCAN_CLOCKS_BAD)/expected.txt \
+	  || { cat $(SCAN_CLOCKS_BAD)/check.log; echo "mixed chain not caught"; exit 1; }
+	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log
+
+# The functional ECO's routed top, on the top's flow settings
+ci-floorplan-eco:
+	python3 scripts/check_floorplan.py ted_top build/eco/integrator_preset/layout/route.def \
+	  --synth build/eco/integrator_preset/synth.v --lef build/ted_partition/routed/ted_partition.lef
 
 # Equivalence of the last netlist with the RTL
 ci-equivalence:

@@ -14,7 +14,16 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 12.0
 EDGE_TOLERANCE_UM = 0.5
 CENTRE_TOLERANCE_UM = 2.0
-SCAN_CHAINS = 9
+# Chains 0-7 shift on the core clock and chain 8 on the ring clock, at both levels
+SCAN_CLOCKS = ["core_clk"] * 8 + ["ring_clk"]
+SCAN_CHAINS = len(SCAN_CLOCKS)
+
+# Cells between a clock port and the flops, with their clock input and output
+CLOCK_CELLS = [(r"(BUF|INV|CKINV|HB)", "A", "Y"), (r"ICG", "CLK", "GCLK")]
+
+# Cells of a scan chain, with their shift input and output, and the buffers between them
+SCAN_CELLS = [(r"SDFH", "SI", "QN", "flop"), (r"DLL", "D", "Q", "latch")]
+CHAIN_BUFFERS = r"(BUF|HB|INV)"
 
 LEVELS = {
     "ted_partition": {
@@ -212,6 +221,87 @@ def netlist_area(path, macros):
     return area
 
 
+def pin_nets(design):
+    """{(instance or PIN, pin): net}"""
+    net_of = {}
+    for net, links in design["nets"].items():
+        for owner, pin in links:
+            net_of[owner, pin] = net
+    return net_of
+
+
+def clock_source(design, net_of, net, known):
+    """The clock port that reaches the net through buffers, inverters and clock gates, or ""."""
+    if net in known:
+        return known[net]
+    known[net] = ""
+    links = design["nets"].get(net, [])
+    ports = [pin for owner, pin in links if owner == "PIN"]
+    if ports:
+        known[net] = ports[0]
+        return known[net]
+    for owner, pin in links:
+        master = design["components"].get(owner, ("",))[0]
+        for pattern, clock_in, clock_out in CLOCK_CELLS:
+            if pin == clock_out and re.match(pattern, master):
+                known[net] = clock_source(design, net_of, net_of.get((owner, clock_in)), known)
+                return known[net]
+    return known[net]
+
+
+def chain_readers(design, net_of, blocks, net):
+    """Scan cells, partition scan inputs and scan output ports that the net reaches, directly or through buffers."""
+    found, queue, seen = [], [net], set()
+    while queue:
+        current = queue.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for owner, pin in design["nets"].get(current, []):
+            master = design["components"].get(owner, ("",))[0]
+            if owner == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append((owner, pin))
+            elif owner in blocks:
+                if re.fullmatch(r"scan_in\[\d+\]", pin):
+                    found.append((owner, pin))
+            elif re.match(CHAIN_BUFFERS, master) and pin == "A":
+                queue.append(net_of.get((owner, "Y")))
+            elif any(re.match(pattern, master) and pin == shift_in for pattern, shift_in, _, _ in SCAN_CELLS):
+                found.append((owner, pin))
+    return found
+
+
+def trace_chain(design, net_of, blocks, chain, known):
+    """The cells of a chain from its scan_in port as (name, kind, clock), the port it
+    leaves by, and what stopped the trace. A partition passes the chain through on
+    the clock of its own chain of that index."""
+    cells, visited = [], set()
+    net = net_of.get(("PIN", f"scan_in[{chain}]"))
+    while net is not None:
+        found = chain_readers(design, net_of, blocks, net)
+        if len(found) != 1:
+            reached = some(f"{owner} {pin}" for owner, pin in found)
+            return cells, None, f"net {net} forks to {reached}" if found else f"net {net} reaches no scan input"
+        owner, pin = found[0]
+        if owner == "PIN":
+            return cells, pin, None
+        if owner in visited:
+            return cells, None, f"loops back to {owner}"
+        visited.add(owner)
+        if owner in blocks:
+            index = int(re.search(r"\d+", pin)[0])
+            clock = SCAN_CLOCKS[index] if index < SCAN_CHAINS else ""
+            cells.append((f"{owner}/{pin}", "partition chain", clock))
+            net = net_of.get((owner, f"scan_out[{index}]"))
+            continue
+        master = design["components"][owner][0]
+        _, _, shift_out, kind = next(cell for cell in SCAN_CELLS if re.match(cell[0], master))
+        cells.append((owner, kind, clock_source(design, net_of, net_of.get((owner, "CLK")), known)))
+        net = net_of.get((owner, shift_out))
+    return cells, None, f"no net after {cells[-1][0]}" if cells else "no net on the scan_in port"
+
+
 def check_level(level, design, settings, macros, report, synthesized):
     plan = LEVELS[level]
     die = design["die"]
@@ -325,10 +415,7 @@ def check_level(level, design, settings, macros, report, synthesized):
     report.check("pins/core_clk", centred, f"core_clk at x = {clock[0]:.2f} um, centre {(die[0] + die[2]) / 2:.2f}" if clock else "core_clk not placed")
 
     # Scan chains
-    net_of = {}
-    for net, links in design["nets"].items():
-        for owner, pin in links:
-            net_of[owner, pin] = net
+    net_of = pin_nets(design)
 
     def reaches_scan_input(net, depth=0):
         """Whether the net reaches a scan input, through port buffers."""
@@ -349,6 +436,31 @@ def check_level(level, design, settings, macros, report, synthesized):
     report.check("scan/chains", not open_chains, f"chains not stitched: {', '.join(open_chains)}" if open_chains else f"all {SCAN_CHAINS} chains stitched")
     plain = sorted(name for name, one in cells.items() if re.match(r"DFFHQN", one[0]))
     report.check("scan/flops", not plain, f"flops left out of scan: {some(plain)}" if plain else "no plain DFFHQN flop left")
+
+    # Every chain on its own clock, partitions passed through on theirs
+    known = {}
+    mixed, broken, lengths = [], [], {}
+    passed = {"partition chain": [], "latch": []}
+    plurals = {"partition chain": "partition chains", "latch": "lockup latches"}
+    for chain, planned in enumerate(SCAN_CLOCKS):
+        members, leaves, stopped = trace_chain(design, net_of, blocks, chain, known)
+        other = [index for index, member in enumerate(members) if member[2] != planned]
+        if other:
+            name, kind, clock = members[other[0]]
+            mixed.append(f"chain {chain} ({planned}) holds {kind} {name} on {clock or 'no clock port'}, "
+                         f"cell {other[0] + 1} of {len(members)}, {len(other)} off its clock")
+        if stopped or leaves != f"scan_out[{chain}]":
+            broken.append(f"chain {chain} {stopped or f'leaves by {leaves}'}")
+        lengths.setdefault(planned, []).append(sum(1 for member in members if member[1] == "flop"))
+        for kind, counts in passed.items():
+            counts.append(sum(1 for member in members if member[1] == kind))
+    chained = sum(sum(counts) for counts in lengths.values())
+    scan_flops = sum(1 for one in cells.values() if re.match(r"SDFH", one[0]))
+    counted = ", ".join(f"{clock} {' '.join(map(str, counts))}" for clock, counts in lengths.items())
+    extras = [f"{plurals[kind]} {counts[0]} each" if len(set(counts)) == 1 else f"{plurals[kind]} {' '.join(map(str, counts))}"
+              for kind, counts in passed.items() if any(counts)]
+    report.check("scan/clocks", not mixed and not broken, "; ".join(mixed + broken) if mixed or broken else
+                 f"every chain on its own clock, flops per chain {counted}, {', '.join(extras + [f'{chained} of {scan_flops} scan flops chained'])}")
 
 
 def main():
