@@ -27,17 +27,22 @@ set released_insts [dict create]
 foreach inst [$block getInsts] {
   dict set released_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-set released_nets [dict create]
-foreach net [$block getNets] {
-  set terms {}
-  foreach iterm [$net getITerms] {
-    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc net_terms {} {
+  set terms_of [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set terms_of [$net getName] [lsort $terms]
   }
-  foreach bterm [$net getBTerms] {
-    lappend terms [$bterm getName]
-  }
-  dict set released_nets [$net getName] [lsort $terms]
+  return $terms_of
 }
+
+set released_nets [net_terms]
 global_route -start_incremental
 
 # Net references of the patch: a new net, an existing pin's net, or a port
@@ -60,11 +65,15 @@ proc eco_net {reference} {
       return [output_net [$inst findITerm $pin]]
     }
     port {
-      # An input port behind a kept buffer gives the buffer's output
+      # An input port that drives a buffer alone gives the buffer's output,
+      # so that the new loads stand behind the port's buffer as the old do
       set net [[$block findBTerm $name] getNet]
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] eq "input_$name"} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+          set net [[$buffer findITerm Y] getNet]
+        }
       }
       return $net
     }
@@ -422,7 +431,11 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Repair on the new cells and the nets that changed, the released ones held
-proc changed_nets {} {
+# Nets whose pins differ from a reference, the released layout by default
+proc changed_nets {{reference ""}} {
+  if {$reference eq ""} {
+    set reference $::released_nets
+  }
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
@@ -436,12 +449,28 @@ proc changed_nets {} {
     foreach bterm [$net getBTerms] {
       lappend terms [$bterm getName]
     }
-    if {![dict exists $::released_nets $name] || [dict get $::released_nets $name] ne [lsort $terms]} {
+    if {![dict exists $reference $name] || [dict get $reference $name] ne [lsort $terms]} {
       lappend changed $net
     }
   }
   return $changed
 }
+# A net that feeds scan inputs alone carries no function, so hold repair
+# may buffer it where the new flops' loads on a gated clock's leaves moved
+# the released shift paths
+proc shift_only {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0 && [llength [$net getBTerms]] == 0}]
+}
+
 # Repair may change the new cells and the nets that they drive. Released
 # nets that only gained loads (leaf clocks, the shift enable, register
 # outputs) stay as they are, as do the released cells, which also keep
@@ -453,7 +482,7 @@ proc hold_released_logic {flag} {
     }
     set driver [net_driver $net]
     set new_driver [expr {$driver ne "" && ![dict exists $::released_insts [[$driver getInst] getName]]}]
-    $net setDoNotTouch [expr {$flag && !$new_driver}]
+    $net setDoNotTouch [expr {$flag && !$new_driver && ![shift_only $net]}]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::released_insts [$inst getName]]} {
@@ -464,8 +493,8 @@ proc hold_released_logic {flag} {
 }
 # Route what changed, then repair the new cells on the extracted wires,
 # the released cells and nets held, and route again what the repair changed
-proc route_changes {} {
-  foreach net [changed_nets] {
+proc route_changes {{reference ""}} {
+  foreach net [changed_nets $reference] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -473,11 +502,13 @@ proc route_changes {} {
   }
   # The global router's cure for overflow reroutes released nets around the
   # change, which took partition 0's coefficient nets from 75 um to 323 um
-  # where the change crowded the south strip (run e04); the settings bound it
+  # where the change crowded the south strip (run e04). The settings bound
+  # its rounds, and overflow left over goes to the detailed router.
   global_route -end_incremental -congestion_iterations $::eco_congestion_iterations -allow_congestion
   detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 0
 }
 route_changes
+set routed_nets [net_terms]
 filler_placement $fill_cells
 set build_dir $eco_dir
 save_stage route
@@ -517,7 +548,10 @@ if {[layout_signature] ne $before_repair} {
   detailed_placement -max_displacement $eco_max_displacement
   hold_released ""
   check_placement
-  route_changes
+
+  # Only what the repair changed is routed again: each round of rerouting
+  # moves released neighbours once more, and every moved net counts
+  route_changes $routed_nets
   filler_placement $fill_cells
   save_stage route
   extract_eco

@@ -8,14 +8,17 @@ set eco_chains {
 }
 
 # Legalization keeps new cells within this distance of their logic (um)
-set eco_max_displacement {80 40}
+set eco_max_displacement {100 40}
 
 # Repair margins, as in the top's own routing ECO
 set eco_setup_margin 20
 set eco_hold_margin 10
 
-# Free sites kept each side of a new cell in legalization
-set eco_padding 2
+# Free sites kept each side of a new cell in legalization. Without them the
+# change packed into the south strip and left 1,863 router violations (run
+# e01); four sites spread it further than two and moved fewer released
+# nets (runs e10, e12)
+set eco_padding 4
 
 # Boxes (um) for the cells of register groups, by name pattern; none is
 # needed. A box in the free channel between partitions 0 and 1 for the ring
@@ -23,6 +26,8 @@ set eco_padding 2
 # the ring node (run e05).
 set eco_regions {}
 
-# Rounds of the global router's own overflow cure after the change. With
-# none, the detailed router was left with 651 violations (run e06).
-set eco_congestion_iterations 50
+# Rounds of the global router's own overflow cure after the change. Each
+# round reroutes released nets around the change; with the patch of run e10
+# on, the detailed router clears the overflow alone (run e12). With the
+# larger patch of run e06 it could not.
+set eco_congestion_iterations 0
