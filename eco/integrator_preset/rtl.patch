@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ted_loop_filter.sv b/rtl/ted_loop_filter.sv
---- a/rtl/ted_loop_filter.sv	2026-12-22 06:12:55.447123775 +0000
-+++ b/rtl/ted_loop_filter.sv	2026-12-22 06:13:33.232548571 +0000
+--- a/rtl/ted_loop_filter.sv	2026-12-22 08:36:00.370708313 +0000
++++ b/rtl/ted_loop_filter.sv	2026-12-22 08:36:00.377669439 +0000
 @@ -1,8 +1,10 @@
 -// Proportional-integral loop filter. A qualified block adds its scaled phase
 -// error to the saturating integrator and gives a proportional term, an
@@ -104,9 +104,9 @@ diff -ruN a/rtl/ted_loop_filter.sv b/rtl/ted_loop_filter.sv
          end else if (correction_sum[ANGLE_BITS]) begin
            tcorr_data <= CORRECTION_MIN;
 diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
---- a/rtl/ted_ring_node.sv	2026-12-22 06:12:55.447640874 +0000
-+++ b/rtl/ted_ring_node.sv	2026-12-22 06:13:20.566667274 +0000
-@@ -2,42 +2,54 @@
+--- a/rtl/ted_ring_node.sv	2026-12-22 08:36:00.371708186 +0000
++++ b/rtl/ted_ring_node.sv	2026-12-22 08:37:17.170853345 +0000
+@@ -2,42 +2,55 @@
  // delay, answers reads, takes writes addressed to this node and holds the master
  // copy of the RW registers. One four-phase handshake reloads the core-domain copy
  // from a holding register, and a second one brings snapshots of the core's status
@@ -122,7 +122,8 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
 +  parameter logic [CONFIG_REGS*16-1:0] CONFIG_RESET = '0,
 +  parameter int EXTRA_CONFIG_REGS = 0,
 +  parameter logic [15:0] EXTRA_CONFIG_RESET = '0,
-+  parameter bit STICKY_OPEN = 1'b0
++  parameter bit STICKY_OPEN = 1'b0,
++  parameter bit FRESH_RELOAD = 1'b0
  ) (
 -  input  logic                      ring_clk,
 -  input  logic                      ring_rst_n,
@@ -176,7 +177,7 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
    logic                      write_config;
    logic                      master_clk;
  
-@@ -46,7 +58,7 @@
+@@ -46,7 +59,7 @@
    logic                      reload_acknowledge_ring;
    logic                      reload_wanted_ring;
    logic                      start_reload;
@@ -185,7 +186,7 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
    logic                      holding_clk;
    logic                      reload_request_core;
    logic                      reload_acknowledge;
-@@ -68,7 +80,8 @@
+@@ -68,7 +81,8 @@
    assign low_byte = !ring_in_frame && position == LOW_BYTE;
    assign high_byte = !ring_in_frame && position == HIGH_BYTE;
    assign read_selected = frame_selected && !frame_write;
@@ -195,7 +196,7 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
  
    always_ff @(posedge ring_clk) begin
      if (ring_in_frame) begin
-@@ -91,6 +104,11 @@
+@@ -91,6 +105,11 @@
          read_value = snapshot[16*k +: 16];
        end
      end
@@ -207,7 +208,7 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
    end
  
    // The high byte of a read comes from the same sample as the low byte
-@@ -136,13 +154,18 @@
+@@ -136,13 +155,18 @@
  
    always_ff @(posedge master_clk) begin
      if (!ring_rst_n) begin
@@ -227,7 +228,41 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
      end
    end
  
-@@ -224,12 +247,42 @@
+@@ -201,7 +225,32 @@
+     .q     (reload_request_core)
+   );
+ 
+-  assign reload_copy = core_rst_n && reload_request_core && !reload_acknowledge;
++  // A request that is already high when the core leaves reset may come from a
++  // ring side that has not been reset yet, whose holding register holds no
++  // written value. With FRESH_RELOAD the core copies only a request that it
++  // has seen rise after its reset, once the synchronizer has settled. The
++  // skipped request is still acknowledged, and the reload that the core
++  // reset asks for follows it.
++  if (FRESH_RELOAD) begin : g_fresh
++    logic [1:0] settle;
++    logic       reload_armed;
++
++    always_ff @(posedge core_clk) begin
++      if (!core_rst_n) begin
++        settle <= 2'b00;
++        reload_armed <= 1'b0;
++      end else begin
++        settle <= {settle[0], 1'b1};
++        if (settle[1] && !reload_request_core) begin
++          reload_armed <= 1'b1;
++        end
++      end
++    end
++
++    assign reload_copy = core_rst_n && reload_armed && reload_request_core && !reload_acknowledge;
++  end else begin : g_any_reload
++    assign reload_copy = core_rst_n && reload_request_core && !reload_acknowledge;
++  end
+ 
+   always_ff @(posedge core_clk) begin
+     if (!core_rst_n) begin
+@@ -224,12 +273,42 @@
  
    always_ff @(posedge config_clk) begin
      if (!core_rst_n) begin
@@ -272,8 +307,8 @@ diff -ruN a/rtl/ted_ring_node.sv b/rtl/ted_ring_node.sv
    ted_sync u_snapshot_acknowledge_sync (
      .clk   (ring_clk),
 diff -ruN a/rtl/ted_top.sv b/rtl/ted_top.sv
---- a/rtl/ted_top.sv	2026-12-22 06:12:55.447797677 +0000
-+++ b/rtl/ted_top.sv	2026-12-22 06:13:38.569417727 +0000
+--- a/rtl/ted_top.sv	2026-12-22 08:36:00.372031832 +0000
++++ b/rtl/ted_top.sv	2026-12-22 08:37:17.171208941 +0000
 @@ -31,6 +31,9 @@
    // FLOOR, GAIN and CTRL
    localparam logic [47:0] CONFIG_RESET = {16'h0004, 16'h0A04, 16'h0000};
@@ -295,7 +330,7 @@ diff -ruN a/rtl/ted_top.sv b/rtl/ted_top.sv
  
    logic                         sum_valid;
    logic                         sum_full;
-@@ -98,9 +102,12 @@
+@@ -98,9 +102,13 @@
  
    // Top ring node, first on the ring
    ted_ring_node #(
@@ -307,11 +342,12 @@ diff -ruN a/rtl/ted_top.sv b/rtl/ted_top.sv
 +    .CONFIG_RESET       (CONFIG_RESET),
 +    .EXTRA_CONFIG_REGS  (1),
 +    .EXTRA_CONFIG_RESET (PRESET_RESET),
-+    .STICKY_OPEN        (1'b1)
++    .STICKY_OPEN        (1'b1),
++    .FRESH_RELOAD       (1'b1)
    ) u_ring_node (
      .ring_clk       (ring_clk),
      .ring_rst_n     (ring_reset_n),
-@@ -113,7 +120,8 @@
+@@ -113,7 +121,8 @@
      .ring_out_data  (ring_data[0]),
      .ring_out_frame (ring_frame[0]),
      .config_core    (config_core),
@@ -321,7 +357,7 @@ diff -ruN a/rtl/ted_top.sv b/rtl/ted_top.sv
    );
  
    // Partitions
-@@ -339,6 +347,8 @@
+@@ -339,6 +348,8 @@
      .qualified   (qualified),
      .phase_error (phase_error),
      .enable      (config_core[0]),

@@ -188,7 +188,7 @@
      end
  
      if (failures == 0) begin
-@@ -744,15 +778,113 @@
+@@ -744,15 +778,121 @@
      $finish;
    endtask
  
@@ -265,6 +265,14 @@
 +    ring_cycles = int'((end_ps + RING_PERIOD_PS - 1) / RING_PERIOD_PS);
 +
 +    // Line 0 is driven from the case's time 0 as well, so that no reset pulse comes before it.
++    // The first case starts both reset pins high for no time: a pin that starts low gives the
++    // simulator no falling edge, so the asynchronous reset of the synchronizers would wait for
++    // a clock edge, where a reset pin held low at power-on acts at once.
++    if (index == 0) begin
++      core_rst_n = 1'b1;
++      ring_rst_n = 1'b1;
++      #0;
++    end
 +    drive_core(core_line_at(0));
 +    drive_ring(ring_line_at(0));
 +    clocks_stop = 1'b0;
@@ -306,7 +314,7 @@
  
      scan_in = '0;
      scan_en = 1'b0;
-@@ -765,42 +897,27 @@
+@@ -765,42 +905,27 @@
      end
      core_period_ps = longint'(period_ns * 1000.0);
      core_high_ps = core_period_ps / 2;
