@@ -27,17 +27,21 @@ set released_insts [dict create]
 foreach inst [$block getInsts] {
   dict set released_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+proc net_terms_of {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [list [lsort $terms]]
+}
+
 proc net_terms {} {
   set terms_of [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    dict set terms_of [$net getName] [lsort $terms]
+    dict set terms_of [$net getName] [lindex [net_terms_of $net] 0]
   }
   return $terms_of
 }
@@ -442,14 +446,7 @@ proc changed_nets {{reference ""}} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    if {![dict exists $reference $name] || [dict get $reference $name] ne [lsort $terms]} {
+    if {![dict exists $reference $name] || [dict get $reference $name] ne [lindex [net_terms_of $net] 0]} {
       lappend changed $net
     }
   }
@@ -471,6 +468,18 @@ proc shift_only {net} {
   return [expr {$loads > 0 && [llength [$net getBTerms]] == 0}]
 }
 
+# A released register's output that the change gave new loads may be
+# buffered: a flop drives a long wire poorly, and the ring reset's register
+# reached a new gate in run e12 with a 378 ps edge
+proc loaded_register_output {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^(SDF|DFF|DLL)} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set name [$net getName]
+  return [expr {[dict exists $::released_nets $name] && [dict get $::released_nets $name] ne [lindex [net_terms_of $net] 0]}]
+}
+
 # Repair may change the new cells and the nets that they drive. Released
 # nets that only gained loads (leaf clocks, the shift enable, register
 # outputs) stay as they are, as do the released cells, which also keep
@@ -482,7 +491,7 @@ proc hold_released_logic {flag} {
     }
     set driver [net_driver $net]
     set new_driver [expr {$driver ne "" && ![dict exists $::released_insts [[$driver getInst] getName]]}]
-    $net setDoNotTouch [expr {$flag && !$new_driver && ![shift_only $net]}]
+    $net setDoNotTouch [expr {$flag && !$new_driver && ![shift_only $net] && ![loaded_register_output $net]}]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::released_insts [$inst getName]]} {

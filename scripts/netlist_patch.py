@@ -143,6 +143,7 @@ class Signatures:
                 if self.is_output(master, pin):
                     self.driver[net] = (name, pin)
         self.values = {}
+        self.supports = {}
         self.by_value = {}
 
     def is_output(self, master, pin):
@@ -192,12 +193,51 @@ class Signatures:
             stack.pop()
         return self.values[net]
 
+    def support(self, net):
+        """The leaves that a net's function reads."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                self.supports[current] = frozenset([f"port {current}"])
+                stack.pop()
+                continue
+            inst, pin = driver
+            master, connections = self.netlist.instances[inst]
+            if SEQUENTIAL.match(master):
+                base = base_name(inst)
+                self.supports[current] = frozenset([f"register {self.rewires.get(base, base)} {pin}"])
+                stack.pop()
+                continue
+            names, _ = self.function(master, pin)
+            pending = [connections[name] for name in names if connections[name] not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[connections[name]] for name in names))
+            stack.pop()
+        return self.supports[net]
+
     def index(self):
-        """Nets by signature, the first driver in netlist order for each."""
+        """Nets by signature, in netlist order for each."""
         for net in self.driver:
             value = self.value(net)
             if value not in (0, MASK):
-                self.by_value.setdefault(value, net)
+                self.by_value.setdefault(value, []).append(net)
+
+    def match(self, value, support):
+        """A net of this function: equal signatures over the random patterns,
+        and the same leaves, since a function that reads more leaves can
+        agree with another on every pattern and still differ in a state that
+        the patterns missed, such as a rare combination of registers."""
+        for net in self.by_value.get(value, []):
+            if self.support(net) == support:
+                return net
+        return None
 
 
 def layout_name(name):
@@ -310,7 +350,7 @@ def main():
             base = base_name(inst)
             references[net] = f"pin {registers.get(base, layout_name(inst))} {pin}"
             return references[net]
-        routed_net = routed_signatures.by_value.get(new_signatures.value(net))
+        routed_net = routed_signatures.match(new_signatures.value(net), new_signatures.support(net))
         if routed_net is not None:
             routed_inst, routed_pin = routed_signatures.driver[routed_net]
             reused.add(routed_inst)
@@ -352,7 +392,7 @@ def main():
         if not inverted:
             return reference(net)
         value = ~new_signatures.value(net) & MASK
-        routed_net = routed_signatures.by_value.get(value)
+        routed_net = routed_signatures.match(value, new_signatures.support(net))
         if routed_net is not None:
             return routed_reference(routed_net)
         return patch_cell("INVx1_ASAP7_75t_L", {"A": reference(net)})
@@ -392,7 +432,7 @@ def main():
         if driver is None or SEQUENTIAL.match(new.instances[driver[0]][0]):
             costs[net] = 0
             return 0
-        if routed_signatures.by_value.get(new_signatures.value(net)) is not None:
+        if routed_signatures.match(new_signatures.value(net), new_signatures.support(net)) is not None:
             costs[net] = 0
             return 0
         costs[net] = 1
@@ -404,7 +444,7 @@ def main():
 
     def operand_cost(entry):
         net, inverted = entry
-        if inverted and routed_signatures.by_value.get(~new_signatures.value(net) & MASK) is not None:
+        if inverted and routed_signatures.match(~new_signatures.value(net) & MASK, new_signatures.support(net)) is not None:
             return 0
         return cost(net) + (1 if inverted else 0)
 
