@@ -234,6 +234,12 @@ release:
 	signoff run signoff/ted_top.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top || status=1; \
 	exit $$status
 
+# Release 1.1 in progress: sign-off's whole run of the functional ECO on the
+# top of release 1.0.1, which make signoff does not run yet
+.PHONY: eco-signoff
+eco-signoff: eco
+	signoff run signoff/ted_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top_eco
+
 # Pictures of the placed and routed levels
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/place.def IMAGE_FILE=$@ \

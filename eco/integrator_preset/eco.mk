@@ -79,3 +79,126 @@ eco-equivalence-top: $(ECO_LAYOUT)/route.v $(ECO_BUILD)/synth.v
 eco-equivalence-partition: $(PARTITION)/route.v $(ECO_SOURCE)/.applied
 	OUT_DIR=$(ECO_BUILD)/equivalence_partition LIB_FILES="$(SS_LIBS)" BLACKBOXES=fakeregfile_32x46 BOX_LIB_FILES=$(SRAM_LIB) \
 	  $(EQUIVALENCE) ted_partition $(PARTITION)/route.v $(PARTITION)/stages $(ECO_PARTITION_RTL)
+
+# Own checks of release 1.1: the checks of make checks on the ECO's routed
+# top beside the released partition, into folders of their own. The top's
+# DEF is named by its absolute path, since the relative one is a target of
+# the ECO's layout rule above, whose key would start the layout again. The
+# checks read sign-off's whole run of the ECO (ECO_SIGNOFF_RUN) for the IR
+# sum and the top's model, and the budget table goes to the build, not doc/.
+# ECO_RUN names the ECO's layout run in runs/.
+ECO_CHECKS = $(ECO_BUILD)/checks
+ECO_RUN ?= $(ECO)
+ECO_SIGNOFF_RUN ?= ted_top_eco
+ECO_SIGNOFF = $(SIGNOFF_OUT)/$(ECO_SIGNOFF_RUN)
+ECO_MODEL_RUN ?= $(ECO_SIGNOFF)
+ECO_CHECK_SPEF ?= $(ECO_LAYOUT)/route.spef
+ECO_VIEWS = $(HANDOFF_VIEWS)/release_1.1
+ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_DEF_ted_top=$(abspath $(ECO_LAYOUT)/route.def) \
+	CHECK_SPEF_ted_top=$(ECO_CHECK_SPEF) CHECK_CHAINS_ted_top=$(ECO_LAYOUT)/reports/scan_chains.txt \
+	CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_TOP_RUN=$(ECO_SIGNOFF_RUN) \
+	TOP_MODEL_VIEWS=$(ECO_VIEWS) TOP_MODEL_RUN=$(ECO_MODEL_RUN) TOP_MODEL_CHECK=$(ECO_CHECKS)/top_model \
+	PARTITION_MODEL_CHECK=$(ECO_CHECKS)/partition_model \
+	BUDGETS=$(ECO_BUILD)/budgets BUDGET_RUN=$(ECO_RUN) BUDGET_DOC=$(ECO_BUILD)/budgets/budgets_measured.rst
+
+.PHONY: eco-checks eco-handoff eco-handoff-views eco-views eco-handoff-netlist eco-handoff-sdc eco-handoff-extraction \
+	eco-handoff-models eco-handoff-tables
+
+eco-checks:
+	@$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+
+# Hand-off of release 1.1: the top's views, as make handoff-views writes
+# them, from the ECO's routed top and sign-off's extraction of it, with the
+# partition's committed views of release 1.0.1; make eco-views copies them
+# into views/release_1.1 under the names of views/ted_top*. make eco-handoff
+# adds, after sign-off, the GDS, DEF, sign-off's parasitics, the power feed
+# table and the manifest. Like make handoff, these targets read the ECO's
+# layout and never build it.
+ECO_HANDOFF = $(HANDOFF)/release_1.1
+ECO_HANDOFF_TOP = $(ECO_HANDOFF)/ted_top
+ECO_EXTRACTION = $(HANDOFF_EXTRACTION_OUT)/extraction_ted_top_eco
+eco_extracted = $(ECO_EXTRACTION)/parasitics/$(1).spef
+ECO_VIEW_INPUTS = $(addprefix $(ECO_LAYOUT)/,route.odb route.def route.spef reports/scan_chains.txt) \
+	$(PARTITION)/reports/scan_chains.txt $(PARTITION)/route.v $(PARTITION)/routed/ted_partition_ss.lib \
+	$(PARTITION)/routed/ted_partition_ff.lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/ted_partition_$(corner).lib)
+ECO_HANDOFF_INPUTS = $(ECO_LAYOUT)/route.gds $(ECO_SIGNOFF)/report.json $(SIGNOFF_OUT)/ted_partition/report.json \
+	$(foreach corner,SS FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef) signoff/ted_top.power.toml \
+	$(ECO_SIGNOFF)/ir/VDD.log $(ECO_SIGNOFF)/ir/VSS.log
+
+# A layout session on the ECO's top: SCRIPT LOG [SETTINGS]
+define eco_handoff_layout
+	DESIGN=ted_top BUILD_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_TOP) $(3) \
+	$(LAYOUT) -threads $(THREADS) -log $(ECO_HANDOFF)/logs/$(2).log $(1) > /dev/null
+endef
+
+eco-handoff-views:
+	@missing=""; for file in $(ECO_VIEW_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "eco-handoff: missing$$missing"; exit 1; }
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/logs $(ECO_HANDOFF_TOP)
+	$(MAKE) --no-print-directory eco-handoff-netlist eco-handoff-sdc
+	$(MAKE) --no-print-directory eco-handoff-extraction eco-handoff-models
+	$(MAKE) --no-print-directory eco-handoff-tables
+
+eco-handoff-netlist:
+	@echo "eco-handoff: netlists of the ECO's top"
+	@$(call eco_handoff_layout,flow/handoff_netlist.tcl,netlist_ted_top) && \
+	  $(STAMP) $(ECO_HANDOFF_TOP)/ted_top.v $(ECO_HANDOFF_TOP)/ted_top_physical.v \
+	    --by "flow/handoff_netlist.tcl (make eco-handoff)" --source $(ECO_LAYOUT)/route.odb
+
+eco-handoff-sdc:
+	@echo "eco-handoff: constraints of the ECO's top in $(HANDOFF_MODES)"
+	@$(foreach mode,$(HANDOFF_MODES), \
+	  $(call eco_handoff_layout,flow/handoff_sdc.tcl,sdc_ted_top_$(mode),HANDOFF_MODE=$(mode) \
+	    MODE_SDC=constraints/ted_top_$(mode).sdc SPEF_FILE=$(ECO_LAYOUT)/route.spef $(HANDOFF_FAST) \
+	    $(HANDOFF_BLOCKS_ted_top)) && \
+	  $(STAMP) $(ECO_HANDOFF_TOP)/ted_top_$(mode).sdc --by "flow/handoff_sdc.tcl (make eco-handoff)" \
+	    --source "$(ECO_LAYOUT)/route.odb, constraints/ted_top_$(mode).sdc" &&) true
+
+# Sign-off's extraction of the ECO's top, from a run of its parasitics check
+# alone, which times the partitions through their committed models
+eco-handoff-extraction:
+	@echo "eco-handoff: sign-off's extraction of the ECO's top"
+	@signoff run signoff/ted_top_eco.toml --only parasitics -j $(THREADS) --out $(ECO_EXTRACTION) \
+	  > $(ECO_HANDOFF)/logs/extraction_ted_top.log 2>&1 \
+	  || { tail -5 $(ECO_HANDOFF)/logs/extraction_ted_top.log; exit 1; }
+	@for corner in SS TT FF; do test -f $(call eco_extracted,$$corner) \
+	  || { echo "eco-handoff: no $$corner parasitics of the ECO's top"; exit 1; }; done
+
+# Each corner in a session of its own, on the partition's committed model
+eco_model_source = $(ECO_LAYOUT)/route.odb, $(call eco_extracted,$(call handoff_upper,$(1))), $(SDC_ted_top)
+eco-handoff-models:
+	@echo "eco-handoff: abstract and timing models of the ECO's top at $(HANDOFF_CORNERS)"
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call eco_handoff_layout,flow/handoff_model.tcl,model_ted_top_$(corner),SDC_FILE=$(SDC_ted_top) \
+	    SPEF_FILE=$(call eco_extracted,$(call handoff_upper,$(corner))) $(HANDOFF_MODEL_$(corner)) \
+	    FAST_LIB_FILES= BLOCK_FAST_LIBS= BLOCK_LIBS=$(HANDOFF_VIEWS)/ted_partition_$(corner).lib) && \
+	  $(STAMP) $(ECO_HANDOFF_TOP)/ted_top_$(corner).lib $(if $(filter ss,$(corner)),$(ECO_HANDOFF_TOP)/ted_top.lef) \
+	    --by "flow/handoff_model.tcl (make eco-handoff)" --source "$(call eco_model_source,$(corner))" &&) true
+
+eco-handoff-tables:
+	python3 scripts/handoff_tables.py pins --def $(ECO_LAYOUT)/route.def --func-sdc $(ECO_HANDOFF_TOP)/ted_top_func.sdc \
+	  --shift-sdc $(ECO_HANDOFF_TOP)/ted_top_shift.sdc --out $(ECO_HANDOFF_TOP)/ted_top_pins.txt
+	python3 scripts/handoff_tables.py scan --partition-chains $(PARTITION)/reports/scan_chains.txt \
+	  --top-chains $(ECO_LAYOUT)/reports/scan_chains.txt --partition-netlist $(PARTITION)/route.v \
+	  --out $(ECO_HANDOFF_TOP)/ted_top_scan.txt --order $(ECO_HANDOFF_TOP)/ted_top_scan_order.txt
+
+ECO_COMMITTED = ted_top.lef $(foreach corner,$(HANDOFF_CORNERS),ted_top_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),ted_top_$(mode).sdc) ted_top_pins.txt ted_top_scan.txt
+eco-views:
+	mkdir -p $(ECO_VIEWS)
+	$(foreach view,$(ECO_COMMITTED),cp $(ECO_HANDOFF_TOP)/$(view) $(ECO_VIEWS)/ &&) true
+
+# The release's manifest also holds the partition's sign-off run, whose
+# layout and views release 1.1 keeps
+eco-handoff: eco-handoff-views
+	@missing=""; for file in $(ECO_HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "eco-handoff: missing$$missing"; exit 1; }
+	cp $(ECO_LAYOUT)/route.gds $(ECO_HANDOFF_TOP)/ted_top.gds
+	cp $(ECO_LAYOUT)/route.def $(ECO_HANDOFF_TOP)/ted_top.def
+	$(foreach corner,SS FF,cp $(ECO_SIGNOFF)/parasitics/$(corner).spef $(ECO_HANDOFF_TOP)/ted_top_$(corner).spef &&) true
+	python3 scripts/handoff_tables.py power --power-toml signoff/ted_top.power.toml \
+	  --report $(ECO_SIGNOFF)/report.json --ir-dir $(ECO_SIGNOFF)/ir --out $(ECO_HANDOFF_TOP)/ted_top_power.txt
+	python3 scripts/handoff_manifest.py --handoff $(ECO_HANDOFF) --levels ted_top --views $(ECO_VIEWS) \
+	  --signoff $(SIGNOFF_OUT)/ted_partition/report.json $(ECO_SIGNOFF)/report.json \
+	  --run "$(ECO_RUN)" --tools "$(LAYOUT_VERSION)"
