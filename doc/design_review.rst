@@ -8,6 +8,11 @@ failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A run named in the last column is a testbench run
 (*Verification plan*, Runs) unless it says otherwise.
 
+A review of the change for release 1.1, the integrator preset, made by
+reading the plan and the change's description, added CR-1 to CR-5. Their runs
+are those of release 1.1's testbench and of the ECO's database, and a row
+whose result says open has not been run yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 9 29 22
@@ -153,3 +158,81 @@ run that covers it. A run named in the last column is a testbench run
      - ``tcorr_data`` is a per-block increment; on an unqualified block the
        proportional term is zero and the integrator holds.
      - ``fade``
+   * - CR-1
+     - With ``PRESET`` = 0x0400 and the loop open, the integrator is held at
+       0x040000, and a correction of sat16(proportional + I[23:8]) sends
+       0x0400 for every block, although the corrections must stay 0 while the
+       loop is open.
+     - serious
+     - The loop enable of a block's update cycle travels with the block to
+       the correction register, and the correction is forced to 0 when that
+       enable is 0.
+     - ``preset_open``, with a nonzero ``PRESET``, the loop open and an
+       ``enable`` write landing between a block's update and its correction,
+       and ``preset_rails`` (0x7FFF and 0x8000, both rails). Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); the gate-level runs of the ECO are open.
+   * - CR-2
+     - ``PRESET``, ``CTRL`` = 0 and ``CTRL`` = 1 in consecutive frames
+       coalesce into reloads that all carry ``enable`` = 1, so the core never
+       opens the loop and the integrator never restarts from ``PRESET``.
+     - serious
+     - A sticky open flag on the ring side, set by every write of
+       ``enable`` = 0, carried in the reload and cleared when the holding
+       register loads. The core treats a reload that carries it as an open
+       and a close.
+     - ``preset_back_to_back``, the three frames back to back with the first
+       correction checked against the model, and ``preset_handover``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); the gate-level runs of the ECO are open.
+   * - CR-3
+     - The integrator's hold multiplexer saw the new ``enable`` one cycle
+       late, so the integrator kept the previous ``PRESET`` at the close. A
+       second ``PRESET`` write landing before the first closed block then
+       changed the start value, and ``INTEG`` read a stale value meanwhile.
+     - serious
+     - A registered loop enable. While it is 0 the integrator loads from the
+       core copy in every cycle, so at the close it holds the ``PRESET`` of
+       the closing reload, and a later write acts only from the next open.
+     - ``preset_pause``, which closes the loop with P1, pauses the input and
+       writes P2, then checks that the first block updates from P1 and that
+       ``INTEG`` reads P1. ``preset_close`` (first closed corrections,
+       qualified and not) and ``preset_closed_write``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); the gate-level runs of the ECO are open.
+   * - CR-4
+     - New flops of the ring node's master, holding and core-copy registers
+       on plain clock leaves would load in every cycle, tear the core copy
+       and fail equivalence.
+     - serious
+     - Each new flop joins the gated clock of its own register group, found
+       by query. Only the loop filter's two new flops and the open flag are
+       on ungated clocks.
+     - Equivalence of the ECO's routed netlist with the patched RTL, and the
+       clock table (``make check-clock-table``) with the new sinks, on the
+       ECO's database. Equivalence passed (the ECO's routed top and the
+       released partition against the patched RTL); the clock table on the
+       ECO's database is open.
+   * - CR-5
+     - Stitching the new ``ring_clk`` flops (34 by the plan's estimate) and
+       ``core_clk`` flops (18) into the nearest chain puts an untimed
+       cross-clock shift path into it, with about 30 ps between the two
+       trees' insertion delays and no check on it.
+     - serious
+     - New ``ring_clk`` flops join chain 8, new ``core_clk`` flops one
+       ``core_clk`` chain of the south strip.
+     - The scan shift simulation (``make check-scan-shift``) with the new
+       chain lengths on the ECO's database, and the floorplan and scan check
+       of CI, which holds every chain to one clock and must be seen failing
+       on a chain that mixes them. The floorplan and scan check passed on the
+       ECO's database and failed on the planted mix; the scan shift
+       simulation on the ECO's database is open.
+   * - CR-6 (found in the change's own runs)
+     - From random starts the patched top closed the loop with a random
+       ``PRESET`` (8 of 60 seeds of one run): the core domain left reset
+       while the ring side still held its power-on state, and copied a
+       reload request that was high at its release. Release 1.0.1 has the
+       same window, where it gives a random ``CTRL`` until the ring reset's
+       reload, and its bench does not show it.
+     - serious
+     - The top's node copies only a request that it saw rise after its core
+       reset and two settling cycles (``FRESH_RELOAD``); the partitions'
+       nodes are unchanged. The bench starts both reset pins high for no
+       time, so that their fall is an edge at which the synchronizers reset,
+       as a pin held low at power-on does at once.
+     - 12 runs from 30 random starts each passed on the patched RTL. The
+       gate-level runs of sign-off on the ECO's netlists are open.

@@ -31,6 +31,31 @@ whole sign-off runs gave SIGNOFF PASS, with every own check passing, both
 timing-model checks among them; both release runs (``make release``) in the
 same clone gave SIGNOFF PASS with the release bars.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the integrator preset, one top register through which the
+host starts a loop from a known rate (*Interfaces of the timing-error
+detector*, section "Loop enable and preset"). It is release 1.0.1's layout
+with the change applied as a functional ECO (``integrator_preset``) to the
+top's routed database. The ECO takes the difference between the netlists of
+the frozen and the patched top, which must lie in the top's ring node and
+loop filter, removes and adds those cells in the routed database, places the
+new ones in free sites of the south strip near the loop filter and ring node,
+and routes the change incrementally.
+
+The partition is not laid out again, so its views in ``views/`` stay those of
+release 1.0.1. The ECO must keep the top's outline, ports, pin shapes and pin
+order, so the pin table (see Pins) and the chip's wiring to the block do not
+change. The top's other views are written again from the ECO's database, and
+its sign-off configuration (``signoff/ted_top_eco.toml``) includes the top's
+limits unchanged. The scan chains change in length. Chain 8 gains the new
+``ring_clk`` flops and one ``core_clk`` chain of the south strip the new
+``core_clk`` flops, 34 and 18 by the estimate in *Band-edge timing-error
+detector: specification and plan*, section "Register ring and the two
+domains". The scan description of release 1.1 gives the lengths. No run of
+the ECO is recorded yet, so every figure in these notes is of release 1.0.1.
+
 Views
 -----
 
@@ -243,16 +268,20 @@ A power-on sequence is:
    the reset values do not suit.
 4. Send all 36 coefficient pairs. A block is qualified only when every
    partition's table holds all 12 of its groups written since the core reset.
-5. Write ``CTRL.enable`` = 1 at node 6. Until then every block still gives a
+5. In release 1.1, write ``PRESET`` at node 6 if the loop is to start from a
+   known rate (see Carrier handover and relock).
+6. Write ``CTRL.enable`` = 1 at node 6. Until then every block still gives a
    ``tcorr_valid``, with ``tcorr_data`` = 0.
 
 A reset of one domain alone leaves the other running. Note that a ring reset
 alone returns every ring register to its reset value, ``CTRL.enable`` = 0 among
 them, and the core takes them by the reload that follows, so the loop stays
-open until software writes ``CTRL`` again. A core reset of any length, even
+open until software writes ``CTRL`` again. In release 1.1 ``PRESET`` returns to
+0 as well. A core reset of any length, even
 three core cycles (the testbench's ``short_core_reset``), reloads the ring
 registers into the core (*Interfaces of the timing-error detector*, section
-"Where requests meet").
+"Where requests meet"). In release 1.1 the loop then closes from ``PRESET``,
+which the core reset leaves in the ring domain, when ``CTRL.enable`` is 1.
 
 Data ports and their budgets
 ----------------------------
@@ -379,10 +408,78 @@ Frame at ``ring_in`` (hex)     Effect
 ``B0 00 00``                   Write 0 to partition 3's ``CTRL``, which leaves its correlations out
 ``65 00 00``                   Read node 6, register 5 (``STATUS``). At ``ring_out`` the same frame
                                carries the value 8 ring cycles later.
+``64 00 00``                   Read node 6, register 4 (``INTEG``), the integrator's bits 23:8
+``E6 C8 00``                   Write 0x00C8 to node 6, register 6 (``PRESET``), release 1.1 only
 =============================  ====================================================================
 
 The ring master on the chip must not start a header inside a frame, since a
 node then drops the frame in progress without writing.
+
+Carrier handover and relock (release 1.1)
+-----------------------------------------
+
+The DSP has one detector per carrier, and both carriers are sampled by the
+same ADC clock, so both loops settle to the same rate. In release 1.0.1 a
+loop always starts from an integrator of 0 when it closes, and the second
+carrier pulls in from scratch. In release 1.1 the host can start it from the
+rate that the other detector has learned.
+
+To hand the rate of detector A, settled, to detector B:
+
+1. Read ``INTEG`` from A (``64 00 00``). It returns A's integrator bits
+   23:8 as A's core held them 3 to 10 ring cycles before.
+2. Write that value to B's ``PRESET``. For 0x00C8 the frame is
+   ``E6 C8 00``.
+3. If B's loop is closed, write B's ``CTRL`` with ``enable`` = 0 and then
+   with ``enable`` = 1 (``E0 00 00``, ``E0 01 00``, with whatever bits 15:1
+   the host keeps there). If B's loop is open, write ``enable`` = 1 alone.
+
+The frames may follow each other back to back. ``PRESET`` must be written
+before the write that closes the loop, since a ``PRESET`` that lands after the
+close acts only from the next open. The write of ``enable`` = 0 always opens
+B's loop at the core, even when the write of 1 follows before it has landed,
+and B's loop closes with its integrator at exactly the value written
+(*Interfaces of the timing-error detector*, section "Where requests meet").
+A block that B processes while its loop is open gives 0, so the handover of a
+closed loop can cost a correction or more of 0. A ``PRESET`` write alone,
+while B's loop stays closed, changes nothing.
+
+The host can confirm the handover over the ring:
+
+* A read of B's ``PRESET`` returns the value written as soon as the write's
+  frame has passed node 6, since it reads the master copy.
+* A read of B's ``CTRL`` returns the ``enable`` written.
+* While B's loop is open its ``INTEG`` reads ``PRESET``. After the close it
+  reads the same value until qualified blocks move it, and from then it
+  follows B's own integrator.
+* B's ``STATUS`` counts the corrections in bits 15:8 and shows in bit 0
+  whether the last block was qualified.
+
+At the pins, B's first correction after the close is exactly ``PRESET`` if
+its block is unqualified. For 0x00C8 that is 200. If it is qualified with
+e = 1000 at the reset gains, it adds 250 to I = 200 x 256, I >> 8 stays 200,
+and the correction is 200 + 62 = 262. In release 1.0.1 the same block would
+give 0 and 62.
+
+The same register serves a relock on one carrier. Through a fade the loop
+stays closed and the integrator holds, so the corrections keep the learned
+rate (see Data ports and their budgets). If the host opens the loop during
+or after the fade, for example to restart acquisition, the next close
+restarts in release 1.0.1 from 0. In release 1.1 the host reads the
+detector's own ``INTEG`` before it opens the loop, writes it to ``PRESET``, and
+closes the loop when the signal returns, which then starts at the rate it had.
+``INTEG`` must be read before the loop opens, because an open loop reads
+``PRESET``. During the fade itself the reading is still good, since the
+integrator holds. The restart loses the integrator's bits 7:0, which
+``INTEG`` does not show, so the rate differs by less than one step of I >> 8
+and the correction of an unqualified block is the same as before.
+
+Because a ``PRESET`` write changes nothing while the loop is closed, the host
+can also refresh ``PRESET`` from ``INTEG`` now and then while the loop is
+locked. A core reset keeps ``PRESET`` in the ring domain, so after it the loop
+closes from the last value written when ``CTRL.enable`` is 1. A ring reset
+returns ``PRESET`` to 0 and opens the loop, and the host must write both
+registers again.
 
 Power
 -----

@@ -205,6 +205,38 @@ integrator is held at 0 and every correction is 0. Otherwise, for each block:
 interpolator keeps turning at the integrator's rate, and a stale proportional
 term never drives it. sat24 and sat16 clamp to the signed range.
 
+*Preset (release 1.1).* The rules above are those of release 1.0.1. Release
+1.1 changes only what the integrator holds while the loop is open. The top's
+register ``PRESET`` holds a signed 16-bit value P, and while the loop is open
+the integrator is held at P x 2^8 instead of 0. P x 2^8 always fits in 24
+bits, so the load needs no saturation. The loop filter gains three things:
+
+* a loop enable, a flop that copies the core copy's ``enable`` every cycle and
+  that the loop filter uses in its place. It is 0 in core reset, and in the
+  first cycle after the core copy takes a reload that carries the ring node's
+  open flag (Register ring and the two domains).
+* a load of P x 2^8 from the core copy into the integrator in every cycle in
+  which the loop enable is 0.
+* a block enable, a flop that takes the loop enable of the cycle in which the
+  loop filter takes the block's phase error and carries it to the correction
+  register. A block with enable 1 updates I and gives its correction exactly
+  as above. A block with enable 0 leaves I alone, and its correction is forced
+  to 0, since I need not be 0.
+
+When the loop closes, I therefore holds exactly the P of the reload that
+closed it, and the first block updates from it, qualified or not. A ``PRESET``
+write while the loop is closed changes nothing until the loop is next opened.
+``INTEG`` reads I[23:8] in both releases, so in release 1.1 it reads P while
+the loop is open. For example, with P = 0x0400 and the reset gains
+(``kp_shift`` 4, ``ki_shift`` 10), I is held at 0x040000 and every correction
+is 0 while the loop is open. If the first closed block is unqualified its
+correction is 1024. If it is qualified with e = 1000 it adds 250 to I, which
+leaves I >> 8 at 1024, and its correction is 1024 + 62 = 1086. With P = 0
+the loop filter behaves as release 1.0.1's, except after a write of
+``enable`` = 0 that is followed by ``enable`` = 1 within one reload. The cycle
+rules, and where requests meet, are in the interface document, section "Loop
+enable and preset".
+
 Latency
 ^^^^^^^
 
@@ -242,6 +274,10 @@ pins to ``corr_valid`` at the partition pins and 18 in the top, in the
 ``workload`` run of the README's commit. Every stage is sized for about 500 ps of logic
 at SS, after clock-to-output, setup, uncertainty and derates.
 
+Release 1.1 adds no stage to this path. The loop enable and the block enable
+sit beside the loop filter's registers, so the latency must stay at 37 cycles
+and the correction interval at 12.
+
 Register ring and the two domains
 ---------------------------------
 
@@ -271,6 +307,71 @@ the ring side copies them when it sees the acknowledge. The core-side holding
 register has no reset, since the ring side copies it only after a completed
 capture.
 
+*Release 1.1.* The top's node gains a fourth RW register, ``PRESET`` at
+address 6, and the other registers keep their addresses. It has the same
+three copies as the others, 16 master flops, 16 more bits of the holding
+register and 16 bits of the core copy, each under the clock gate of its own
+register group, and it reloads in the same reload. The ring side also keeps a
+sticky open flag. Every write of ``CTRL`` with bit 0 = 0 sets it, and it is
+cleared when the holding register loads, unless such a write arrives in that
+same ring cycle. One more bit of the holding register carries it across.
+When the core copies a holding register whose open bit is 1, it forces the
+loop enable to 0 for one cycle, so that the loop filter sees an open and a
+close and the integrator restarts from ``PRESET``. Without the flag, a write of
+``CTRL`` = 0 followed by ``CTRL`` = 1 before the reload of the 0 would reach
+the core as a 1 alone, because a reload copies the master as it stands. A
+ring reset clears the flag, and the reload after it carries ``enable`` = 0
+anyway.
+
+Our estimate of the logic, from the specification of the change, is below.
+Synthesis of the patched top gives the figures of record. Every new flop is a
+scan flop with a synchronous reset where it needs one, like the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Clock
+     - Clock gate
+     - Count
+   * - ``PRESET`` master copy
+     - ``ring_clk``
+     - master copy's gate
+     - 16
+   * - ``PRESET`` and the open bit in the holding register
+     - ``ring_clk``
+     - holding register's gate
+     - 17
+   * - ``PRESET`` core copy
+     - ``core_clk``
+     - core copy's gate
+     - 16
+   * - Open flag
+     - ``ring_clk``
+     - none
+     - 1
+   * - Loop enable, block enable
+     - ``core_clk``
+     - none
+     - 2
+   * - Total
+     -
+     -
+     - 52 (34 on ``ring_clk``, 18 on ``core_clk``)
+
+Beside the flops come about 200 gates. There is one gate a bit for the
+master copy's write, the core copy's reset, the integrator's load of bits
+23:8, the forced zero of the correction and the read selection of address 6
+(80 in all), an inverter for each new flop's output, since the scan flops
+have QN alone (52), and a dozen for the flag, the loop enable, the block
+enable and the master copy's clock gate. ASAP7's complex gates take some of
+these together and the synthesis of the whole top maps them its own way, so
+we allow a third more for that and for repair buffers on the change's nets,
+and hold the change to 320 cells in all. We wrote this estimate with the
+first ECO runs at hand (the run record of release 1.1), not before them.
+Against the top's 17,166 synthesized cells (Levels and sizes) the change is
+small.
+
 Resets
 ^^^^^^
 
@@ -298,6 +399,18 @@ Clock gates (``ted_clock_gate`` around the kit's ICG) serve the coefficient
 tables, the accumulators and the ring registers. Their test enable is
 ``scan_en``. Port registers, ``corr_*`` among them, are not gated, because a
 gate's delay would pull them off the mean arrival of the other port registers.
+
+In release 1.1 each new bit of the ring node's master, holding and core-copy
+registers is clocked by the gated clock of its own register group, which the
+ECO finds by query. Only the loop filter's
+two new flops (``core_clk``) and the open flag (``ring_clk``) are on ungated
+clocks. The new ``ring_clk`` flops join chain 8 and the new ``core_clk`` flops
+one ``core_clk`` chain, so that no chain mixes the two clocks (*Design
+review*, CR-4 and CR-5). That chain is one of the strip that holds the loop
+filter and the ring node. In the layout of release 1.0.1 this is the south
+strip, where 77 of the loop filter's 84 flops and 169 of the ring node's 235
+lie, and not the north strip that the floorplan section plans for the loop
+filter.
 
 Floorplan
 ---------

@@ -17,6 +17,34 @@ and loop filter along the north edge.
 
 ![Top level, routed (run r39)](runs/r39_ted_top.png)
 
+## Release 1.1, in progress (open)
+
+Release 1.1 adds the top register `PRESET`, from which the loop filter's
+integrator starts when the loop closes, as a functional ECO on the routed
+top of release 1.0.1 (plan, section "Release 1.1: integrator preset, as a
+functional ECO"; review, CR-1 to CR-6 in `doc/design_review.rst`). Release
+1.0.1 below stays the signed-off release; the frozen tree still builds it.
+
+Closed, on the tree of commit d12091f in a working build (not a clean
+clone): the patches in `eco/integrator_preset/` apply, sign-off's design and
+bench checks pass on the patched RTL (16 of 16 runs) and 12 runs pass from
+30 random starts each; `make eco` routes the change on the released top
+(205 patch cells, 55 new flops); `make eco-equivalence` proves the ECO's
+routed top and the released partition equal to the patched RTL.
+
+Open: in sign-off's whole run of `ted_top_eco` on that build, lock, size,
+structure, placement, equiv, parasitics, bench, corners, crossings, design,
+frozen, grid, coverage, macros, power, rtl, lvs, constrained, exceptions, sdc,
+gatesim (24 of 24) and routing passed; electrical (data slew up to 425 ps
+at SS on new gates), slack (setup -133 ps at SS, core reset register to the
+ring node's config clock gate enable) and clocks (123 ps clock slew at 32
+new `config_core` flops on one gated branch) failed, and the run was stopped
+before mutants, ir, drc, goals and record. The goal of at most 2% of the
+top's nets rerouted was unmet on the earlier layout run e12 (about 795).
+`make signoff`, `make release` and `make handoff` do not include release
+1.1 yet, CI does not run the ECO stage yet, and no views of 1.1 are
+committed.
+
 ## Release 1.0.1
 
 Release 1.0.1 is layout run r39, built and signed off from the tree of
