@@ -89,7 +89,7 @@ proc scan_master {master} {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} {
     error "eco: no scan twin for $master"
   }
-  return SDFHx${drive}_ASAP7_75t_$vt
+  return SDFHx[expr {max($drive, $::eco_flop_drive)}]_ASAP7_75t_$vt
 }
 
 # New registers, as scan flops like the rest
@@ -273,35 +273,153 @@ proc clamp_position {name x y} {
   return [list $x $y]
 }
 
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 40} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
+# A new cell's input on a released buffer tree, a net that repair fanned
+# out through buffers, may take any net of that tree: it takes the one whose
+# driver lies nearest to the cell's neighbours on its other nets. The patch
+# names a tree by the net that kept synthesis's name, which for the core
+# reset was a leaf 150 um from the change; that pulled the new config flops
+# 70 um from their peers and left the config gate's enable 160 ps short in
+# the layout tool's timing (run e15). Chosen from the cell's own place, the
+# tap held the cell where the first far tap had pulled it (run e18).
+proc buffer_tree_nets {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![dict exists $::released_insts [$inst getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+      break
+    }
+    set net $input
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+          && [dict exists $::released_insts [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
         }
-        set name [$neighbour getName]
-        if {[dict exists $position $name]} {
-          lassign [dict get $position $name] x y
-        } elseif {[dict exists $released_insts $name]} {
-          lassign [$neighbour getLocation] x y
-        } else {
-          continue
-        }
-        lappend xs $x
-        lappend ys $y
       }
     }
-    if {[llength $xs] > 0} {
-      dict set position [$inst getName] [clamp_position [$inst getName] \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  return $nets
+}
+# The mean place of a cell's neighbours on its other nets, or its own place
+proc other_neighbours {inst skipped} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $skipped || [$iterm isSpecial] || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      set name [$neighbour getName]
+      if {$neighbour eq $inst} {
+        continue
+      } elseif {[dict exists $::position $name]} {
+        lassign [dict get $::position $name] x y
+      } elseif {[dict exists $::released_insts $name]} {
+        lassign [$neighbour getLocation] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return [dict get $::position [$inst getName]]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc retap_buffered_inputs {} {
+  set retapped 0
+  foreach inst $::added {
+    if {![dict exists $::position [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+          || ![dict exists $::released_nets [$net getName]]} {
+        continue
+      }
+      lassign [other_neighbours $inst $net] x y
+      set best $net
+      set best_distance ""
+      foreach candidate [buffer_tree_nets $net] {
+        set driver [net_driver $candidate]
+        if {$driver eq ""} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr retapped
+      }
+    }
+  }
+  puts "eco: $retapped new inputs moved to a nearer net of their buffer tree"
+}
+
+# Places from the cells' neighbours, then again from the flops' peers with
+# each round's inputs retapped, so that a far tap chosen from the first
+# places does not hold the cells where it pulled them
+set peer_position $position
+foreach pass {first retapped} {
+  if {$pass eq "retapped"} {
+    set position $peer_position
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    if {$pass eq "retapped"} {
+      retap_buffered_inputs
+    }
+    foreach inst $added {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          set name [$neighbour getName]
+          if {[dict exists $position $name]} {
+            lassign [dict get $position $name] x y
+          } elseif {[dict exists $released_insts $name]} {
+            lassign [$neighbour getLocation] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] > 0} {
+        dict set position [$inst getName] [clamp_position [$inst getName] \
+          [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
     }
   }
 }
@@ -426,6 +544,114 @@ dict for {name members} $chains {
   }
 }
 close $report
+
+# Released nets that the change gave loads keep their released loads alone.
+# A clock net's new flops get a twin of its driver on the same inputs
+# beside them where the driver is a tree buffer, and a buffer on its output
+# where it is a clock gate: not 16 more flops on the config gate's output,
+# whose 41 loads gave a 123 ps clock edge (run e13). A data net's new loads get a buffer beside its
+# driver, which repair may then size and extend: the new preset resets and
+# the gate enable on a released hold buffer's net gave it a 369 ps edge and
+# the gate's enable a 151 ps miss (run e13). Scan inputs and tie nets stay
+# as they are, and so do nets with fewer new loads than four, a net for each
+# bit of the new registers' data, which buffers would only slow.
+set split_min_loads 4
+set split_buffer BUFx4f_ASAP7_75t_SL
+set clock_buffer BUFx6f_ASAP7_75t_SL
+proc new_loads {net} {
+  if {![dict exists $::released_nets [$net getName]]} {
+    return {}
+  }
+  set released [dict get $::released_nets [$net getName]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set term "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [lsearch -exact $released $term] < 0} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# Which nets gained loads is read before any twin is made, whose inputs
+# join released nets as loads of their own
+set gained {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [new_loads $net]
+  set driver [net_driver $net]
+  if {[llength $loads] == 0 || $driver eq "" || ![dict exists $released_insts [[$driver getInst] getName]]
+      || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend gained [list $net $driver $loads]
+}
+set twins 0
+set splits 0
+foreach entry $gained {
+  lassign $entry net driver loads
+  set driver_inst [$driver getInst]
+  if {[llength $loads] < $split_min_loads} {
+    continue
+  }
+  set xs [lmap iterm $loads {inst_x [$iterm getInst]}]
+  set ys [lmap iterm $loads {inst_y [$iterm getInst]}]
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set clock_loads [llength [lsearch -all [lmap iterm $loads {[$iterm getMTerm] getName}] CLK]]
+  if {$clock_loads == [llength $loads]} {
+    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+      # Behind a clock gate, a buffer on the gate's output: a second gate
+      # would be a clock-gate register of its own, which has no partner in
+      # the RTL, and equivalence found none (run e19)
+      set twin [odb::dbInst_create $block [$db findMaster $clock_buffer] "eco_twin_$twins"]
+      set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $net
+      [$twin findITerm Y] connect $twin_net
+    } else {
+      set twin [odb::dbInst_create $block [$driver_inst getMaster] "eco_twin_$twins"]
+      set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
+      $twin_net setSigType CLOCK
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+    $twin setPlacementStatus PLACED
+    lappend added $twin
+    incr twins
+    puts "eco: [llength $loads] new flops of [$net getName] on [[$twin getMaster] getName] beside [$driver_inst getName]"
+  } else {
+    set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] "eco_split_$splits"]
+    set split_net [odb::dbNet_create $block "eco_split_net_$splits"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [inst_x $driver_inst] [inst_y $driver_inst]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    incr splits
+    puts "eco: [llength $loads] new loads of [$net getName] behind a buffer"
+  }
+}
+puts "eco: $twins clock drivers twinned, $splits released nets split"
+if {$twins + $splits > 0} {
+  hold_released LOCKED
+  detailed_placement -max_displacement $eco_max_displacement
+  hold_released ""
+}
 
 # Constraints once the new flops are clocked, since the crossing exceptions
 # collect registers by clock, and with the tree built, since port budgets

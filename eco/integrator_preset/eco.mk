@@ -202,3 +202,18 @@ eco-handoff: eco-handoff-views
 	python3 scripts/handoff_manifest.py --handoff $(ECO_HANDOFF) --levels ted_top --views $(ECO_VIEWS) \
 	  --signoff $(SIGNOFF_OUT)/ted_partition/report.json $(ECO_SIGNOFF)/report.json \
 	  --run "$(ECO_RUN)" --tools "$(LAYOUT_VERSION)"
+
+# A picture of the top's changed region with the change's cells marked, into
+# runs/ under the name of the ECO's layout run: make eco-picture RUN=e19.
+# Like the views, it reads the ECO's layout and never builds it.
+ECO_PICTURE_AREA ?= 70 0 200 45
+.PHONY: eco-picture
+eco-picture:
+	test -n "$(RUN)"
+	test -f $(ECO_LAYOUT)/route.def && test -f $(TOP)/route.def
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(TOP)/route.def > $(ECO_BUILD)/released_cells.txt
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_LAYOUT)/route.def IMAGE_FILE=$(ECO_BUILD)/region.png \
+	RELEASED_CELLS=$(ECO_BUILD)/released_cells.txt IMAGE_AREA="$(ECO_PICTURE_AREA)" \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION)/ted_partition.lef" \
+	openroad -gui -no_init -no_splash -threads 4 flow/eco_image.tcl > $(ECO_BUILD)/logs/image.log 2>&1
+	convert $(ECO_BUILD)/region.png -resize 960x -colors 64 runs/$(RUN)_ted_top_eco_region.png

@@ -10,6 +10,12 @@ set eco_chains {
 # Legalization keeps new cells within this distance of their logic (um)
 set eco_max_displacement {100 40}
 
+# Least drive of a new scan flop. The change lies in the strip south of the
+# partitions and its nets run over them, where repair wants sharper edges:
+# with the synthesized drive of 1, repair put a buffer behind nearly every
+# new flop (run e17)
+set eco_flop_drive 3
+
 # Repair margins, as in the top's own routing ECO
 set eco_setup_margin 20
 set eco_hold_margin 10
