@@ -212,8 +212,10 @@ equivalence: $(PARTITION)/route.v $(TOP)/route.v
 
 # The whole sign-off: the hand-off views that sign-off holds the committed
 # ones equal to, the partition first since the top's check of the levels
-# reads its run, then the project's own checks, which read both runs. Each
-# step runs even when an earlier one fails.
+# reads its run, then the project's own checks, which read both runs; then
+# release 1.1, the functional ECO on that top: its layout, its views, its
+# sign-off run and its own checks. Each step runs even when an earlier one
+# fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -223,6 +225,7 @@ signoff: gds routed-views
 	signoff run signoff/ted_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
 	signoff run signoff/ted_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The release runs, after make signoff: the release bars, with nothing open,
@@ -232,13 +235,18 @@ release:
 	@status=0; \
 	signoff run signoff/ted_partition.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_partition || status=1; \
 	signoff run signoff/ted_top.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top || status=1; \
+	signoff run signoff/ted_top_eco.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top_eco || status=1; \
 	exit $$status
 
-# Release 1.1 in progress: sign-off's whole run of the functional ECO on the
-# top of release 1.0.1, which make signoff does not run yet
+# Release 1.1 alone, on the built release 1.0.1: the ECO's layout, its
+# hand-off views, sign-off's whole run of it and its own checks
 .PHONY: eco-signoff
 eco-signoff: eco
-	signoff run signoff/ted_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top_eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-handoff-views || status=1; \
+	signoff run signoff/ted_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
 
 # Pictures of the placed and routed levels
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl

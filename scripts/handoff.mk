@@ -8,7 +8,8 @@
 #   make views           copies them into views/, to be committed
 #   make handoff         after sign-off: every view, GDS, DEF, netlists,
 #                        sign-off's parasitics, the power feed table and the
-#                        manifest
+#                        manifest, of release 1.0.1 and then of release 1.1
+#                        (make eco-handoff, in the ECO's make include)
 #
 # Like the own checks, these targets read the routed databases and sign-off's
 # outputs and never build them: no prerequisite here is a target of the flow's
@@ -68,6 +69,7 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-inputs
 	$(MAKE) --no-print-directory handoff-layouts handoff-power
 	$(MAKE) --no-print-directory handoff-manifest
+	$(MAKE) --no-print-directory eco-handoff
 
 handoff-inputs:
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \

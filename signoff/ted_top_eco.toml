@@ -56,8 +56,13 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# Sign-off's nets_rerouted counts each net whose wires differ from the start
+# database, the change's new nets among them: one a cell added, since each
+# new cell drives one new net (317 of each in run e19). The goal bounds the
+# released nets that were routed again, that figure less the cells added.
 [[goal]]
-figure = "nets_rerouted"
+figure = "released_nets_rerouted"
+value = "nets_rerouted - cells_added"
 max = 601
 
 [[goal]]
@@ -97,3 +102,26 @@ reason = "the two four-phase handshakes of the reload and the snapshot, each thr
 scheme = "qualified"
 from = ["u_ring_node.reload_holding", "u_ring_node.g_open.open_holding", "u_ring_node.snapshot_holding"]
 reason = "holding registers that stay still while their handshake's synchronized request or acknowledge enables the copy; the open bit is read with the copy it travels with"
+
+# Hand-off views of release 1.1, written by make eco-handoff-views from the
+# ECO's routed top and sign-off's extraction of it, and committed by make
+# eco-views
+[[rebuilt]]
+committed = "views/release_1.1/ted_top.lef"
+built = "build/handoff/release_1.1/ted_top/ted_top.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/ted_top_*.lib"
+built = "build/handoff/release_1.1/ted_top/ted_top_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1.1/ted_top_*.sdc"
+built = "build/handoff/release_1.1/ted_top/ted_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1.1/ted_top_pins.txt"
+built = "build/handoff/release_1.1/ted_top/ted_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/release_1.1/ted_top_scan.txt"
+built = "build/handoff/release_1.1/ted_top/ted_top_scan.txt"
