@@ -17,33 +17,50 @@ and loop filter along the north edge.
 
 ![Top level, routed (run r39)](runs/r39_ted_top.png)
 
-## Release 1.1, in progress (open)
+## Release 1.1 (integrator preset)
 
 Release 1.1 adds the top register `PRESET`, from which the loop filter's
-integrator starts when the loop closes, as a functional ECO on the routed
-top of release 1.0.1 (plan, section "Release 1.1: integrator preset, as a
-functional ECO"; review, CR-1 to CR-6 in `doc/design_review.rst`). Release
-1.0.1 below stays the signed-off release; the frozen tree still builds it.
+integrator starts when the loop closes, so that a second carrier's detector
+or a relock after a fade starts at the clock-offset rate already known
+(plan, section "Release 1.1: integrator preset, as a functional ECO";
+review rows CR-1 to CR-7 in `doc/design_review.rst`). It is a functional ECO
+on the routed top of release 1.0.1: the frozen tree still builds 1.0.1
+exactly, the change lives as patches in `eco/integrator_preset/`, and
+`make eco` synthesizes the patched top, takes the netlist difference and
+puts it into the routed top of 1.0.1 (`flow/eco_functional.tcl`). The
+partition is not laid out again.
 
-Closed, on the tree of commit d12091f in a working build (not a clean
-clone): the patches in `eco/integrator_preset/` apply, sign-off's design and
-bench checks pass on the patched RTL (16 of 16 runs) and 12 runs pass from
-30 random starts each; `make eco` routes the change on the released top
-(205 patch cells, 55 new flops); `make eco-equivalence` proves the ECO's
-routed top and the released partition equal to the patched RTL.
+Figures of layout run e20 (`runs/release_1.1_eco.rst`), built from the
+tree of commit 30d0483 in a working build folder that already held 1.0.1,
+with sign-off's whole run of `signoff/ted_top_eco.toml` (which includes the
+top's locked limits unchanged) and `make eco-equivalence`:
 
-Open: in sign-off's whole run of `ted_top_eco` on that build, lock, size,
-structure, placement, equiv, parasitics, bench, corners, crossings, design,
-frozen, grid, coverage, macros, power, rtl, lvs, constrained, exceptions, sdc,
-gatesim (24 of 24) and routing passed; electrical (data slew up to 425 ps
-at SS on new gates), slack (setup -133 ps at SS, core reset register to the
-ring node's config clock gate enable) and clocks (123 ps clock slew at 32
-new `config_core` flops on one gated branch) failed, and the run was stopped
-before mutants, ir, drc, goals and record. The goal of at most 2% of the
-top's nets rerouted was unmet on the earlier layout run e12 (about 795).
-`make signoff`, `make release` and `make handoff` do not include release
-1.1 yet, CI does not run the ECO stage yet, and no views of 1.1 are
-committed.
+| Figure | Goal or limit | 1.1 (e20) | 1.0.1 (r39) |
+|---|---|---|---|
+| Cells added / removed / moved | at most 320 / 0 / 0 | 313 / 0 / 0 | |
+| Released nets routed again | at most 601 (2% of 30,093) | 546 (859 with the 313 new nets) | |
+| Setup at SS, sign-off | met | +11.1 ps | +11.1 ps |
+| Hold, worst corner, sign-off | met | +8.3 ps (FF) | +8.5 ps |
+| Loop latency / correction interval | 37 / 12 cycles | 37 / 12 | 37 / 12 |
+| Equivalence with the patched RTL | proved | top and partition proved | |
+| Standard-cell area of the top | | 3,874.5 um2 | 3,830.7 um2 |
+
+Closed on run e20: every check of sign-off's whole run of `ted_top_eco`
+passed (30 of 31: bench 16 of 16, gatesim 24 of 24, drc, lvs, slack,
+electrical, clocks, frozen, goals and the rest) except levels, which failed
+only because that build's partition run lacked the partition's hand-off
+views, which `make signoff` writes first; equivalence of the ECO's routed
+top and of the released partition with the patched RTL; the hand-off views
+of the changed top, committed in `views/release_1.1/` and held by the ECO
+configuration's `[[rebuilt]]`; CI runs the ECO through routing, its layout
+checks and equivalence, `lock,design,bench` on its configuration, and the
+floorplan and scan check that holds every chain to one clock.
+
+Open: `make signoff`, `make release` and `make handoff` now include release
+1.1, but their run from a fresh clone of 30d0483 is not recorded here; the
+own checks on the ECO's database (`make eco-checks`) are run by `make
+signoff` and their figures are not in this README. Nothing is listed in
+`signoff/pending`.
 
 ## Release 1.0.1
 
@@ -136,6 +153,7 @@ the SRAM's typical-only Liberty are estimates.
 
 | Release | Tree built and signed off | Layout run | RTL | Record |
 |---|---|---|---|---|
+| 1.1 (open) | 30d0483, in a working build | e20 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1_eco.rst` |
 | 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
 | 1.0 | 16105d0 (sign-off files of 87880e4) | r22 | 54805b9 | `runs/release_1.0.rst` |
 
