@@ -547,9 +547,8 @@ close $report
 
 # Released nets that the change gave loads keep their released loads alone.
 # A clock net's new flops get a twin of its driver on the same inputs
-# beside them where the driver is a tree buffer, and a buffer on its output
-# where it is a clock gate: not 16 more flops on the config gate's output,
-# whose 41 loads gave a 123 ps clock edge (run e13). A data net's new loads get a buffer beside its
+# beside them where the driver is a tree buffer; behind a clock gate they
+# stay on its output (below). A data net's new loads get a buffer beside its
 # driver, which repair may then size and extend: the new preset resets and
 # the gate enable on a released hold buffer's net gave it a 369 ps edge and
 # the gate's enable a 151 ps miss (run e13). Scan inputs and tie nets stay
@@ -557,7 +556,6 @@ close $report
 # bit of the new registers' data, which buffers would only slow.
 set split_min_loads 4
 set split_buffer BUFx4f_ASAP7_75t_SL
-set clock_buffer BUFx6f_ASAP7_75t_SL
 proc new_loads {net} {
   if {![dict exists $::released_nets [$net getName]]} {
     return {}
@@ -602,25 +600,23 @@ foreach entry $gained {
   set clock_loads [llength [lsearch -all [lmap iterm $loads {[$iterm getMTerm] getName}] CLK]]
   if {$clock_loads == [llength $loads]} {
     if {[string match ICG* [[$driver_inst getMaster] getName]]} {
-      # Behind a clock gate, a buffer on the gate's output: a second gate
-      # would be a clock-gate register of its own, which has no partner in
-      # the RTL, and equivalence found none (run e19)
-      set twin [odb::dbInst_create $block [$db findMaster $clock_buffer] "eco_twin_$twins"]
-      set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
-      $twin_net setSigType CLOCK
-      [$twin findITerm A] connect $net
-      [$twin findITerm Y] connect $twin_net
-    } else {
-      set twin [odb::dbInst_create $block [$driver_inst getMaster] "eco_twin_$twins"]
-      set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
-      $twin_net setSigType CLOCK
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+      # Behind a clock gate the new flops stay on the gate's output: a
+      # second gate is a clock-gate register that the RTL does not hold,
+      # and equivalence found no partner for it (run e19); a buffer behind
+      # the gate clocked them 34 ps later than the top's latency window
+      # allows (run e20). Placed beside their peers, the 41 flops keep the
+      # gate's edge (run e21); placed 70 um away, they did not (run e13).
+      continue
     }
+    set twin [odb::dbInst_create $block [$driver_inst getMaster] "eco_twin_$twins"]
+    set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
+    $twin_net setSigType CLOCK
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $twin_net
