@@ -207,11 +207,23 @@ parasitics check alone (``signoff run --only parasitics``, into
 written from it were up to 34.8 ps pessimistic and 20.9 ps optimistic at the
 top on run r22, where flat timing reads sign-off's parasitics.
 
+Release 1.1
+-----------
+
+``make eco-checks`` runs the same checks on the functional ECO of release
+1.1: the ECO's routed top (``build/eco/integrator_preset/layout``) beside
+release 1.0.1's routed partition, with sign-off's whole run of
+``signoff/ted_top_eco.toml`` for the IR sum and the top's model, the top's
+model of release 1.1 from ``views/release_1.1``, and results under
+``build/eco/integrator_preset/checks``. Its budget table goes there too, not
+to ``doc/``. ``make signoff`` runs it last. Its figures are in the run
+record of release 1.1 (``runs/release_1.1.rst``).
+
 Latest figures
 --------------
 
-The figures below come from the own checks that ``make signoff`` ran on the
-routed layouts of run r39, in a fresh clone of commit 7c26806 with an empty
+The figures below belong to release 1.0.1. They come from the own checks
+that ``make signoff`` ran on the routed layouts of run r39, in a fresh clone of commit 7c26806 with an empty
 build folder, with both whole sign-off runs of that build under
 ``build/signoff``. Timing reads the flow's own extraction (``route.spef``),
 but for the two model checks, which read sign-off's.

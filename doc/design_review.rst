@@ -169,7 +169,7 @@ whose result says open has not been run yet.
        enable is 0.
      - ``preset_open``, with a nonzero ``PRESET``, the loop open and an
        ``enable`` write landing between a block's update and its correction,
-       and ``preset_rails`` (0x7FFF and 0x8000, both rails). Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e20 (24 of 24 items).
+       and ``preset_rails`` (0x7FFF and 0x8000, both rails). Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e21 (24 of 24 items).
    * - CR-2
      - ``PRESET``, ``CTRL`` = 0 and ``CTRL`` = 1 in consecutive frames
        coalesce into reloads that all carry ``enable`` = 1, so the core never
@@ -180,7 +180,7 @@ whose result says open has not been run yet.
        register loads. The core treats a reload that carries it as an open
        and a close.
      - ``preset_back_to_back``, the three frames back to back with the first
-       correction checked against the model, and ``preset_handover``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e20 (24 of 24 items).
+       correction checked against the model, and ``preset_handover``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e21 (24 of 24 items).
    * - CR-3
      - The integrator's hold multiplexer saw the new ``enable`` one cycle
        late, so the integrator kept the previous ``PRESET`` at the close. A
@@ -193,7 +193,7 @@ whose result says open has not been run yet.
      - ``preset_pause``, which closes the loop with P1, pauses the input and
        writes P2, then checks that the first block updates from P1 and that
        ``INTEG`` reads P1. ``preset_close`` (first closed corrections,
-       qualified and not) and ``preset_closed_write``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e20 (24 of 24 items).
+       qualified and not) and ``preset_closed_write``. Passed on the patched RTL in sign-off's bench (16 of 16 runs, 12 runs also from 30 random starts each); sign-off's gate-level check passed on the ECO's routed netlist of layout run e21 (24 of 24 items).
    * - CR-4
      - New flops of the ring node's master, holding and core-copy registers
        on plain clock leaves would load in every cycle, tear the core copy
@@ -204,7 +204,7 @@ whose result says open has not been run yet.
        on ungated clocks.
      - Equivalence of the ECO's routed netlist with the patched RTL, and the
        clock table (``make check-clock-table``) with the new sinks, on the
-       ECO's database. Equivalence passed on layout run e20 (the ECO's
+       ECO's database. Equivalence passed on layout run e21 (the ECO's
        routed top and the released partition against the patched RTL).
        The clock table on the ECO's database is the own checks' (``make
        eco-checks``).
@@ -237,16 +237,20 @@ whose result says open has not been run yet.
        as a pin held low at power-on does at once.
      - 12 runs from 30 random starts each passed on the patched RTL, and
        sign-off's gate-level runs (24 of 24) on the ECO's routed netlist of
-       layout run e20.
+       layout run e21.
    * - CR-7 (found in the change's own runs)
-     - The 16 new core-copy flops on the config clock gate's output gave it
-       41 loads and a 123 ps clock edge against the 60 ps limit (layout run
-       e13). A second clock gate on the same inputs cured the edge, but it
-       is a clock-gate register that the RTL does not hold, and equivalence
-       found no partner for it (run e19).
+     - The 16 new core-copy flops on the config clock gate's output, placed
+       70 um from their peers, gave the gate 41 loads and a 123 ps clock
+       edge against the 60 ps limit (layout run e13). A second clock gate on
+       the same inputs cured the edge, but it is a clock-gate register that
+       the RTL does not hold, and equivalence found no partner for it (run
+       e19); a clock buffer behind the gate clocked the new flops 34 ps
+       later than the top's latency window allows (run e20).
      - serious
-     - Behind a clock gate, the new flops of its group hang on a clock
-       buffer on the gate's output; behind a tree buffer, on a copy of that
-       buffer on the same input (``flow/eco_functional.tcl``).
-     - Sign-off's clocks check and ``make eco-equivalence`` on run e20
+     - New inputs take the nearest net of a released buffer tree, so that
+       the new flops are placed beside their peers, and new flops behind a
+       clock gate stay on its output; behind a tree buffer they hang on a
+       copy of that buffer (``flow/eco_functional.tcl``).
+     - Sign-off's clocks check on run e21 (16 of 16 items), ``make
+       eco-equivalence`` and the own clock-latency check
        (``runs/release_1.1_eco.rst``).

@@ -53,8 +53,13 @@ limits unchanged. The scan chains change in length. Chain 8 gains the new
 ``ring_clk`` flops and one ``core_clk`` chain of the south strip the new
 ``core_clk`` flops, 34 and 18 by the estimate in *Band-edge timing-error
 detector: specification and plan*, section "Register ring and the two
-domains". The scan description of release 1.1 gives the lengths. No run of
-the ECO is recorded yet, so every figure in these notes is of release 1.0.1.
+domains". In layout run e21 chain 8 took the 34 new ``ring_clk`` flops (its
+north segment 61 to 95) and chain 7 the 21 new ``core_clk`` flops (its south
+segment 55 to 76), the plan's 18 and the three of the fresh-reload guard
+(review row CR-6). The scan description of release 1.1
+(``views/release_1.1/ted_top_scan.txt``) gives the lengths. The figures in
+the rest of these notes are of release 1.0.1; those of release 1.1 are in its
+run records (``runs/release_1.1_eco.rst``, ``runs/release_1.1.rst``).
 
 Views
 -----

@@ -405,7 +405,7 @@ the one routed run.
      - 0
      - 3,831
      - r39_budget_bound.rst, release_1.0.1.rst
-   * - e01 to e19
+   * - e01 to e20
      - top
      - functional ECO of release 1.1 on the routed top of r39
      - see record
@@ -415,15 +415,15 @@ the one routed run.
      - see record
      -
      - release_1.1_eco.rst
-   * - e20
+   * - e21
      - top
      - functional ECO of release 1.1, routed; release 1.1
-     - +11.1 (sign-off)
-     - 0
      - +8.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
      - 
      - 0
-     - 3,874.5
+     - 3,874.1
      - release_1.1_eco.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
@@ -431,7 +431,7 @@ FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,
 which has been FF in every run. The global router ended with no overflow in
 every routed run, and its figures are in the records.
 
-The ECO runs e01 to e20 start from r39's routed top and place and route
+The ECO runs e01 to e21 start from r39's routed top and place and route
 only the change: they have no global placement, so no overflow, and their
 slack is sign-off's, not the flow's.
 

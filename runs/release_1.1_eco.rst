@@ -6,8 +6,9 @@ Each run below is ``make eco THREADS=8`` (synthesis of the patched top,
 top of release 1.0.1, run r39, as make rebuilds it from the frozen tree),
 judged by sign-off's run of ``signoff/ted_top_eco.toml`` or, where the table
 says so, by the layout tool's own timing. Runs e01 to e12 were made on
-earlier trees of the patch and the ECO stage, e13 on commit 3d949ec, and e14
-to e20 on the tree committed with this record. Slack is in ps.
+earlier trees of the patch and the ECO stage, e13 on commit 3d949ec, e14
+to e19 on working trees between 3d949ec and c4d9cfc, e20 on c4d9cfc and e21
+on ddb1fe0. Slack is in ps.
 
 Runs
 ----
@@ -116,51 +117,63 @@ Runs
    * - e20
      - clock buffers behind the config and holding gates
      - 313 cells added, 0 moved, 0 router violations; setup +11.1, hold
-       +8.3; sign-off's whole run passes every check but levels, whose
+       +8.3; sign-off's whole run passed every check but levels, whose
        partition run in that build lacked its hand-off views; ``make
-       eco-equivalence``: equivalent
+       eco-equivalence``: equivalent; but the own clock-latency check
+       failed: the new flops behind the buffers were clocked at up to
+       309.5 ps at SS, against the top flops' window of 225 to 295 ps (and
+       200.1 against 190 at FF, 330.0 against 330 on ``ring_clk``)
+     - new flops behind a clock gate stay on the gate's output, now that
+       they are placed beside their peers
+   * - e21
+     - new flops on the gates' outputs; one tree-buffer copy and 15
+       buffers before new loads of released nets remain
+     - 307 cells added, 0 moved; sign-off's whole run in a fresh clone:
+       SIGNOFF PASS, 31 checks (setup +8.3, hold +7.7); ``make
+       eco-equivalence``: equivalent (top and partition)
      - release 1.1
 
 Before and after
 ----------------
 
 Release 1.0.1 figures are sign-off's recorded row of ``ted_top`` (run r39,
-``runs/signoff.csv``); release 1.1 figures are sign-off's whole run of
-``ted_top_eco`` on run e20, and the ECO stage's own counts
-(``reports/eco_figures.txt``) and a comparison of the two DEF files.
+``runs/signoff.csv``). Release 1.1 figures are of run e21: sign-off's whole
+run of ``ted_top_eco`` in the fresh clone of ddb1fe0 (``release_1.1.rst``),
+the ECO stage's own counts (``reports/eco_figures.txt``) and a comparison of
+the two DEF files, both made in a working build.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.0.1 (r39)
-     - 1.1 (e20)
+     - 1.1 (e21)
    * - cells added / removed / resized / moved
      - 
-     - 313 / 0 / 0 / 0
-   * - of the added: patch cells, new flops, clock buffers behind gates
-       and tree buffers, buffers before new loads of released nets, repair
-       buffers (slew 22, hold 12, wire length 1)
+     - 307 / 0 / 0 / 0
+   * - of the added: patch cells, new flops, copies of a clock-tree buffer,
+       buffers before new loads of released nets, repair buffers (slew 22,
+       hold 8, wire length 1)
      -
-     - 205, 55, 3, 15, 35
+     - 205, 55, 1, 15, 31
    * - nets of the top (DEF)
      - 30,091
-     - 30,404
+     - 30,398
    * - nets rerouted (sign-off), of them released (goal at most 601)
      -
-     - 859, 546
+     - 858, 551
    * - setup slack, func SS
      - +11.1
-     - +11.1
+     - +8.3
    * - hold slack, worst (func FF)
      - +8.5
-     - +8.3
+     - +7.7
    * - standard-cell area (um2)
      - 3,830.7
-     - 3,874.5
+     - 3,874.1
    * - wire length (um)
      - 323,743
-     - 328,720
+     - 328,680
    * - power at TT, six partitions included (mW)
      - 322.3
      - 322.3
@@ -168,22 +181,30 @@ Release 1.0.1 figures are sign-off's recorded row of ``ted_top`` (run r39,
      - 37 / 12
      - 37 / 12
 
-The worst setup path is the same combiner path as in 1.0.1 (+11.1 ps); the
-preset's own paths into the integrator are no longer among the ten worst.
-Hold moved by -0.2 ps, on a released combiner-to-normalizer path whose
-cells the ECO did not touch.
+Setup fell by 2.8 ps, more than the 2 ps that the plan allows without a
+reason. The worst path is now a released ``GAIN`` bit of the core copy into
+the integrator through the preset's new load multiplexer
+(``config_core[24]`` to ``integrator[21]``, +8.3 ps), and the config gate,
+which now clocks 41 flops where it clocked 25, gives its flops a later edge.
+Run e20, with the new flops behind a buffer, kept +11.1 ps but broke the
+top's clock-latency window; e19, with a second gate, kept the config
+gate's load but failed equivalence. The ECO's setup repair, held to the new
+cells, stopped at this path; it meets with 8.3 ps. The combiner paths of
+1.0.1 follow at +10.9 to +11.1 ps. Hold moved by -0.8 ps, on the released
+combiner-to-normalizer path, whose cells the ECO did not touch.
 
 Picture
 -------
 
-``e20_ted_top_eco_region.png``: the south strip between x = 70 and 200 um,
+``e21_ted_top_eco_region.png``: the south strip between x = 70 and 200 um,
 with partitions 0 to 2 above it (partition 0 at the left edge), the
-change's 313 cells marked in green (``make eco-picture RUN=e20``).
+change's 307 cells marked in green (``make eco-picture RUN=e21``).
 
-.. image:: e20_ted_top_eco_region.png
+.. image:: e21_ted_top_eco_region.png
 
 Worst paths
 -----------
 
-``e20_worst_paths_ted_top_eco.rst`` holds the ten worst setup and hold
-endpoints of sign-off's whole run of e20, with their class.
+``e21_worst_paths_ted_top_eco.rst`` holds the ten worst setup and hold
+endpoints of sign-off's whole run of e21 in the fresh clone, with their
+class.

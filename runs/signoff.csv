@@ -34,17 +34,17 @@ ted_top,wire_length_um,323743
 ted_top_eco,bench_correction_interval_cycles,12
 ted_top_eco,bench_interpolator_phase,1.02029e+06
 ted_top_eco,bench_loop_latency_cycles,37
-ted_top_eco,cell_area_um2,3874.55
+ted_top_eco,cell_area_um2,3874.07
 ted_top_eco,core_area_um2,69797.2
 ted_top_eco,die_area_um2,71122.9
 ted_top_eco,excepted_endpoints,514
 ted_top_eco,exceptions,14
-ted_top_eco,hold_slack_ns,0.008272
+ted_top_eco,hold_slack_ns,0.007677
 ted_top_eco,max_delays_ns,0.67797
 ted_top_eco,period_ns,0.67797
-ted_top_eco,power_mw,322.296
-ted_top_eco,released_nets_rerouted,546
-ted_top_eco,setup_slack_ns,0.011126
+ted_top_eco,power_mw,322.297
+ted_top_eco,released_nets_rerouted,551
+ted_top_eco,setup_slack_ns,0.008281
 ted_top_eco,synth_cells,17451
 ted_top_eco,timed_endpoints,24213
-ted_top_eco,wire_length_um,328724
+ted_top_eco,wire_length_um,328680

@@ -30,37 +30,65 @@ exactly, the change lives as patches in `eco/integrator_preset/`, and
 puts it into the routed top of 1.0.1 (`flow/eco_functional.tcl`). The
 partition is not laid out again.
 
-Figures of layout run e20 (`runs/release_1.1_eco.rst`), built from the
-tree of commit 30d0483 in a working build folder that already held 1.0.1,
-with sign-off's whole run of `signoff/ted_top_eco.toml` (which includes the
-top's locked limits unchanged) and `make eco-equivalence`:
+Release 1.1 is layout run e21, built and signed off from the tree of commit
+ddb1fe0 in a fresh clone with an empty build folder, where `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS for all three
+configurations (`ted_partition`, `ted_top` and `ted_top_eco`, the locked
+limits compared) and every own check passing on both releases. `make release` (all three with
+`--release`) and `make handoff` were running in that clone when this README
+was written; `runs/release_1.1.rst` says how far they had come.
+Later commits change only documents and run records. `runs/release_1.1.rst`
+records the commands, times, report excerpts and checksums, and
+`runs/release_1.1_eco.rst` the 21 ECO runs that led to e21.
 
-| Figure | Goal or limit | 1.1 (e20) | 1.0.1 (r39) |
+![Changed region of the top, the change's 307 cells in green (run e21)](runs/e21_ted_top_eco_region.png)
+
+| Figure | Goal or limit | 1.1 (e21) | 1.0.1 (r39) |
 |---|---|---|---|
-| Cells added / removed / moved | at most 320 / 0 / 0 | 313 / 0 / 0 | |
-| Released nets routed again | at most 601 (2% of 30,093) | 546 (859 with the 313 new nets) | |
-| Setup at SS, sign-off | met | +11.1 ps | +11.1 ps |
-| Hold, worst corner, sign-off | met | +8.3 ps (FF) | +8.5 ps |
-| Loop latency / correction interval | 37 / 12 cycles | 37 / 12 | 37 / 12 |
+| Cells added / removed / moved | at most 320 / 0 / 0 | 307 / 0 / 0 | |
+| Released nets routed again | at most 601 (2% of 30,093) | 551 (858 with the 307 new nets) | |
+| Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes | |
+| Setup at SS, sign-off | met | +8.3 ps | +11.1 ps |
+| Hold, worst corner, sign-off | met | +7.7 ps (FF) | +8.5 ps |
+| Flat timing, worst setup / hold | met | +2.1 / +9.2 ps | +8.2 / +10.3 ps |
+| Clock skew / insertion, core_clk | 120 / 640 ps | 53.7 / 287.0 ps | 44.3 / 275.8 ps |
+| Clock-latency windows | `constraints/clock_latency.toml` | 52 of 52 met | 52 of 52 |
+| Loop latency / correction interval | 45 / 12 cycles | 37 / 12 | 37 / 12 |
 | Equivalence with the patched RTL | proved | top and partition proved | |
-| Standard-cell area of the top | | 3,874.5 um2 | 3,830.7 um2 |
+| Power at TT, six partitions included | (estimate) | 322.3 mW | 322.3 mW |
+| Standard-cell area of the top | | 3,874.1 um2 | 3,830.7 um2 |
 
-Closed on run e20: every check of sign-off's whole run of `ted_top_eco`
-passed (30 of 31: bench 16 of 16, gatesim 24 of 24, drc, lvs, slack,
-electrical, clocks, frozen, goals and the rest) except levels, which failed
-only because that build's partition run lacked the partition's hand-off
-views, which `make signoff` writes first; equivalence of the ECO's routed
-top and of the released partition with the patched RTL; the hand-off views
-of the changed top, committed in `views/release_1.1/` and held by the ECO
-configuration's `[[rebuilt]]`; CI runs the ECO through routing, its layout
-checks and equivalence, `lock,design,bench` on its configuration, and the
-floorplan and scan check that holds every chain to one clock.
+Where a margin moved by more than 2 ps: the top's setup (-2.8 ps) and flat
+timing's worst setup (-6.1 ps) are both on one new path, a `GAIN` bit of the
+core copy into the integrator through the preset's load multiplexer; the
+config clock gate now clocks 41 flops where it clocked 25, which makes its
+flops launch later. Keeping the new flops off that gate cost either the
+top's clock-latency window (a buffer behind the gate, run e20) or
+equivalence (a second gate, run e19); `runs/release_1.1_eco.rst` gives the
+runs. Flat timing reads the layout tool's extraction, which is more
+pessimistic than sign-off's.
 
-Open: `make signoff`, `make release` and `make handoff` now include release
-1.1, but their run from a fresh clone of 30d0483 is not recorded here; the
-own checks on the ECO's database (`make eco-checks`) are run by `make
-signoff` and their figures are not in this README. Nothing is listed in
-`signoff/pending`.
+Closed: the patches in `eco/integrator_preset/` (RTL, model, bench and
+cases) with the bench's new preset runs (review rows CR-1 to CR-7 in
+`doc/design_review.rst`); the ECO stage on the routed top of 1.0.1 (`make
+eco`); equivalence of the ECO's routed top and of the released partition
+with the patched RTL (`make eco-equivalence`); the whole sign-off run of
+`ted_top_eco` and every own check on the ECO's database; the hand-off views
+of the changed top in `views/release_1.1/`, held by `[[rebuilt]]`; `make
+signoff`, `make release` and `make handoff` cover both releases. CI runs the
+ECO through routing, its layout checks and equivalence, `lock,design,bench`
+on its configuration, and the floorplan and scan check that holds every
+chain to one clock and is seen failing on a planted mixed chain: `.ci/run`
+passed 13 of 13 steps in 1,094 s (18 minutes) from a fresh clone of 30d0483
+with an empty HOME, beside a sign-off run on the same machine.
+
+Open: nothing is listed in `signoff/pending`. The margins above that fell
+by more than 2 ps are explained, not won back. CI was measured on 30d0483,
+whose ECO stage put the new flops of gated groups behind clock buffers
+(run e20); ddb1fe0 changed only that step of the ECO. On ddb1fe0 the ECO's
+layout, equivalence and floorplan and scan check passed in a working build,
+and its layout checks in the fresh clone's whole run, but `.ci/run` itself
+was not run and timed on it.
 
 ## Release 1.0.1
 
@@ -153,7 +181,7 @@ the SRAM's typical-only Liberty are estimates.
 
 | Release | Tree built and signed off | Layout run | RTL | Record |
 |---|---|---|---|---|
-| 1.1 (open) | 30d0483, in a working build | e20 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1_eco.rst` |
+| 1.1 | ddb1fe0 | e21 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1.rst`, `runs/release_1.1_eco.rst` |
 | 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
 | 1.0 | 16105d0 (sign-off files of 87880e4) | r22 | 54805b9 | `runs/release_1.0.rst` |
 
