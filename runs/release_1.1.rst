@@ -15,8 +15,8 @@ between them:
 ::
 
   make signoff THREADS=8 SIGNOFF_FLAGS=--record    20:43:10 to 21:54:21, 71 min 11 s, exit 0
-  make release THREADS=8                           started 21:54:21
-  make handoff THREADS=4 HANDOFF_RUN=e21           after make release
+  make release THREADS=8                           21:54:21 to 22:44:26, 50 min 5 s, exit 0
+  make handoff THREADS=4 HANDOFF_RUN=e21           22:44:26 to 22:52:38, 8 min 12 s, exit 0
 
 ``make signoff`` rebuilt release 1.0.1 (both levels from synthesis to GDS),
 wrote its hand-off views, ran the partition's and the top's whole sign-off
@@ -115,11 +115,65 @@ window is met.
 Release runs (``make release``)
 -------------------------------
 
-Not recorded yet: ``make release`` was running in the clone when this record
-was written. Its partition run passed (``SIGNOFF PASS ted_partition: 30
-passed; not applicable: frozen, antenna, levels, faults``).
+The three runs, one after the other in the clone, with the release bars and
+nothing open in ``signoff/pending``. Each compares its figures with
+``runs/signoff.csv`` as the whole runs recorded it, and each compared the
+locked limits (``lock`` PASS: 0 of 26 locked files missing or changed). The
+top's run planted the five faults of the own checks, as in release 1.0.1.
+
+::
+
+  SIGNOFF PASS ted_partition: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS ted_top: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS ted_top_eco: 32 passed; not applicable: antenna, faults
+
+From the ECO's release run: ``rebuilt`` 8 of 8 (the committed views of
+``views/release_1.1`` equal to those that ``make signoff`` wrote in the
+clone), ``frozen`` 5 of 5, ``levels`` 1 of 1, ``goals`` 11 of 11, ``record``
+19 of 19, ``drc`` 3 of 3 and ``mutants`` 2 of 2. Its configuration plants
+no fault of its own: the own checks' bad inputs are planted in the top's
+release run of release 1.0.1, not again on the ECO's database.
 
 Hand-off (``make handoff``)
 ---------------------------
 
-Not recorded yet: it follows ``make release``.
+``make handoff`` wrote release 1.0.1's views and layouts again and then
+release 1.1's (``make eco-handoff``): the changed top's views, equal byte
+for byte to the committed ones in ``views/release_1.1``, its GDS, DEF,
+netlists, sign-off's SPEF of the ECO's whole run, the power feed table and
+the manifest (``build/handoff/release_1.1/manifest.txt``, 24 files). The
+manifest names commit ddb1fe0 with the clone's ``runs/signoff.csv``
+rewritten by the whole runs' ``--record`` (``dirty``), the partition's and
+the ECO's whole runs, and the layout run by the ECO's name
+(``integrator_preset``), which is run e21. Release 1.0.1's DEF files came
+out byte for byte as in ``release_1.0.1.rst``; its GDS files have other
+checksums than there, which was not looked into further here. Checksums of release 1.1 (sha256, first 16 digits) and
+bytes:
+
+::
+
+  15c24020b3470040   89809722  build/handoff/release_1.1/ted_top/ted_top.def
+  36d79fc2fe34c909  127460786  build/handoff/release_1.1/ted_top/ted_top.gds
+  2671e6e57cf50c27    3046477  build/handoff/release_1.1/ted_top/ted_top.v
+  d990d85d85a561d4   62890869  build/handoff/release_1.1/ted_top/ted_top_SS.spef (and _FF, the same file)
+  859c02b6469cba99   40459816  build/handoff/release_1.1/ted_top/ted_top_physical.v
+  75719ad87ca3ba6d      13971  build/handoff/release_1.1/ted_top/ted_top_power.txt
+  4f6e9f6fb896fea9    2327261  build/handoff/release_1.1/ted_top/ted_top_scan_order.txt
+  4e9659105b9debbb     149294  views/release_1.1/ted_top.lef
+  22eac204c9139cec    2280612  views/release_1.1/ted_top_ss.lib
+  9386ec85bd8fbf94    2348170  views/release_1.1/ted_top_tt.lib
+  02665d41814fcfc6    2373698  views/release_1.1/ted_top_ff.lib
+  77318d9d1e14950e    1001559  views/release_1.1/ted_top_func.sdc
+  7ca3f57ebd58e98b     999257  views/release_1.1/ted_top_shift.sdc
+  74e5104a7f48acf3      98572  views/release_1.1/ted_top_pins.txt
+  d053d971ff2092eb       5764  views/release_1.1/ted_top_scan.txt
+
+Worst paths
+-----------
+
+The ten worst setup and hold endpoints of the ECO's whole run are in
+``e21_worst_paths_ted_top_eco.rst``. All twenty lie inside the top. The
+worst setup is the new path from a ``GAIN`` bit of the core copy into the
+integrator through the preset's load multiplexer (+8.3 ps), then the
+combiner paths of release 1.0.1 (+10.9 ps on); the worst hold is the
+released combiner-to-normalizer copy (+7.7 ps at FF).

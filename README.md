@@ -34,9 +34,10 @@ Release 1.1 is layout run e21, built and signed off from the tree of commit
 ddb1fe0 in a fresh clone with an empty build folder, where `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS for all three
 configurations (`ted_partition`, `ted_top` and `ted_top_eco`, the locked
-limits compared) and every own check passing on both releases. `make release` (all three with
-`--release`) and `make handoff` were running in that clone when this README
-was written; `runs/release_1.1.rst` says how far they had come.
+limits compared) and every own check passing on both releases. In the same
+clone, `make release` gave SIGNOFF PASS for all three with `--release` (30,
+32 and 32 checks passed) and `make handoff` wrote the views of both
+releases, those of 1.1 equal to the committed ones in `views/release_1.1/`.
 Later commits change only documents and run records. `runs/release_1.1.rst`
 records the commands, times, report excerpts and checksums, and
 `runs/release_1.1_eco.rst` the 21 ECO runs that led to e21.
@@ -79,16 +80,15 @@ signoff`, `make release` and `make handoff` cover both releases. CI runs the
 ECO through routing, its layout checks and equivalence, `lock,design,bench`
 on its configuration, and the floorplan and scan check that holds every
 chain to one clock and is seen failing on a planted mixed chain: `.ci/run`
-passed 13 of 13 steps in 1,094 s (18 minutes) from a fresh clone of 30d0483
-with an empty HOME, beside a sign-off run on the same machine.
+passed 13 of 13 steps in 1,080 s (18 minutes) from a fresh clone of 56bec48
+(whose tree differs from ddb1fe0 only in documents and run records) with an
+empty HOME and `THREADS=4`, beside the release runs on the same machine;
+on 30d0483, with 8 threads, it took 1,094 s.
 
 Open: nothing is listed in `signoff/pending`. The margins above that fell
-by more than 2 ps are explained, not won back. CI was measured on 30d0483,
-whose ECO stage put the new flops of gated groups behind clock buffers
-(run e20); ddb1fe0 changed only that step of the ECO. On ddb1fe0 the ECO's
-layout, equivalence and floorplan and scan check passed in a working build,
-and its layout checks in the fresh clone's whole run, but `.ci/run` itself
-was not run and timed on it.
+by more than 2 ps are explained, not won back. The ECO's configuration
+plants no fault of the own checks in its release run; they are planted in
+the top's release run of 1.0.1 only.
 
 ## Release 1.0.1
 
@@ -232,13 +232,18 @@ From a fresh clone with `build/` empty (a link to a large disk is fine):
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make release THREADS=8
-    make handoff THREADS=4 HANDOFF_RUN=r39
+    make handoff THREADS=4 HANDOFF_RUN=e21
 
-`make signoff` took 43 minutes 51 seconds on 8 threads in the clone of
-7c26806: 3 minutes of layout for both levels, the GDS, 3.5 minutes of
-hand-off views with sign-off's extraction of both levels, 9.5 minutes for
-the partition's whole sign-off run, 18 for the top's and 10 for the own
-checks. `make release` took 36 minutes, both runs one after the other on 8 threads, and `make handoff` 6 minutes on 4 threads. The sign-off command and the installed tools are required
+These build and sign off both releases. In the clone of ddb1fe0 (release
+1.1) `make signoff` took 71 minutes on 8 threads: release 1.0.1 as below,
+then the ECO's layout, its views, its whole sign-off run (about 15 minutes)
+and its own checks. `make release` took 50 minutes and `make handoff` 8.
+In the clone of 7c26806 (release 1.0.1 alone), `make signoff` took 43
+minutes 51 seconds: 3 minutes of layout for both levels, the GDS, 3.5
+minutes of hand-off views with sign-off's extraction of both levels, 9.5
+minutes for the partition's whole sign-off run, 18 for the top's and 10 for
+the own checks; `make release` took 36 minutes and `make handoff` 6 minutes
+on 4 threads. The sign-off command and the installed tools are required
 (`tools/README.rst`).
 
 ## Documents
