@@ -13,6 +13,13 @@ The top's budgets are the specification's. The partition's are ours, and are
 written into the partition's sign-off configuration as well, so that sign-off
 holds its constraints to them.
 
+The measured figures in this document belong to release 1.0.1 (layout run
+r39). Release 1.1 changes only the top's ring node and loop filter by a
+functional ECO and keeps these budgets; its own budget table (``make
+eco-checks``, written into the build) found every budget within the rule,
+the least margin again +17.4 ps, in the fresh-clone run of its run record
+(``runs/release_1.1.rst``).
+
 Constraint files
 ----------------
 
