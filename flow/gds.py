@@ -58,5 +58,10 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"gds: {errors} cells without a layout")
 
-result.write(args.out)
+# Zero dates in BGNLIB and BGNSTR. The writer stamps both with the time of
+# writing by default, so two builds of one commit gave different bytes.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(args.out, save)
 print(f"gds: wrote {args.out}, {result.cells()} cells")

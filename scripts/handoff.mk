@@ -22,8 +22,10 @@ HANDOFF_SIGNOFF_OUT ?= $(BUILD)/signoff
 HANDOFF_LEVELS = ted_partition ted_top
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
-# The name of the layout run in runs/ that the build belongs to, for the manifest
-HANDOFF_RUN ?=
+# The layout run in runs/ that built each level, which the manifest names
+# against every view of the level. It says "unnamed" where none is given.
+LAYOUT_RUN_ted_partition ?= unnamed
+LAYOUT_RUN_ted_top ?= unnamed
 
 # Sign-off's extracted parasitics of a level at a corner, for the copies
 handoff_spef = $(HANDOFF_SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
@@ -174,7 +176,7 @@ views:
 handoff-manifest:
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --levels $(HANDOFF_LEVELS) --views $(HANDOFF_VIEWS) \
 	  --signoff $(HANDOFF_SIGNOFF_OUT)/ted_partition/report.json $(HANDOFF_SIGNOFF_OUT)/ted_top/report.json \
-	  --run "$(HANDOFF_RUN)" --tools "$(LAYOUT_VERSION)"
+	  --layout-run $(foreach level,$(HANDOFF_LEVELS),"$(level)=$(LAYOUT_RUN_$(level))") --tools "$(LAYOUT_VERSION)"
 
 # Each level's timing model against flat timing of its routed netlist, port by
 # port, at SS and FF: the committed model, and a model that is wrong on
