@@ -212,10 +212,8 @@ equivalence: $(PARTITION)/route.v $(TOP)/route.v
 
 # The whole sign-off: the hand-off views that sign-off holds the committed
 # ones equal to, the partition first since the top's check of the levels
-# reads its run, then the project's own checks, which read both runs; then
-# release 1.1, the functional ECO on that top: its layout, its views, its
-# sign-off run and its own checks. Each step runs even when an earlier one
-# fails.
+# reads its run, then the project's own checks, which read both runs. Each
+# step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -225,7 +223,6 @@ signoff: gds routed-views
 	signoff run signoff/ted_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_partition || status=1; \
 	signoff run signoff/ted_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The release runs, after make signoff: the release bars, with nothing open,
@@ -235,17 +232,6 @@ release:
 	@status=0; \
 	signoff run signoff/ted_partition.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_partition || status=1; \
 	signoff run signoff/ted_top.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top || status=1; \
-	signoff run signoff/ted_top_eco.toml -j $(THREADS) --release --out $(SIGNOFF_OUT)/release_ted_top_eco || status=1; \
-	exit $$status
-
-# Release 1.1 alone, on the built release 1.0.1: the ECO's layout, its
-# hand-off views, sign-off's whole run of it and its own checks
-.PHONY: eco-signoff
-eco-signoff: eco
-	@status=0; \
-	$(MAKE) --no-print-directory eco-handoff-views || status=1; \
-	signoff run signoff/ted_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ted_top_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Pictures of the placed and routed levels
@@ -277,4 +263,3 @@ include scripts/checks.mk
 include scripts/budgets.mk
 -include .ci/ci.mk
 include scripts/handoff.mk
-include eco/integrator_preset/eco.mk

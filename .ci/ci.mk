@@ -21,8 +21,7 @@ CI_FLOW_TARGETS ?= route routed-views
 # the flow and the steps that read its layout: the flow at THREADS (8) and
 # the function checks at CI_CORES (4) on the 15 cores. Each step's output is
 # kept apart and printed whole once both lines have ended.
-CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad equivalence \
-	eco-flow eco-layout floorplan-eco eco-equivalence
+CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad equivalence
 CI_LAYOUT_STEPS = $(filter-out function,$(CI_STEPS))
 CI_LOGS = build/ci
 
@@ -52,17 +51,12 @@ ci-layout-steps:
 	  $(MAKE) --no-print-directory ci-$$step || touch $(CI_LOGS)/$$step.failed; \
 	done
 
-# Sign-off's function checks on the RTL, and its design and bench checks on
-# the patched RTL of release 1.1, whose copy is made first, since the ECO's
-# flow step reads it too
-CI_ECO_FUNCTION = lock,design,bench
+# Sign-off's function checks on the RTL
 ci-function:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-source || status=1; \
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/ci_$${level}_function || status=1; \
 	done; \
-	signoff run signoff/ted_top_eco.toml --only $(CI_ECO_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/ci_ted_top_eco_function || status=1; \
 	exit $$status
 
 # The flow at full size, both levels
@@ -116,22 +110,6 @@ ci-scan-clocks-bad:
 	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log | grep -qF -f $(SCAN_CLOCKS_BAD)/expected.txt \
 	  || { cat $(SCAN_CLOCKS_BAD)/check.log; echo "mixed chain not caught"; exit 1; }
 	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log
-
-# The functional ECO of release 1.1 through routing on the routed top of
-# release 1.0.1, its layout checks, and its equivalence with the patched RTL
-ci-eco-flow:
-	$(MAKE) eco-route
-
-ci-eco-layout:
-	signoff run signoff/ted_top_eco.toml --only macros,grid,routing -j $(CI_CORES) --out $(CI_OUT)/ci_ted_top_eco_layout
-
-ci-eco-equivalence:
-	$(MAKE) eco-equivalence
-
-# The functional ECO's routed top, on the top's flow settings
-ci-floorplan-eco:
-	python3 scripts/check_floorplan.py ted_top build/eco/integrator_preset/layout/route.def \
-	  --synth build/eco/integrator_preset/synth.v --lef build/ted_partition/routed/ted_partition.lef
 
 # Equivalence of the last netlist with the RTL
 ci-equivalence:

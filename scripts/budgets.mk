@@ -1,15 +1,13 @@
 # Partition port budgets against flat timing, with hold between the levels,
 # written to doc/budgets_measured.rst. Included by the Makefile after
 # scripts/checks.mk, whose netlists, parasitics and thread count it reads.
-# BUDGET_RUN names the layout run that the build holds, for the document,
-# and BUDGET_DOC is the document.
+# BUDGET_RUN names the layout run that the build holds, for the document.
 # The table fails where a margin lies outside the rule of "Port budgets and
 # constraints", or where the constraints' budget table and the partition's
 # sign-off configuration differ. It is one of the own checks (check-budget-table).
 
 BUDGETS = $(BUILD)/budgets
 BUDGET_RUN ?= r39
-BUDGET_DOC ?= doc/budgets_measured.rst
 BUDGET_LEFS = $(foreach lef,$(CELL_LEFS) $(SRAM_LEF),--lef $(lef))
 BUDGET_INPUTS = --partition-netlist $(CHECKS)/ted_partition.v --top-netlist $(CHECKS)/ted_top.v \
 	--partition-spef $(CHECK_SPEF_ted_partition) --top-spef $(CHECK_SPEF_ted_top) $(BUDGET_LEFS)
@@ -19,7 +17,7 @@ BUDGET_INPUTS = --partition-netlist $(CHECKS)/ted_partition.v --top-netlist $(CH
 budget-table: $(CHECK_NETLISTS)
 	@mkdir -p $(BUDGETS)
 	set -o pipefail; python3 scripts/budget_table.py $(BUDGET_INPUTS) --run $(BUDGET_RUN) \
-	  --out $(BUDGETS)/flat --jobs $(CHECK_THREADS) --doc $(BUDGET_DOC) | tee $(BUDGETS)/budget_table.log
+	  --out $(BUDGETS)/flat --jobs $(CHECK_THREADS) --doc doc/budgets_measured.rst | tee $(BUDGETS)/budget_table.log
 
 # The functional sessions with the cells that drive the correlation outputs
 # switched off, which leaves the corr_* group without a measured pin

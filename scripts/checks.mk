@@ -123,9 +123,8 @@ check-slvt-cells-bad:
 	grep -E '^FAIL slvt_cells: worst level [0-9.]+%' $(CHECKS)/bad/slvt_cells.log
 
 # Static IR drop of both levels together, from sign-off's whole runs
-CHECK_TOP_RUN ?= ted_top
 check-ir-drop-sum:
-	python3 scripts/check_ir_sum.py $(CHECK_SIGNOFF_OUT)/ted_partition/report.json $(CHECK_SIGNOFF_OUT)/$(CHECK_TOP_RUN)/report.json
+	python3 scripts/check_ir_sum.py $(CHECK_SIGNOFF_OUT)/ted_partition/report.json $(CHECK_SIGNOFF_OUT)/ted_top/report.json
 
 check-ir-drop-sum-bad:
 	@mkdir -p $(CHECKS)/bad

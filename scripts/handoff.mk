@@ -8,8 +8,7 @@
 #   make views           copies them into views/, to be committed
 #   make handoff         after sign-off: every view, GDS, DEF, netlists,
 #                        sign-off's parasitics, the power feed table and the
-#                        manifest, of release 1.0.1 and then of release 1.1
-#                        (make eco-handoff, in the ECO's make include)
+#                        manifest
 #
 # Like the own checks, these targets read the routed databases and sign-off's
 # outputs and never build them: no prerequisite here is a target of the flow's
@@ -71,7 +70,6 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-inputs
 	$(MAKE) --no-print-directory handoff-layouts handoff-power
 	$(MAKE) --no-print-directory handoff-manifest
-	$(MAKE) --no-print-directory eco-handoff
 
 handoff-inputs:
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
@@ -183,14 +181,11 @@ handoff-manifest:
 # purpose, on which the check must fail. Flat timing reads sign-off's
 # netlists and parasitics, the top's with the partition's in all six copies,
 # and its results are kept until one of them changes.
-# TOP_MODEL_VIEWS holds the top's model and TOP_MODEL_RUN is its sign-off run.
 TOP_MODEL_CHECK = $(HANDOFF)/top_model
-TOP_MODEL_VIEWS ?= $(HANDOFF_VIEWS)
-TOP_MODEL_RUN ?= $(HANDOFF_SIGNOFF_OUT)/ted_top
 TOP_MODEL_FLAT = --level top --partition-netlist $(HANDOFF_SIGNOFF_OUT)/ted_partition/layout/final.v \
-	--top-netlist $(TOP_MODEL_RUN)/layout/final.v \
+	--top-netlist $(HANDOFF_SIGNOFF_OUT)/ted_top/layout/final.v \
 	--partition-spef $(HANDOFF_SIGNOFF_OUT)/ted_partition/parasitics/CORNER.spef \
-	--top-spef $(TOP_MODEL_RUN)/parasitics/CORNER.spef --flat-out $(TOP_MODEL_CHECK)/flat --jobs $(CHECK_THREADS)
+	--top-spef $(HANDOFF_SIGNOFF_OUT)/ted_top/parasitics/CORNER.spef --flat-out $(TOP_MODEL_CHECK)/flat --jobs $(CHECK_THREADS)
 PARTITION_MODEL_CHECK = $(HANDOFF)/partition_model
 PARTITION_MODEL_FLAT = --level partition --partition-netlist $(HANDOFF_SIGNOFF_OUT)/ted_partition/layout/final.v \
 	--partition-spef $(HANDOFF_SIGNOFF_OUT)/ted_partition/parasitics/CORNER.spef \
@@ -199,13 +194,13 @@ PARTITION_MODEL_FLAT = --level partition --partition-netlist $(HANDOFF_SIGNOFF_O
 .PHONY: check-top-model check-top-model-bad check-partition-model check-partition-model-bad
 check-top-model:
 	@mkdir -p $(TOP_MODEL_CHECK)
-	python3 scripts/check_model.py --model $(TOP_MODEL_VIEWS)/ted_top_CORNER.lib $(TOP_MODEL_FLAT) \
+	python3 scripts/check_model.py --model $(HANDOFF_VIEWS)/ted_top_CORNER.lib $(TOP_MODEL_FLAT) \
 	  --out $(TOP_MODEL_CHECK)/good --table $(TOP_MODEL_CHECK)/table.rst
 
 # The committed model with tcorr_* clock-to-output 60 ps early at SS
 check-top-model-bad:
 	@mkdir -p $(TOP_MODEL_CHECK)/bad_model
-	python3 tests/cases/make_bad_model.py $(TOP_MODEL_VIEWS)/ted_top_ss.lib $(TOP_MODEL_CHECK)/bad_model/ted_top_ss.lib \
+	python3 tests/cases/make_bad_model.py $(HANDOFF_VIEWS)/ted_top_ss.lib $(TOP_MODEL_CHECK)/bad_model/ted_top_ss.lib \
 	  --pins tcorr_ --tables delay
 	! python3 scripts/check_model.py --model $(TOP_MODEL_CHECK)/bad_model/ted_top_CORNER.lib --corners SS $(TOP_MODEL_FLAT) \
 	  --out $(TOP_MODEL_CHECK)/bad > $(TOP_MODEL_CHECK)/bad.log 2>&1
