@@ -62,15 +62,15 @@
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
-      "+test=coef_update",
-      "+test=core_reset_even",
-      "+test=core_reset_odd",
-      "+test=short_core_reset",
-      "+test=ring_reset_even",
-      "+test=ring_reset_odd",
-      "+test=ring_access",
-      "+test=zero_bins",
-      "+test=fade",
+      "+test=coef_update,preset_open",
+      "+test=core_reset_even,preset_core_reset",
+      "+test=core_reset_odd,preset_handover",
+      "+test=short_core_reset,preset_back_to_back",
+      "+test=ring_reset_even,preset_ring_reset",
+      "+test=ring_reset_odd,preset_pause",
+      "+test=ring_access,preset_closed_write",
+      "+test=zero_bins,preset_rails",
+      "+test=fade,preset_close",
       "+test=pause",
       "+test=include"
     ]

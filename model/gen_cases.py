@@ -8,8 +8,8 @@ from pathlib import Path
 
 from ted_model import (
     CORE_PERIOD_NS, CORRECTION_LATEST, CTRL, ERROR, FLOOR, GAIN, INTEG, PAIRS, PARTITION_STATUS,
-    PARTITIONS, REGISTER_SETTLE_RING_CYCLES, RESYNC_CYCLES, RING_PASS_CYCLES, RING_PERIOD_NS,
-    RELOAD_LATEST_RING_CYCLES, RING_RESET_CUT_CYCLES, ROWS,
+    PARTITIONS, PRESET, REGISTER_SETTLE_RING_CYCLES, RELOAD_BUSY_RING_CYCLES, RESYNC_CYCLES,
+    RING_PASS_CYCLES, RING_PERIOD_NS, RELOAD_LATEST_RING_CYCLES, RING_RESET_CUT_CYCLES, ROWS,
     SNAPSHOT_SETTLE_RING_CYCLES, STATUS, TOP_NODE, CoreCycle, RingCycle, TedModel, core_time,
     encode_group, node_position, ring_time,
 )
@@ -639,6 +639,303 @@ def run_include():
     return stimulus
 
 
+# Integrator preset
+
+PRESET_GAIN = 0x0402
+PRESET_VALUE = 0x0A5C
+PRESET_LATER = 0xF3A1
+PRESET_CLOSING = 0x1357
+PRESET_HIGHEST = 0x7FFF
+PRESET_LOWEST = 0x8000
+WINDOW_CYCLES = ROWS - 1 + CORRECTION_LATEST
+
+# The plan's loop latency, used only to place the sweep of closes around a
+# block's update; the model does not rest on it. The reload's window starts
+# from 16 cycles before the correction to the correction itself, in steps of at
+# most one cycle, so that one close lands between a block's update and its
+# correction whatever the latency inside the loop filter.
+LOOP_LATENCY = 37
+SWEEP_FIRST = -16.0
+SWEEP_STEP = 0.8
+SWEEP_TRIALS = 21
+
+
+def landed_cycle(line, busy=False):
+    """First core cycle after the window in which a write framed at this ring line lands on the top node."""
+    settle = REGISTER_SETTLE_RING_CYCLES if busy else node_position(TOP_NODE) + RELOAD_LATEST_RING_CYCLES
+    return core_cycle_after(line + FRAME_CYCLES + settle)
+
+
+def clear_line(start):
+    """First ring line at which a write lands after the window of the block started at this cycle."""
+    return ring_line_after(start + WINDOW_CYCLES) + 1
+
+
+def last_start(line):
+    """Last block start whose window closes before a write framed at this ring line can land."""
+    return math.floor(ring_time(line) / CORE_PERIOD_NS) - WINDOW_CYCLES - 1
+
+
+def snapshot_line(cycle):
+    """A ring line at which a snapshot read sees the core as it stands from this cycle on."""
+    return ring_line_after(cycle) + SNAPSHOT_SETTLE_RING_CYCLES
+
+
+def preset_run(seed, writes):
+    return start_run(seed, [(TOP_NODE, GAIN, PRESET_GAIN)] + writes)
+
+
+def blocks(stimulus, start, count, delay=0.0, zero=False):
+    for _ in range(count):
+        start = stimulus.block(start, delay, zero=zero)
+    return start
+
+
+def run_preset_open():
+    stimulus, settled = preset_run(1101, [])
+    stimulus.write(FIRST_FRAME + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, PRESET_VALUE)
+
+    # open-loop blocks through the preset's reload, then INTEG and PRESET read back
+    read = snapshot_line(settled)
+    start = FIRST_BLOCK
+    while start <= last_start(read):
+        start = stimulus.block(start, 0.12)
+    line = stimulus.read(read, TOP_NODE, INTEG)
+    line = stimulus.read(line, TOP_NODE, PRESET)
+
+    # Closes swept across a block's update and correction, the window in which the
+    # reload lands stepping by a core cycle against the block. Each close is followed
+    # by an open that lands while the input pauses, and a block with the loop open.
+    close = max(line, clear_line(start - ROWS))
+    offsets = []
+    for trial in range(SWEEP_TRIALS):
+        target = SWEEP_FIRST + SWEEP_STEP * trial
+        choices = []
+        for line in range(close, close + 5):
+            landing = ring_time(line + FRAME_CYCLES + 1) / CORE_PERIOD_NS - LOOP_LATENCY
+            row11 = round(landing - target)
+            choices.append((abs(landing - row11 - target), line, row11, landing - row11))
+        _, close, row11, offset = min(choices)
+        offsets.append(offset)
+        if row11 - ROWS + 1 < start:
+            raise ValueError(f"sweep block {trial} overlaps the block before it")
+        stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+        start = stimulus.block(row11 - ROWS + 1, 0.12)
+        opened = close + RELOAD_BUSY_RING_CYCLES
+        stimulus.write(opened, TOP_NODE, CTRL, 0x0000)
+        open_start = max(start, landed_cycle(opened))
+        close = max(opened + RELOAD_BUSY_RING_CYCLES, clear_line(open_start))
+        start = stimulus.block(open_start, 0.12)
+    if max(later - earlier for earlier, later in zip(offsets, offsets[1:])) > 1.0:
+        raise ValueError("the sweep of closes steps by more than one core cycle")
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_close():
+    stimulus, settled = preset_run(1102, [])
+    stimulus.write(FIRST_FRAME + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, PRESET_VALUE)
+    start = blocks(stimulus, FIRST_BLOCK, 8, 0.12)
+
+    # closed with the input paused: an unqualified block first, then qualified ones
+    close = max(ring_line_after(settled), clear_line(start - ROWS))
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 1, zero=True)
+    start = blocks(stimulus, start, 4, 0.12)
+
+    # opened, a new preset, and closed again: a qualified block first, then an unqualified one
+    opened = clear_line(start - ROWS)
+    stimulus.write(opened, TOP_NODE, CTRL, 0x0000)
+    start = blocks(stimulus, landed_cycle(opened), 3, 0.12)
+    line = stimulus.write(opened + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, PRESET_LATER)
+    close = max(line + RELOAD_BUSY_RING_CYCLES, clear_line(start - ROWS))
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 1, -0.12)
+    start = blocks(stimulus, start, 1, zero=True)
+    start = blocks(stimulus, start, 3, -0.12)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_handover():
+    stimulus, settled = preset_run(1103, [(TOP_NODE, CTRL, 0x0001)])
+    start = blocks(stimulus, settled, 12, 0.12)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+
+    # INTEG read back once the integrator stands still
+    read = snapshot_line(start - 1 + CORRECTION_LATEST)
+    stimulus.read(read, TOP_NODE, INTEG)
+    partial = TedModel().run(stimulus.core, stimulus.ring)
+    value = partial.frames[-1]
+    if value.mask != 0xFFFF:
+        raise ValueError("the INTEG read back before the handover is not certain")
+    integrator = value.value
+
+    # opened, with blocks while open, then the value read back written as PRESET and closed
+    opened = read + FRAME_CYCLES
+    stimulus.write(opened, TOP_NODE, CTRL, 0x0000)
+    start = blocks(stimulus, landed_cycle(opened), 2, 0.12)
+    line = stimulus.write(opened + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, integrator)
+    close = max(line - FRAME_CYCLES + RELOAD_BUSY_RING_CYCLES, clear_line(start - ROWS))
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 6, 0.05)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_back_to_back():
+    stimulus, settled = preset_run(1104, [(TOP_NODE, CTRL, 0x0001)])
+    start = blocks(stimulus, settled, 8, 0.12)
+
+    # PRESET, enable = 0 and enable = 1 in consecutive frames while the input pauses
+    line = clear_line(start - ROWS)
+    line = stimulus.write(line, TOP_NODE, PRESET, PRESET_LATER)
+    line = stimulus.write(line, TOP_NODE, CTRL, 0x0000)
+    line = stimulus.write(line, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(line - FRAME_CYCLES, busy=True), 6, -0.05)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_pause():
+    stimulus, settled = preset_run(1105, [])
+    stimulus.write(FIRST_FRAME + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, PRESET_VALUE)
+    start = blocks(stimulus, FIRST_BLOCK, 6, 0.12)
+
+    # Closed while the input pauses, with a first new preset in the closing reload:
+    # the gains rewritten keep the node busy, so that the preset and the close that
+    # follow at once come to the core together. A second preset follows the close.
+    line = max(ring_line_after(settled), clear_line(start - ROWS))
+    line = stimulus.write(line, TOP_NODE, GAIN, PRESET_GAIN)
+    line = stimulus.write(line, TOP_NODE, PRESET, PRESET_CLOSING)
+    line = stimulus.write(line, TOP_NODE, CTRL, 0x0001)
+    landed = landed_cycle(line - FRAME_CYCLES, busy=True)
+    stimulus.write(ring_line_after(landed), TOP_NODE, PRESET, PRESET_LATER)
+    line = stimulus.read(snapshot_line(landed), TOP_NODE, INTEG)
+    line = stimulus.read(line, TOP_NODE, PRESET)
+
+    # the first block updates from the preset of the closing reload
+    start = blocks(stimulus, core_cycle_after(line), 4, 0.12)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_closed_write():
+    stimulus, settled = preset_run(1106, [(TOP_NODE, CTRL, 0x0001)])
+    start = blocks(stimulus, settled, 6, 0.12)
+
+    # a preset written with the loop closed, in mid-traffic
+    stimulus.write(ring_line_after(start), TOP_NODE, PRESET, PRESET_VALUE)
+    start = blocks(stimulus, start, 8, 0.12)
+
+    # opened and closed while the input pauses
+    opened = clear_line(start - ROWS)
+    stimulus.write(opened, TOP_NODE, CTRL, 0x0000)
+    close = opened + RELOAD_BUSY_RING_CYCLES
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 4, -0.05)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_core_reset():
+    stimulus, settled = preset_run(1107, [(TOP_NODE, PRESET, PRESET_VALUE), (TOP_NODE, CTRL, 0x0001)])
+    start = settled
+    streamed = FIRST_COEFFICIENT
+    length = 36
+    for access in ("read", "write"):
+        # a core reset in mid-traffic, and PRESET accessed in the first ring frame after it
+        assertion = start + ROWS * 6 + 5
+        release = assertion + length
+        first_accepted = release + 4
+        stimulus.stream(streamed, assertion)
+        while start + RESYNC_CYCLES <= first_accepted:
+            start = stimulus.block(start, 0.12)
+        stimulus.core_reset(assertion, length)
+        line = ring_line_after(release)
+        if access == "write":
+            line = stimulus.write(line, TOP_NODE, PRESET, PRESET_LATER)
+        stimulus.read(line, TOP_NODE, PRESET)
+
+        # Traffic from the first accepted cycle. The tables are written anew only once
+        # the reload after the reset has certainly landed, so that the blocks before
+        # leave the integrator where the reload put it.
+        streamed = core_cycle_after(ring_line_after(release) + FRAME_CYCLES + REGISTER_SETTLE_RING_CYCLES)
+        start = first_accepted
+        while start < streamed + PAIRS + ROWS * 4:
+            start = stimulus.block(start, -0.05)
+
+    # the preset written after the second reset, taken by an open and a close
+    opened = clear_line(start - ROWS)
+    stimulus.write(opened, TOP_NODE, CTRL, 0x0000)
+    close = opened + RELOAD_BUSY_RING_CYCLES
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 4, 0.12)
+    stimulus.stream(streamed, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_ring_reset():
+    stimulus, settled = preset_run(1108, [(TOP_NODE, PRESET, PRESET_VALUE), (TOP_NODE, CTRL, 0x0001)])
+    start = settled
+    for access in ("read", "write"):
+        # a ring reset in mid-traffic, and PRESET accessed in the first accepted frame after it
+        assertion = ring_line_after(start + ROWS * 6 + 5)
+        release = assertion + 3
+        stimulus.ring_reset(assertion, 3)
+        line = release + 3
+        if access == "write":
+            line = stimulus.write(line, TOP_NODE, PRESET, PRESET_LATER)
+        stimulus.read(line, TOP_NODE, PRESET)
+
+        # traffic until the reset values are certain in the core, and the loop open
+        while start < settled_cycle(release + 3) + 2 * ROWS:
+            start = stimulus.block(start, 0.12)
+
+        # the gains and a preset written again, and the loop closed while the input pauses
+        line = clear_line(start - ROWS)
+        line = stimulus.write(line, TOP_NODE, GAIN, PRESET_GAIN)
+        if access == "read":
+            line = stimulus.write(line - FRAME_CYCLES + RELOAD_BUSY_RING_CYCLES, TOP_NODE, PRESET, PRESET_VALUE)
+        close = line - FRAME_CYCLES + RELOAD_BUSY_RING_CYCLES
+        stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+        start = blocks(stimulus, landed_cycle(close), 8, -0.05)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
+def run_preset_rails():
+    stimulus, settled = start_run(1109, [(TOP_NODE, GAIN, 0x0002)])
+    start = FIRST_BLOCK
+    close = FIRST_FRAME + RELOAD_BUSY_RING_CYCLES
+    for preset, delay in ((PRESET_HIGHEST, 0.12), (PRESET_LOWEST, -0.12)):
+        # each rail from its own preset, closed while the input pauses, and INTEG read back
+        line = stimulus.write(close, TOP_NODE, PRESET, preset)
+        close = max(line - FRAME_CYCLES + RELOAD_BUSY_RING_CYCLES, clear_line(start - ROWS), ring_line_after(settled))
+        stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+        start = blocks(stimulus, max(start, landed_cycle(close)), 6, delay)
+        line = stimulus.read(snapshot_line(start - 1 + CORRECTION_LATEST), TOP_NODE, INTEG)
+        stimulus.write(line, TOP_NODE, CTRL, 0x0000)
+        close = line + RELOAD_BUSY_RING_CYCLES
+        start = blocks(stimulus, landed_cycle(line), 2, -delay)
+
+    # off the lower rail again
+    close = max(close, clear_line(start - ROWS))
+    stimulus.write(close, TOP_NODE, CTRL, 0x0001)
+    start = blocks(stimulus, landed_cycle(close), 3, 0.12)
+    stimulus.stream(FIRST_COEFFICIENT, start)
+    stimulus.finish()
+    return stimulus
+
+
 RUNS = {
     "workload": run_workload,
     "core_reset_odd": lambda: run_core_reset(
@@ -656,6 +953,15 @@ RUNS = {
     "fade": run_fade,
     "pause": run_pause,
     "include": run_include,
+    "preset_open": run_preset_open,
+    "preset_close": run_preset_close,
+    "preset_handover": run_preset_handover,
+    "preset_back_to_back": run_preset_back_to_back,
+    "preset_pause": run_preset_pause,
+    "preset_closed_write": run_preset_closed_write,
+    "preset_core_reset": run_preset_core_reset,
+    "preset_ring_reset": run_preset_ring_reset,
+    "preset_rails": run_preset_rails,
 }
 
 
@@ -665,6 +971,16 @@ def core_word(line):
     word = line.test_mode << 874 | line.reset_n << 873 | line.bin_valid << 872 | line.bin_start << 871
     word |= line.coef_valid << 870
     return word | line.coef_group << 864 | line.coef_data << 768 | line.bin_data
+
+
+def expect_word(correction):
+    """Flags, row 11 and value, with the second value in bits 59:44 where flag bit 2 says there is one."""
+    flags = int(correction.optional) | int(not correction.checked) << 1
+    word = correction.row11 << 16 | correction.value & 0xFFFF
+    if correction.alternative is None:
+        return f"{flags << 40 | word:011x}"
+    flags |= 4
+    return f"{(correction.alternative & 0xFFFF) << 44 | flags << 40 | word:015x}"
 
 
 def write_file(path, header, lines):
@@ -685,8 +1001,7 @@ def write_run(name, stimulus, result, lanes, folder):
         f"{line.reset_n << 9 | line.frame << 8 | line.data:03x}" for line in stimulus.ring])
     expect = []
     for correction in result.corrections:
-        flags = int(correction.optional) | int(not correction.checked) << 1
-        expect.append(f"{flags << 40 | correction.row11 << 16 | correction.value & 0xFFFF:011x}")
+        expect.append(expect_word(correction))
     write_file(folder / "expect.hex", header, expect)
     frames = []
     for frame in result.frames:

@@ -24,8 +24,9 @@ FLOOR = 2
 ERROR = 3
 INTEG = 4
 STATUS = 5
+PRESET = 6
 PARTITION_STATUS = 1
-TOP_RESET_VALUES = {CTRL: 0x0000, GAIN: 0x0A04, FLOOR: 0x0004}
+TOP_RESET_VALUES = {CTRL: 0x0000, GAIN: 0x0A04, FLOOR: 0x0004, PRESET: 0x0000}
 PARTITION_RESET_VALUES = {CTRL: 0x0001}
 
 # Port acceptance, counted from a reset's release line
@@ -218,10 +219,13 @@ def passes_floor(det, floor):
 
 # Loop filter
 
-def loop_filter(integrator, error, qualified, enable, kp_shift, ki_shift):
-    """New integrator and correction of one block."""
+def loop_filter(integrator, error, qualified, enable, kp_shift, ki_shift, preset=0):
+    """New integrator and correction of one block.
+
+    With the loop open the integrator follows the preset and the correction is 0.
+    """
     if not enable:
-        return 0, 0
+        return wrap(preset, 16) << 8, 0
     proportional = 0
     if qualified:
         integrator = saturate(integrator + ((error << 8) >> ki_shift), 24)
@@ -256,6 +260,7 @@ class Correction:
     value: int
     optional: bool = False
     checked: bool = True
+    alternative: int = None
 
 
 @dataclass
@@ -369,6 +374,22 @@ def node_position(node):
     return 0 if node == TOP_NODE else node + 1
 
 
+def overlaps(first, second):
+    return first[0] <= second[1] and second[0] <= first[1]
+
+
+@dataclass
+class Episode:
+    """The loop open from a time in [opened] until a reload closes it within [closed].
+
+    presets are the PRESET values that the closing reload can carry; closed is None
+    while nothing closes the loop again.
+    """
+    opened: tuple
+    closed: tuple = None
+    presets: frozenset = frozenset()
+
+
 class TedModel:
     def __init__(self, lanes=2):
         if lanes not in (1, 2):
@@ -382,10 +403,12 @@ class TedModel:
         self.ring_resets = reset_intervals(ring)
         frames = self.ring_pass()
         self.core_reset_reloads()
+        self.episodes = self.open_episodes()
         self.table_events = self.coefficient_events()
         blocks = self.find_blocks()
         self.status_timelines()
         corrections, traces = self.block_pass(blocks)
+        self.integrator_timeline()
         results = [self.frame_result(frame) for frame in frames if frame["kind"] != "lost"]
         return Result(corrections, results, traces)
 
@@ -396,6 +419,7 @@ class TedModel:
         self.history = {}
         self.copies = {}
         self.reload_started = {}
+        self.enable_writes = []
         for node in range(PARTITIONS + 1):
             for register, value in rw_registers(node).items():
                 self.masters[node, register] = value
@@ -492,6 +516,8 @@ class TedModel:
         if not busy:
             latest = ring_time(line + 3 + node_position(node) + RELOAD_LATEST_RING_CYCLES)
         self.reload_started[node] = line
+        if (node, register) == (TOP_NODE, CTRL):
+            self.enable_writes.append((line, written, value & 1))
 
         # a core in reset takes the write only by the reload after its release
         for assertion, release in self.core_resets:
@@ -501,6 +527,8 @@ class TedModel:
                 earliest = core_time(release)
                 latest = max(latest, earliest + ring_time(FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES))
         self.copies[node, register].change(earliest, latest, [value])
+        if (node, register) == (TOP_NODE, CTRL):
+            self.enable_writes[-1] += (earliest, latest)
 
     def master_value(self, key, time):
         current = None
@@ -508,6 +536,11 @@ class TedModel:
             if changed <= time:
                 current = value
         return current
+
+    def master_values(self, key, start, end):
+        values = {self.master_value(key, start)}
+        values |= {value for changed, value in self.history[key] if start < changed <= end}
+        return values
 
     def core_reset_reloads(self):
         for assertion, release in self.core_resets:
@@ -521,6 +554,82 @@ class TedModel:
 
     def copy_values(self, node, register, start, end):
         return self.copies[node, register].possible(start, end)
+
+    # Loop enable
+
+    def open_episodes(self):
+        """Every time the loop opens at the core, and the reload that closes it again.
+
+        A core reset opens the loop, and so does the reload after a ring reset. Every
+        write of enable = 0 opens it too, within the window of its own reload, even
+        when a write of enable = 1 follows before that reload: the sticky open flag
+        travels in the reload that carries it. The first write of enable = 1 after the
+        open closes the loop, or the reload after a core reset if it brings enable = 1,
+        and the integrator starts from the PRESET that the closing reload carries.
+        """
+        key = (TOP_NODE, PRESET)
+        settle = ring_time(FRAME_ACCEPT_OFFSET + REGISTER_SETTLE_RING_CYCLES)
+        opens = []
+        for assertion, release in self.core_resets:
+            opens.append(((core_time(assertion), core_time(assertion + RESET_SETTLE_CYCLES)), core_time(release),
+                          core_time(assertion)))
+        for assertion, release in self.ring_resets:
+            opens.append(((ring_time(assertion), ring_time(release) + settle), ring_time(release), None))
+        for line, written, enable, earliest, latest in self.enable_writes:
+            if not enable:
+                opens.append(((earliest, latest), written, None))
+
+        # the ring side can load the reload that follows a core reset while the core is still in it
+        episodes = []
+        for opened, cause, core_reset in opens:
+            episode = Episode(opened)
+            master_enable = self.master_value((TOP_NODE, CTRL), cause) & 1
+            if core_reset is not None and master_enable:
+                episode.closed = (cause, cause + settle)
+                episode.presets = frozenset(self.master_values(key, core_reset, cause + settle))
+            else:
+                for line, written, enable, earliest, latest in self.enable_writes:
+                    if enable and written > cause:
+                        episode.closed = (earliest, latest)
+                        episode.presets = frozenset(self.master_values(key, written, latest))
+                        break
+            episodes.append(episode)
+        return episodes
+
+    def certain_open(self, start, end):
+        """True when the loop is certainly open at some time in [start, end]."""
+        for episode in self.episodes:
+            if start <= episode.opened[0] and episode.opened[1] <= end:
+                return True
+            open_until = math.inf if episode.closed is None else episode.closed[0]
+            if episode.opened[1] <= open_until and overlaps((episode.opened[1], open_until), (start, end)):
+                return True
+        return False
+
+    def closing_presets(self, start, end):
+        """PRESET values that a reload closing the loop within [start, end] can bring."""
+        presets = set()
+        for episode in self.episodes:
+            if episode.closed is not None and overlaps(episode.closed, (start, end)):
+                presets |= episode.presets
+        return presets
+
+    def open_possible(self, start, end):
+        if 0 in {value & 1 for value in self.copy_values(TOP_NODE, CTRL, start, end)}:
+            return True
+        return any(overlaps((episode.opened[0], math.inf if episode.closed is None else episode.closed[1]),
+                            (start, end)) for episode in self.episodes)
+
+    def integrator_timeline(self):
+        """INTEG follows the PRESET of the core copy while the loop is open."""
+        timeline = self.top_status[INTEG]
+        for episode in self.episodes:
+            timeline.change(*episode.opened, self.copy_values(TOP_NODE, PRESET, *episode.opened))
+            if episode.closed is not None:
+                timeline.change(*episode.closed, episode.presets)
+        for earliest, latest, values in self.copies[TOP_NODE, PRESET].events[1:]:
+            if self.open_possible(earliest, latest):
+                timeline.change(earliest, latest, values)
 
     # Coefficients
 
@@ -691,12 +800,13 @@ class TedModel:
                 # a block in flight at a reset either leaves before the reset or not at all
                 window_end = min(window_end, core_time(cut - 1))
 
-            # new epoch after a core reset
+            # new epoch after a core reset, which opens the loop
             if epoch != assertion:
                 epoch = assertion
-                integrators = {0}
+                integrators = set()
+                was_open = True
                 count = 0
-                previous_end = core_time(assertion)
+                previous_start = previous_end = core_time(assertion)
 
             last_cycle = start + COEFFICIENT_APPLY_OFFSET
             while event_index < len(self.table_events) and self.table_events[event_index][0] <= last_cycle:
@@ -714,8 +824,17 @@ class TedModel:
             for partition in range(PARTITIONS):
                 values = self.copy_values(partition, CTRL, window_start, window_end)
                 includes.append(sorted({value & 1 for value in values}))
-            if 0 in {value & 1 for value in self.copy_values(TOP_NODE, CTRL, previous_end, window_end)}:
-                integrators = integrators | {0}
+            presets = self.copy_values(TOP_NODE, PRESET, window_start, window_end)
+
+            # integrators that a block processed with the loop closed can start from: the
+            # previous block's, unless the loop certainly opened since, and the PRESET of
+            # every reload that can have closed the loop since the previous block
+            restarts = {wrap(value, 16) << 8 for value in self.closing_presets(previous_start, window_end)}
+            starts = set(restarts)
+            if not self.certain_open(previous_end, window_start):
+                starts |= integrators
+            if not starts:
+                starts = {None}
 
             # phase error for each set of included partitions
             correlations = {}
@@ -738,25 +857,35 @@ class TedModel:
             trace = BlockTrace(start, row11, optional, full, [list(table) for table in tables])
             new_integrators = set()
             statuses = set()
-            for include, floor, enable, (kp_shift, ki_shift), integrator in itertools.product(
-                    outcomes, floors, enables, gains, integrators):
+            held = set()
+            for include, floor, enable, (kp_shift, ki_shift) in itertools.product(outcomes, floors, enables, gains):
                 det, error = outcomes[include]
                 qualified = all(full) and det is not None and passes_floor(det, floor)
-                if integrator is None and enable:
-                    new_integrator, correction = None, None
-                else:
-                    new_integrator, correction = loop_filter(
-                        integrator, error, qualified, enable, kp_shift, ki_shift)
                 trace.errors.add(error)
                 trace.qualified.add(qualified)
-                trace.corrections.add(correction)
-                new_integrators.add(new_integrator)
                 statuses.add(int(qualified) | int(all(full)) << 1 | ((count + 1) & 0xFF) << 8)
+                if not enable:
+                    for preset in presets:
+                        new_integrator, correction = loop_filter(
+                            None, error, qualified, enable, kp_shift, ki_shift, preset)
+                        held.add(new_integrator)
+                        trace.corrections.add(correction)
+                    continue
+                for integrator in starts:
+                    if integrator is None:
+                        new_integrator, correction = None, None
+                    else:
+                        new_integrator, correction = loop_filter(
+                            integrator, error, qualified, enable, kp_shift, ki_shift)
+                    trace.corrections.add(correction)
+                    new_integrators.add(new_integrator)
             if len(new_integrators) > INTEGRATOR_LIMIT:
                 new_integrators = {None}
             integrators = new_integrators
-            trace.integrators = set(integrators)
+            was_open = 0 in enables
+            trace.integrators = integrators | held
             count += 1
+            previous_start = window_start
             previous_end = window_end
 
             # status sources
@@ -769,14 +898,18 @@ class TedModel:
             self.top_status[ERROR].change(
                 earliest, latest, [None if error is None else error & 0xFFFF for error in trace.errors])
             self.top_status[INTEG].change(
-                earliest, latest, [None if value is None else (value >> 8) & 0xFFFF for value in integrators])
+                earliest, latest, [None if value is None else (value >> 8) & 0xFFFF for value in trace.integrators])
             self.top_status[STATUS].change(earliest, latest, statuses)
             for partition in range(PARTITIONS):
                 self.partition_count[partition].change(min(closed, latest), latest, [count & 0xFF])
 
+            # a block that the loop can have processed open or closed has two outcomes
             values = trace.corrections
-            known = [value for value in values if value is not None]
+            known = sorted(value for value in values if value is not None)
             checked = len(values) == 1 and known
-            corrections.append(Correction(row11, known[0] if checked else 0, optional, bool(checked)))
+            if len(values) == 2 and len(known) == 2:
+                corrections.append(Correction(row11, known[0], optional, True, known[1]))
+            else:
+                corrections.append(Correction(row11, known[0] if checked else 0, optional, bool(checked)))
             traces.append(trace)
         return corrections, traces

@@ -5,11 +5,12 @@ from pathlib import Path
 
 import pytest
 
-from gen_cases import RUNS
+import ted_model
+from gen_cases import RUNS, expect_word
 from ted_model import (
-    CORDIC_ANGLES, CTRL, FLOOR, PAIRS, PARTITIONS, SLOTS, TOP_NODE, CoreCycle, RingCycle,
-    TedModel, cordic_phase, decode_group, demultiplex, determinant, encode_group, group_place,
-    loop_filter, normalization_shift, partition_correlation, passes_floor, phase_error,
+    CORDIC_ANGLES, CTRL, FLOOR, GAIN, INTEG, PAIRS, PARTITIONS, PRESET, SLOTS, TOP_NODE, CoreCycle,
+    RingCycle, TedModel, cordic_phase, decode_group, demultiplex, determinant, encode_group,
+    group_place, loop_filter, normalization_shift, partition_correlation, passes_floor, phase_error,
     saturate, wrap,
 )
 
@@ -133,6 +134,16 @@ def test_loop_filter_hand_worked():
 def test_loop_filter_rails():
     assert loop_filter((1 << 23) - 10, 32767, True, 1, 0, 0) == ((1 << 23) - 1, 32767)
     assert loop_filter(-(1 << 23) + 5, -32768, True, 1, 0, 0) == (-(1 << 23), -32768)
+
+
+def test_loop_filter_open_follows_the_preset_and_sends_zero():
+    assert loop_filter(51200, 5000, True, 0, 4, 10, 0x0400) == (0x040000, 0)
+    assert loop_filter(None, None, False, 0, 4, 10, 0x7FFF) == (0x7FFF00, 0)
+    assert loop_filter(None, None, False, 0, 4, 10, 0x8000) == (-(1 << 23), 0)
+
+    # the first closed block from each rail
+    assert loop_filter(0x7FFF00, 1000, True, 1, 2, 0) == ((1 << 23) - 1, 32767)
+    assert loop_filter(-(1 << 23), -1000, True, 1, 2, 0) == (-(1 << 23), -32768)
 
 
 # Normalization and determinant
@@ -315,6 +326,17 @@ def test_header_inside_a_frame_drops_the_write():
     assert (results[1].value, results[1].mask) == (0x0004, 0xFFFF)
 
 
+def test_preset_reads_its_master_copy_and_a_ring_reset_clears_it():
+    results = ring_results([
+        (6, TOP_NODE << 4 | PRESET, 0xA55A),
+        (9, 0x80 | TOP_NODE << 4 | PRESET, 0x8001),
+        (12, TOP_NODE << 4 | PRESET, 0xA55A),
+        (36, TOP_NODE << 4 | PRESET, 0xA55A),
+    ], resets=[(30, 3)])
+    assert [(result.value, result.mask) for result in results] == [
+        (0, 0xFFFF), (0x8001, 0xFFFF), (0x8001, 0xFFFF), (0, 0xFFFF)]
+
+
 def test_ring_reset_restores_registers_and_first_accepted_cycle():
     frames = [(6, 0x80 | TOP_NODE << 4 | CTRL, 0x0001), (26, TOP_NODE << 4 | CTRL, 0xA55A)]
     results = ring_results(frames, resets=[(20, 3)])
@@ -399,20 +421,51 @@ def parse_core(word):
         coef_data=word >> 768 & ((1 << 96) - 1), bin_data=word & ((1 << 768) - 1))
 
 
-@pytest.mark.parametrize("run", sorted(RUNS))
-def test_committed_vectors_match_the_model(run):
+def committed_mismatches(run):
+    """Files of a committed run whose lines differ from what the model gives now."""
     folder = CASES / run
     core = [parse_core(word) for word in hex_lines(folder / "core.hex")]
     ring = [RingCycle(word >> 9 & 1, word >> 8 & 1, word & 0xFF) for word in hex_lines(folder / "ring.hex")]
     lanes = int((folder / "core.hex").read_text().split("LANES ")[1].split(")")[0])
     result = TedModel(lanes).run(core, ring)
-    expected = [(correction.optional | (not correction.checked) << 1) << 40 | correction.row11 << 16
-                | correction.value & 0xFFFF for correction in result.corrections]
+    expected = [int(expect_word(correction), 16) for correction in result.corrections]
     frames = [(2 if frame.mask == 0 else 0) << 40 | frame.header << 32 | frame.mask << 16 | frame.value
               for frame in result.frames]
-    assert hex_lines(folder / "expect.hex") == expected
-    assert hex_lines(folder / "ring_expect.hex") == frames
-    assert hex_lines(folder / "counts.hex") == [len(core), len(ring), len(expected), len(frames)]
+    wrong = []
+    if hex_lines(folder / "expect.hex") != expected:
+        wrong.append("expect.hex")
+    if hex_lines(folder / "ring_expect.hex") != frames:
+        wrong.append("ring_expect.hex")
+    if hex_lines(folder / "counts.hex") != [len(core), len(ring), len(expected), len(frames)]:
+        wrong.append("counts.hex")
+    return wrong
+
+
+@pytest.mark.parametrize("run", sorted(RUNS))
+def test_committed_vectors_match_the_model(run):
+    assert committed_mismatches(run) == []
+
+
+def test_committed_check_fails_on_a_model_without_the_forced_zero(monkeypatch):
+    # the open loop's correction taken from the preset, as if the enable did not travel
+    def without_forced_zero(integrator, error, qualified, enable, kp_shift, ki_shift, preset=0):
+        if not enable:
+            held = wrap(preset, 16) << 8
+            return held, saturate(held >> 8, 16)
+        return loop_filter(integrator, error, qualified, enable, kp_shift, ki_shift)
+    monkeypatch.setattr(ted_model, "loop_filter", without_forced_zero)
+    assert committed_mismatches("preset_open") == ["expect.hex"]
+
+
+def test_committed_check_fails_on_a_model_without_the_sticky_open(monkeypatch):
+    # a write of enable = 0 that a write of enable = 1 follows within one reload is lost
+    episodes = TedModel.open_episodes
+
+    def without_sticky_open(self):
+        return [episode for episode in episodes(self)
+                if episode.closed is None or episode.opened[1] <= episode.closed[0]]
+    monkeypatch.setattr(TedModel, "open_episodes", without_sticky_open)
+    assert committed_mismatches("preset_back_to_back") == ["expect.hex"]
 
 
 def test_write_during_a_core_reset_arrives_by_the_reload():
@@ -430,3 +483,78 @@ def test_write_during_a_core_reset_arrives_by_the_reload():
     assert 0 in blocks[0].corrections
     assert len(blocks[-1].corrections) == 1
     assert blocks[-1].corrections != {0}
+
+
+# Integrator preset
+
+def preset_run(cycles, ring_lines, writes, starts, x=(20, 10), y=(-5, 15)):
+    """Tables written, the given top writes as (line, register, value), and a block at each start."""
+    core, ring = quiet_run(cycles, ring_lines)
+    fill_tables(core)
+    for line, register, value in writes:
+        frame(ring, line, 0x80 | TOP_NODE << 4 | register, value)
+    for start in starts:
+        put_block(core, start, x, y)
+    return core, ring
+
+
+def closed_outcome(block, integrator, kp_shift=2, ki_shift=4):
+    (error,) = block.errors
+    (qualified,) = block.qualified
+    return loop_filter(integrator, error, qualified, 1, kp_shift, ki_shift)
+
+
+def test_open_loop_sends_zero_and_integ_reads_the_preset():
+    core, ring = preset_run(1400, 120, [(6, GAIN, 0x0402), (18, PRESET, 0x0400)], range(60, 660, 12))
+    frame(ring, 100, TOP_NODE << 4 | INTEG, 0xA55A)
+    result = TedModel().run(core, ring)
+    assert all(block.qualified == {True} for block in result.blocks[-20:])
+    assert {(correction.value, correction.checked) for correction in result.corrections} == {(0, True)}
+    assert (result.frames[-1].value, result.frames[-1].mask) == (0x0400, 0xFFFF)
+
+
+def test_close_starts_from_the_preset_of_its_reload():
+    # the close lands while the input pauses, and the later PRESET write changes nothing
+    writes = [(6, GAIN, 0x0402), (18, PRESET, 0x0400), (80, CTRL, 0x0001), (92, PRESET, 0x7000)]
+    core, ring = preset_run(2000, 180, writes, [600] + list(range(1700, 1760, 12)))
+    frame(ring, 140, TOP_NODE << 4 | INTEG, 0xA55A)
+    result = TedModel().run(core, ring)
+    first = result.blocks[1]
+    integrator, correction = closed_outcome(first, 0x0400 << 8)
+    assert (result.corrections[0].value, result.corrections[0].checked) == (0, True)
+    assert (result.corrections[1].value, result.corrections[1].checked) == (correction, True)
+    assert first.integrators == {integrator}
+    assert (result.frames[-1].value, result.frames[-1].mask) == (0x0400, 0xFFFF)
+
+
+def test_back_to_back_frames_open_and_close_the_loop():
+    # PRESET, enable = 0 and enable = 1 in consecutive frames, with the loop closed before
+    writes = [(6, GAIN, 0x0402), (9, CTRL, 0x0001), (70, PRESET, 0x0300), (73, CTRL, 0x0000), (76, CTRL, 0x0001)]
+    core, ring = preset_run(1600, 140, writes, list(range(650, 710, 12)) + [1420])
+    result = TedModel().run(core, ring)
+    assert all(correction.checked and correction.alternative is None for correction in result.corrections)
+    last = result.blocks[-1]
+    assert result.corrections[-1].value == closed_outcome(last, 0x0300 << 8)[1]
+    assert result.corrections[-1].value != closed_outcome(last, max(result.blocks[-2].integrators))[1]
+
+
+def test_close_inside_a_block_window_gives_two_outcomes():
+    writes = [(6, GAIN, 0x0402), (18, PRESET, 0x0400), (80, CTRL, 0x0001)]
+    core, ring = preset_run(1200, 110, writes, [900])
+    correction = TedModel().run(core, ring).corrections[0]
+    block = TedModel().run(core, ring).blocks[0]
+    assert correction.checked
+    assert {correction.value, correction.alternative} == {0, closed_outcome(block, 0x0400 << 8)[1]}
+
+
+def test_core_reset_restarts_from_the_master_preset():
+    writes = [(6, GAIN, 0x0402), (9, PRESET, 0x0C00), (12, CTRL, 0x0001)]
+    core, ring = preset_run(2400, 210, writes, [1500])
+    for line in core[700:740]:
+        line.reset_n = 0
+    fill_tables(core, 760)
+    result = TedModel().run(core, ring)
+    block = result.blocks[0]
+    assert block.tables[0][0] is not None
+    assert result.corrections[0].checked
+    assert result.corrections[0].value == closed_outcome(block, 0x0C00 << 8)[1]

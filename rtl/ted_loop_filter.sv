@@ -1,8 +1,10 @@
-// Proportional-integral loop filter. A qualified block adds its scaled phase
-// error to the saturating integrator and gives a proportional term, an
-// unqualified one holds the integrator and gives none. The correction is the
-// proportional term plus the new integrator's high part, saturated to 16 bits,
-// and leaves from the output register one cycle later.
+// Proportional-integral loop filter. While the registered loop enable is 0 the
+// integrator is held at the preset and every block's correction is 0. With the
+// loop closed, a qualified block adds its scaled phase error to the saturating
+// integrator and gives a proportional term, an unqualified one holds the
+// integrator and gives none. The correction is the proportional term plus the
+// new integrator's high part, saturated to 16 bits, and leaves from the output
+// register one cycle later.
 
 module ted_loop_filter
   import ted_pkg::*;
@@ -14,6 +16,8 @@ module ted_loop_filter
   input  logic                         qualified,
   input  logic signed [ANGLE_BITS-1:0] phase_error,
   input  logic                         enable,
+  input  logic                         open_strobe,
+  input  logic [15:0]                  preset,
   input  logic [3:0]                   kp_shift,
   input  logic [3:0]                   ki_shift,
   output logic                         tcorr_valid,
@@ -26,17 +30,30 @@ module ted_loop_filter
   localparam logic signed [ANGLE_BITS-1:0] CORRECTION_MAX = {1'b0, {(ANGLE_BITS-1){1'b1}}};
   localparam logic signed [ANGLE_BITS-1:0] CORRECTION_MIN = {1'b1, {(ANGLE_BITS-1){1'b0}}};
 
+  logic                              loop_enable;
   logic signed [INTEGRATOR_BITS-1:0] increment;
   logic signed [INTEGRATOR_BITS:0]   integrator_sum;
   logic signed [INTEGRATOR_BITS-1:0] integrator_next;
   logic signed [INTEGRATOR_BITS-1:0] integrator;
   logic signed [ANGLE_BITS-1:0]      proportional;
   logic                              update_valid;
+  logic                              update_enable;
   logic signed [ANGLE_BITS:0]        correction_sum;
   logic [ANGLE_BITS-1:0]             last_error;
   logic                              last_qualified;
   logic                              last_full;
   logic [7:0]                        correction_count;
+
+  // Loop enable
+  // A reload that carries an open holds the loop open for one cycle, so that the
+  // integrator restarts from that reload's preset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_enable <= 1'b0;
+    end else begin
+      loop_enable <= enable && !open_strobe;
+    end
+  end
 
   // Integrator
   assign increment = $signed({phase_error, 8'b0}) >>> ki_shift;
@@ -53,15 +70,17 @@ module ted_loop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n) begin
       integrator <= '0;
+    end else if (!loop_enable) begin
+      integrator <= {preset, 8'b0};
     end else if (valid_in && qualified) begin
       integrator <= integrator_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_in && enable && qualified) begin
+    if (valid_in && loop_enable && qualified) begin
       proportional <= phase_error >>> kp_shift;
     end else if (valid_in) begin
       proportional <= '0;
@@ -76,6 +95,13 @@ module ted_loop_filter
     end
   end
 
+  // The loop enable travels with the block to its correction
+  always_ff @(posedge clk) begin
+    if (valid_in) begin
+      update_enable <= loop_enable;
+    end
+  end
+
   // Correction register
   assign correction_sum = (ANGLE_BITS+1)'(proportional) + (ANGLE_BITS+1)'($signed(integrator[INTEGRATOR_BITS-1 -: ANGLE_BITS]));
 
@@ -86,7 +112,9 @@ module ted_loop_filter
     end else begin
       tcorr_valid <= update_valid;
       if (update_valid) begin
-        if (correction_sum[ANGLE_BITS] == correction_sum[ANGLE_BITS-1]) begin
+        if (!update_enable) begin
+          tcorr_data <= '0;
+        end else if (correction_sum[ANGLE_BITS] == correction_sum[ANGLE_BITS-1]) begin
           tcorr_data <= correction_sum[ANGLE_BITS-1:0];
         end else if (correction_sum[ANGLE_BITS]) begin
           tcorr_data <= CORRECTION_MIN;

@@ -31,6 +31,9 @@ module ted_top
   // FLOOR, GAIN and CTRL
   localparam logic [47:0] CONFIG_RESET = {16'h0004, 16'h0A04, 16'h0000};
 
+  // PRESET, above the status registers
+  localparam logic [15:0] PRESET_RESET = 16'h0000;
+
   logic                         core_reset_n;
   logic                         ring_reset_n;
   logic [5:0]                   partition_core_reset_n;
@@ -50,8 +53,9 @@ module ted_top
   logic [6:0]                   ring_frame;
   logic [8:0]                   scan_chain [7];
 
-  logic [47:0]                  config_core;
+  logic [63:0]                  config_core;
   logic [47:0]                  status_core;
+  logic                         open_strobe;
 
   logic                         sum_valid;
   logic                         sum_full;
@@ -98,9 +102,13 @@ module ted_top
 
   // Top ring node, first on the ring
   ted_ring_node #(
-    .CONFIG_REGS  (3),
-    .STATUS_REGS  (3),
-    .CONFIG_RESET (CONFIG_RESET)
+    .CONFIG_REGS        (3),
+    .STATUS_REGS        (3),
+    .CONFIG_RESET       (CONFIG_RESET),
+    .EXTRA_CONFIG_REGS  (1),
+    .EXTRA_CONFIG_RESET (PRESET_RESET),
+    .STICKY_OPEN        (1'b1),
+    .FRESH_RELOAD       (1'b1)
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
@@ -113,7 +121,8 @@ module ted_top
     .ring_out_data  (ring_data[0]),
     .ring_out_frame (ring_frame[0]),
     .config_core    (config_core),
-    .status_core    (status_core)
+    .status_core    (status_core),
+    .open_strobe    (open_strobe)
   );
 
   // Partitions
@@ -339,6 +348,8 @@ module ted_top
     .qualified   (qualified),
     .phase_error (phase_error),
     .enable      (config_core[0]),
+    .open_strobe (open_strobe),
+    .preset      (config_core[63:48]),
     .kp_shift    (config_core[19:16]),
     .ki_shift    (config_core[27:24]),
     .tcorr_valid (tcorr_valid),

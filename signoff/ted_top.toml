@@ -42,6 +42,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after placement, and rewire the partitions' scan inputs, which a partition reads only while scan_en is 1"
 
+# Loop latency and correction interval measured by the bench
+[[goal]]
+figure = "bench_loop_latency_cycles"
+min = 37
+max = 37
+
+[[goal]]
+figure = "bench_correction_interval_cycles"
+min = 12
+max = 12
+
 # Resets and crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "reset"
@@ -63,8 +74,8 @@ reason = "the two four-phase handshakes of the reload and the snapshot, each thr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.reload_holding", "u_ring_node.snapshot_holding"]
-reason = "holding registers that stay still while their handshake's synchronized request or acknowledge enables the copy"
+from = ["u_ring_node.reload_holding", "u_ring_node.g_open.open_holding", "u_ring_node.snapshot_holding"]
+reason = "holding registers that stay still while their handshake's synchronized request or acknowledge enables the copy; the open bit is read with the copy it travels with"
 
 # Hand-off views, written by make handoff from the routed top and committed in views/
 [[rebuilt]]
