@@ -17,7 +17,6 @@ from pathlib import Path
 
 # Register names' first part, and the unit it gives
 PREFIXES = {
-    "u_combiner": "combiner",
     "u_normalize": "normalizer",
     "u_determinant": "determinant",
     "u_phase": "phase",
@@ -25,6 +24,13 @@ PREFIXES = {
     "u_coef_fanout": "coef_fanout",
     "u_reset_control": "reset_control",
 }
+# The combiner stands over the partitions: each pair of partitions' input
+# registers and pair sum over that pair, the sum of the three pairs in the middle
+COMBINER = "u_combiner"
+COMBINER_PARTS = ["combiner_west", "combiner_middle", "combiner_east"]
+COMBINER_BITS = 208
+COMBINER_INPUT = re.compile(r"^u_combiner\.(corr_data_q|corr_full_q|corr_valid_q)\[(\d+)\]")
+COMBINER_PAIR = re.compile(r"^u_combiner\.(pair_sum|pair_valid|pair_full)\[(\d+)\]")
 # The reset control's synchronizers, apart from its copies for each partition
 RESET_SYNC = "reset_sync"
 RESET_SYNCHRONIZER = re.compile(r"^u_reset_control\.u_\w+_reset_sync\.")
@@ -36,7 +42,8 @@ RING_CORE = "ring_core"
 RING_WEST = "ring_west"
 SYNCHRONIZER = re.compile(r"_sync\.(first_stage|q)\b")
 # The order in which a logic cell that drives several units is given to one
-UNITS = ["loop_filter", RING_CORE, "phase", "determinant", "normalizer", "combiner",
+UNITS = ["loop_filter", RING_CORE, "phase", "determinant", "normalizer", "combiner_middle",
+         "combiner_west", "combiner_east",
          RING_WEST, "coef_fanout", RESET_SYNC, "reset_control", TOP_REGISTERS]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -169,6 +176,16 @@ def register_unit(netlist, name):
     first = name.split(".")[0]
     if RESET_SYNCHRONIZER.match(name):
         return RESET_SYNC
+    if first == COMBINER:
+        found = COMBINER_INPUT.match(name)
+        if found:
+            index = int(found.group(2))
+            partition = index // COMBINER_BITS if found.group(1) == "corr_data_q" else index
+            return COMBINER_PARTS[partition // 2]
+        found = COMBINER_PAIR.match(name)
+        if found:
+            return COMBINER_PARTS[int(found.group(2))]
+        return "combiner_middle"
     if first in PREFIXES:
         return PREFIXES[first]
     if first == RING_NODE:
