@@ -128,7 +128,7 @@ $(eval $(call key_rule,$(PARTITION)/abstract.key,$(PARTITION)/place.odb $(SDCS_t
 $(eval $(call key_rule,$(PARTITION)/routed_views.key,$(PARTITION)/route.odb $(PARTITION)/route.spef $(SDCS_ted_partition) flow/abstract.tcl $(FLOW_COMMON) flow/ted_partition/setup.tcl,$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/cts.key,$(TOP)/place.odb $(SDCS_ted_top) $(BOUND_INPUTS) $(PARTITION_CLOCKS) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/clock.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/cts.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/route.key,$(TOP)/cts.odb $(SDCS_ted_top) $(BOUND_INPUTS) $(PARTITION_CLOCKS) $(PARTITION)/routed/ted_partition_ss.lib $(PARTITION)/routed/ted_partition_ff.lib flow/route.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl flow/ted_top/eco.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/route.tcl),$(LAYOUT_SETTINGS)))
-$(eval $(call key_rule,$(TOP)/floorplan.key,$(TOP)/synth.v $(SDCS_ted_top) $(BLOCK_LEFS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_top/setup.tcl flow/ted_top/floorplan.tcl),$(LAYOUT_SETTINGS)))
+$(eval $(call key_rule,$(TOP)/floorplan.key,$(TOP)/synth.v $(TOP)/units.txt flow/ted_top/regions.txt flow/ted_top/pins_release_1.1.txt $(SDCS_ted_top) $(BLOCK_LEFS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/ted_top/setup.tcl flow/ted_top/floorplan.tcl),$(LAYOUT_SETTINGS)))
 $(eval $(call key_rule,$(TOP)/place.key,$(TOP)/floorplan.odb $(SDCS_ted_top) $(BLOCK_LIBS_ted_top) $(BLOCK_FAST_LIBS_ted_top) flow/place.tcl $(FLOW_COMMON) flow/ted_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/ted_top/place.tcl),$(LAYOUT_SETTINGS)))
 
 $(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.key
@@ -165,6 +165,11 @@ $(PARTITION)/routed/ted_partition_tt.lib: $(PARTITION)/routed_views.key
 $(PARTITION)/routed/ted_partition_ff.lib $(PARTITION)/routed/ted_partition_ff_clock.tcl &: $(PARTITION)/routed_views.key
 	@mkdir -p $(@D)
 	$(call run_layout,ted_partition,abstract,$(ROUTED_VIEWS) $(FF_LIBS),_routed_ff)
+
+# The top's units, found from its netlist, for the floorplan's regions
+$(TOP)/units.txt: $(TOP)/synth.v scripts/top_units.py $(BLOCK_LEFS_ted_top)
+	@mkdir -p $(@D)/reports
+	python3 scripts/top_units.py $< --lef $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_ted_top) --out $@ > $(@D)/reports/units.txt
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 	$(call run_layout,ted_top,floorplan)

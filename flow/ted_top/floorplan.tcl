@@ -32,43 +32,25 @@ foreach partition $partitions {
 }
 
 # Pins
-# core_clk at the exact centre of the south edge, the narrow core buses
-# beside it, and each partition's bins under that partition, in bit order.
-set centre [expr {$die_width / 2}]
-set centre_half 12.0
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_matching {bin_valid bin_start coef_* tcorr_*}] \
-  -region bottom:[expr {$centre - $centre_half}]-[expr {$centre + $centre_half}]
-set_io_pin_constraint -pin_names [ports_matching {coef_data*}] -group -order
-set_io_pin_constraint -pin_names [ports_matching {tcorr_data*}] -group -order
-
-# The bins that reach a partition's pins, found through the nets
-foreach partition $partitions x $partition_x {
-  set bins {}
-  foreach name [ports_matching {bin_data*}] {
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-      if {[$iterm getInst] eq $partition} {
-        lappend bins $name
-      }
-    }
+# Chip integration holds the top's LEF, so every pin keeps release 1.1's
+# layer and centre: core_clk at the south edge's centre, the narrow core
+# buses beside it, each partition's bins under that partition, and the ring,
+# scan, test and reset pins on the west edge.
+set pin_table [open flow/ted_top/pins_release_1.1.txt]
+while {[gets $pin_table line] >= 0} {
+  if {[regexp {^\s*(#|name\s|$)} $line]} {
+    continue
   }
-  set from [expr {$x + 1.0}]
-  set to [expr {$x + $partition_width - 1.0}]
-  if {$to > $centre - $centre_half && $from < $centre + $centre_half} {
-    if {$x + $partition_width / 2 < $centre} {
-      set to [expr {$centre - $centre_half - 1.0}]
-    } else {
-      set from [expr {$centre + $centre_half + 1.0}]
-    }
-  }
-  set_io_pin_constraint -pin_names $bins -region bottom:$from-$to
-  set_io_pin_constraint -pin_names $bins -group -order
+  lassign $line name direction edge layer x y
+  set pin_size [expr {$edge in {south north} ? {0.024 0.084} : {0.084 0.024}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $pin_size
 }
-
-set_io_pin_constraint -pin_names [ports_matching {ring_* scan_* test_mode *_rst_n}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {scan_in*}] -group -order
-set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -group -order
-place_pins -hor_layers M4 -ver_layers M5
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "pin [$bterm getName] is not in release 1.1's pin table"
+  }
+}
 
 # Taps
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
