@@ -3,10 +3,19 @@
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
+
+import handoff_tables
+import layout_cells
+import top_units
+from top_units import Netlist, assign, read_directions, read_netlist
+
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 
 # The outline holds the synthesized cells and the SRAMs at this share of the core
 UTILIZATION_TARGET = 0.64
@@ -24,6 +33,15 @@ CLOCK_CELLS = [(r"(BUF|INV|CKINV|HB)", "A", "Y"), (r"ICG", "CLK", "GCLK")]
 # Cells of a scan chain, with their shift input and output, and the buffers between them
 SCAN_CELLS = [(r"SDFH", "SI", "QN", "flop"), (r"DLL", "D", "Q", "latch")]
 CHAIN_BUFFERS = r"(BUF|HB|INV)"
+
+# Release 1.2's pins and regions of the top, in its flow folder
+PIN_TABLE = "pins_release_1.1.txt"
+REGION_FILE = "regions.txt"
+PLACE_TOLERANCE_UM = 0.001
+# Units that the plan puts in the north strip, and the one above the centre channel
+NORTH_UNITS = [*top_units.COMBINER_PARTS, "normalizer", "determinant", "phase", "loop_filter", top_units.RING_WEST, top_units.RING_CORE]
+CENTRE_UNIT = "loop_filter"
+HOLD_BUFFER = re.compile(r"HB\d")
 
 LEVELS = {
     "ted_partition": {
@@ -310,7 +328,7 @@ def check_level(level, design, settings, macros, report, synthesized):
     unknown = sorted({one[0] for one in design["components"].values() if one[0] not in macros})
     report.check("views", not unknown, f"masters without a LEF: {some(unknown)}" if unknown else "every master has a LEF")
     if unknown:
-        return
+        return False
     report.check("placed", len(placed) == len(design["components"]),
                  f"{len(placed)} of {len(design['components'])} components placed")
 
@@ -380,8 +398,7 @@ def check_level(level, design, settings, macros, report, synthesized):
                          f"SRAMs {'flush with' if flush else 'away from'} the east edge of the core, {'in' if lower else 'above'} the lower half")
 
     if level == "ted_top":
-        row = sorted((one[1], name) for name, one in blocks.items() if one[0] == "ted_partition")
-        edges = [outline(blocks[name], macros) for _, name in row]
+        edges = partition_boxes(blocks, macros)
         gaps = [later[0] - earlier[2] for earlier, later in zip(edges, edges[1:])]
         level_row = len({round(box[1], 3) for box in edges}) == 1
         south = all(box[1] <= die[3] / 4 for box in edges)
@@ -391,7 +408,7 @@ def check_level(level, design, settings, macros, report, synthesized):
         wrong_bins = []
         for pin, (_, at) in design["pins"].items():
             bit = re.fullmatch(r"bin_data\[(\d+)\]", pin)
-            if bit and at and row:
+            if bit and at and edges:
                 box = edges[int(bit[1]) // 128] if int(bit[1]) // 128 < len(edges) else None
                 if box is None or not box[0] <= at[0] <= box[2]:
                     wrong_bins.append(pin)
@@ -461,6 +478,332 @@ def check_level(level, design, settings, macros, report, synthesized):
               for kind, counts in passed.items() if any(counts)]
     report.check("scan/clocks", not mixed and not broken, "; ".join(mixed + broken) if mixed or broken else
                  f"every chain on its own clock, flops per chain {counted}, {', '.join(extras + [f'{chained} of {scan_flops} scan flops chained'])}")
+    return True
+
+
+def partition_boxes(blocks, macros):
+    """Outlines of the placed partitions, west to east."""
+    row = sorted((one[1], name) for name, one in blocks.items() if one[0] == "ted_partition")
+    return [outline(blocks[name], macros) for _, name in row]
+
+
+def plain_name(name):
+    """An instance name of the DEF as the synthesized netlist writes it, escapes dropped."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_liberty(paths):
+    """{cell: {"pins": {pin: (direction, function)}, "clock gate": bool, "clock cell": bool}}"""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        depth, cell, cell_depth, pin, pin_depth = 0, None, 0, None, 0
+        with opener(path, "rt", errors="replace") as handle:
+            for line in handle:
+                group = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\"\s)]+)\"?\s*\)\s*\{", line) if "(" in line else None
+                if group and group[1] == "cell":
+                    cell, cell_depth, pin = group[2], depth, None
+                    cells[cell] = {"pins": {}, "clock gate": False, "clock cell": False}
+                elif group and cell:
+                    pin, pin_depth = group[2], depth
+                    cells[cell]["pins"][pin] = ["", ""]
+                elif cell and ":" in line:
+                    attribute = re.match(r"\s*(\w+)\s*:\s*\"?([^\";]*?)\"?\s*;", line)
+                    if attribute and pin and depth == pin_depth + 1 and attribute[1] in ("direction", "function"):
+                        cells[cell]["pins"][pin][attribute[1] == "function"] = attribute[2].strip()
+                    elif attribute and depth == cell_depth + 1 and attribute[1] == "clock_gating_integrated_cell":
+                        cells[cell]["clock gate"] = True
+                    elif attribute and depth == cell_depth + 1 and attribute[1] == "is_clock_cell":
+                        cells[cell]["clock cell"] = attribute[2].strip() == "true"
+                depth += line.count("{") - line.count("}")
+                if pin and depth <= pin_depth:
+                    pin = None
+                if cell and depth <= cell_depth:
+                    cell = None
+    return cells
+
+
+def channel_kind(master, view):
+    """A cell's kind if the channels may hold it, else None, and its function."""
+    if view["clock gate"]:
+        return "clock gate", "integrated clock gate"
+    inputs = [pin for pin, (direction, _) in view["pins"].items() if direction == "input"]
+    outputs = [(pin, function) for pin, (direction, function) in view["pins"].items() if direction == "output"]
+    described = ", ".join(f"{pin} = {function or 'no function'}" for pin, function in outputs) or "no output"
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None, described
+    function = re.sub(r"[\s()]", "", outputs[0][1])
+    if function == inputs[0]:
+        kind = "hold buffer" if HOLD_BUFFER.match(master) else "buffer"
+    elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+        kind = "inverter"
+    else:
+        return None, described
+    return ("clock " + kind if view["clock cell"] else kind), described
+
+
+def read_regions(path):
+    """Boxes of each region {name: [(x0, y0, x1, y1)]} in um, and the region of each unit."""
+    boxes, members = defaultdict(list), {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        try:
+            if not words:
+                continue
+            if words[0] == "region" and len(words) == 6:
+                boxes[words[1]].append(tuple(float(value) for value in words[2:]))
+            elif words[0] == "member" and len(words) == 3:
+                members[words[1]] = words[2]
+            else:
+                raise ValueError
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: unparsed line: {line.strip()}")
+    return boxes, members
+
+
+def read_pin_table(path):
+    """{name: row} of a released pin table, its columns named by its first line that is not a comment."""
+    header, rows = None, {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if header is None:
+            header = words
+            if not {"name", "layer", "x_um", "y_um"} <= set(header):
+                raise SystemExit(f"{path}:{number}: no name, layer, x_um and y_um columns")
+            continue
+        if len(words) != len(header):
+            raise SystemExit(f"{path}:{number}: unparsed line: {line.strip()}")
+        row = dict(zip(header, words))
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: unparsed line: {line.strip()}")
+        rows[row["name"]] = row
+    if not rows:
+        raise SystemExit(f"{path}: no pins")
+    return rows
+
+
+def inside(box, outer, tolerance):
+    return (box[0] >= outer[0] - tolerance and box[1] >= outer[1] - tolerance
+            and box[2] <= outer[2] + tolerance and box[3] <= outer[3] + tolerance)
+
+
+def floorplan_part(box, partitions):
+    """The part of the top's floorplan that holds a cell's centre."""
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    if y >= max(one[3] for one in partitions):
+        return "north strip"
+    if y < min(one[1] for one in partitions):
+        return "south strip"
+    if x < partitions[0][0]:
+        return "west margin"
+    if x >= partitions[-1][2]:
+        return "east margin"
+    for index, (west, east) in enumerate(zip(partitions, partitions[1:])):
+        if west[2] <= x < east[0]:
+            return f"channel {index}-{index + 1}"
+    return "in a partition"
+
+
+def check_pins(design_path, table, report):
+    """Every signal pin of the DEF on the layer and at the centre of the released pin table."""
+    try:
+        pins, _ = handoff_tables.read_def_pins(design_path)
+    except handoff_tables.InputError as error:
+        report.check("pins/release", False, f"cannot read the DEF's pins: {error}")
+        return
+    placed = {pin["name"]: pin for pin in pins}
+    moved = []
+    for name in sorted(set(placed) & set(table)):
+        pin, row = placed[name], table[name]
+        off = max(abs(pin["x"] - row["x_um"]), abs(pin["y"] - row["y_um"]))
+        if pin["layer"] != row["layer"] or off > PLACE_TOLERANCE_UM + 1e-9:
+            moved.append(f"{name} {pin['layer']} ({pin['x']:.3f}, {pin['y']:.3f}), released {row['layer']} "
+                         f"({row['x_um']:.3f}, {row['y_um']:.3f})")
+    missing, extra = sorted(set(table) - set(placed)), sorted(set(placed) - set(table))
+    problems = ([f"moved {len(moved)}: {'; '.join(moved[:4])}{' and more' if len(moved) > 4 else ''}"] if moved else []) \
+        + ([f"not in the layout: {some(missing)}"] if missing else []) + ([f"not released: {some(extra)}"] if extra else [])
+    report.check("pins/release", not problems, "; ".join(problems) if problems else
+                 f"all {len(placed)} signal pins on the released layer and centre, within 1 nm")
+
+
+def cell_units(synth, lefs):
+    """{instance: unit or None} of the synthesized top's standard cells, as scripts/top_units.py finds them."""
+    netlist = Netlist(read_netlist(synth), read_directions(lefs))
+    return assign(netlist)
+
+
+def check_regions(design, macros, masters, partitions, regions, units, report):
+    """The region boxes against the plan, and every cell of a unit with a region inside one of its boxes."""
+    boxes, members = regions
+    top = max(one[3] for one in partitions)
+    channels = [(west[2], east[0]) for west, east in zip(partitions, partitions[1:])]
+    faults = [f"unit {unit} unknown" for unit in members if unit not in top_units.UNITS]
+    faults += [f"region {region} of {unit} has no box" for unit, region in members.items() if region not in boxes]
+    for unit in NORTH_UNITS:
+        low = [box for box in boxes.get(members.get(unit), []) if box[1] < top - PLACE_TOLERANCE_UM]
+        if unit not in members:
+            faults.append(f"{unit} has no region")
+        elif low:
+            faults.append(f"{unit}'s region {members[unit]} reaches y = {min(box[1] for box in low):.3f}, "
+                          f"below the partitions' north edge {top:.3f}")
+    centre = channels[len(channels) // 2] if channels else None
+    spans = centre and any(box[0] <= centre[0] + PLACE_TOLERANCE_UM and box[2] >= centre[1] - PLACE_TOLERANCE_UM
+                           for box in boxes.get(members.get(CENTRE_UNIT), []))
+    if not spans:
+        faults.append(f"{CENTRE_UNIT}'s region does not span the centre channel"
+                      + (f" x = {centre[0]:.3f} to {centre[1]:.3f}" if centre else ", the DEF has no channels"))
+    report.check("regions/plan", not faults, "; ".join(faults) if faults else
+                 f"{', '.join(NORTH_UNITS)} in the north strip (y from {top:.3f}), {CENTRE_UNIT} over the centre "
+                 f"channel x = {centre[0]:.3f} to {centre[1]:.3f}")
+
+    if units is None:
+        return
+    laid = {plain_name(name): one for name, one in design["components"].items() if one[1] is not None}
+    held, outside, skipped = defaultdict(int), [], 0
+    for name, unit in sorted(units.items()):
+        region = members.get(unit)
+        if region is None:
+            continue
+        if name not in laid:
+            skipped += 1
+            continue
+        held[unit] += 1
+        box = outline(laid[name], macros)
+        if not any(inside(box, one, PLACE_TOLERANCE_UM) for one in boxes.get(region, [])):
+            outside.append((unit, name, box))
+    added = sum(1 for name, one in laid.items() if name not in units and macros[one[0]][0] != "BLOCK"
+                and not physical(masters[one[0]]))
+    counted = f"{skipped} cells of the netlist not in the layout skipped, {added} cells added in layout in no unit"
+    if outside:
+        by_unit = defaultdict(int)
+        for unit, _, _ in outside:
+            by_unit[unit] += 1
+        first = [f"{name} ({unit}) at ({box[0]:.3f}, {box[1]:.3f})" for unit, name, box in outside[:4]]
+        report.check("regions/units", False,
+                     f"{len(outside)} of {sum(held.values())} cells outside their region: "
+                     f"{', '.join(f'{unit} {count} of {held[unit]}' for unit, count in by_unit.items())}; "
+                     f"first {'; '.join(first)}; {counted}")
+    else:
+        report.check("regions/units", bool(held), f"all {sum(held.values())} cells of {len(held)} units inside their "
+                     f"regions ({', '.join(f'{unit} {count}' for unit, count in held.items())}); {counted}")
+
+
+def physical(master):
+    """Taps, fill and decaps: cells with no signal pin."""
+    return master["class"] in ("CORE WELLTAP", "CORE SPACER") or master["signals"] == 0
+
+
+def check_channels(design, macros, masters, partitions, liberty, report):
+    """Nothing but buffers, inverters, clock cells and hold buffers in the channels between partitions."""
+    kinds, wrong = defaultdict(int), []
+    for name, one in sorted(design["components"].items()):
+        if one[1] is None or macros[one[0]][0] == "BLOCK" or physical(masters[one[0]]):
+            continue
+
+        # A cell counts where its centre is. The partitions' edges need not
+        # meet the rows (placed, they sit 28 nm above a row boundary), so the
+        # first row of the north strip reaches down beside them.
+        part = floorplan_part(outline(one, macros), partitions)
+        if not part.startswith("channel"):
+            continue
+        view = liberty.get(one[0])
+        kind, function = channel_kind(one[0], view) if view else (None, "no Liberty view")
+        if kind:
+            kinds[kind] += 1
+        else:
+            wrong.append(f"{plain_name(name)} {one[0]} ({function}) in {part}")
+    held = sum(kinds.values()) + len(wrong)
+    found = ", ".join(f"{count} {kind}s" for kind, count in sorted(kinds.items()))
+    report.check("regions/channels", not wrong,
+                 f"{len(wrong)} of {held} cells in the channels are not buffers, inverters, clock cells or hold buffers, "
+                 f"first {'; '.join(wrong[:4])}" if wrong else f"the channels hold {held} cells: {found or 'none'}")
+
+
+UNNAMED = ["no unit name, synthesized", "no unit name, added in layout"]
+
+
+def region_table(design, macros, masters, partitions, units, sources):
+    """Cell area per unit and part of the floorplan, as reStructuredText."""
+    parts = ["north strip"] + [f"channel {index}-{index + 1}" for index in range(len(partitions) - 1)] \
+        + ["south strip", "west margin", "east margin", "in a partition"]
+    named, found = defaultdict(lambda: defaultdict(lambda: [0.0, 0])), defaultdict(lambda: defaultdict(lambda: [0.0, 0]))
+    for name, one in design["components"].items():
+        if one[1] is None or macros[one[0]][0] == "BLOCK" or physical(masters[one[0]]):
+            continue
+        plain = plain_name(name)
+        part = floorplan_part(outline(one, macros), partitions)
+        area = macros[one[0]][1] * macros[one[0]][2]
+        prefix = plain.split(".")[0] if "." in plain else UNNAMED[plain not in units]
+        unit = (units[plain] or "in no unit") if plain in units else "added in layout"
+        for table, row in ((named, prefix), (found, unit)):
+            for key in (row, "all cells"):
+                for column in (part, "channels" if part.startswith("channel") else None):
+                    if column:
+                        table[key][column][0] += area
+                        table[key][column][1] += 1
+
+    columns = parts[:len(partitions)] + ["channels"] + parts[len(partitions):]
+    known = [top_units.COMBINER, *top_units.PREFIXES, top_units.RING_NODE]
+    named_order = [prefix for prefix in known if prefix in named] \
+        + sorted(set(named) - set(known) - {"all cells", *UNNAMED}) + UNNAMED + ["all cells"]
+    found_order = [unit for unit in top_units.UNITS if unit in found] + ["in no unit", "added in layout", "all cells"]
+
+    def table(title, rows, order):
+        lines = [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "", "   * - cells"]
+        lines += [f"     - {column}" for column in columns]
+        for key in order:
+            lines.append(f"   * - {key}")
+            for column in columns:
+                area, count = rows[key][column] if key in rows and column in rows[key] else (0.0, 0)
+                lines.append(f"     - {area:,.0f} ({count})" if count else "     - 0")
+        return lines + [""]
+
+    lines = [f".. Generated by scripts/check_floorplan.py --table from {', '.join(sources)}", "",
+             "Cell area of the top by unit and part of the floorplan", "=" * 54, "",
+             f"Cell area in um2 of the placed top {sources[0]}, with the number of cells in parentheses, by the part of "
+             "the floorplan that holds each cell's centre. Taps, fill and decap cells are left out. Channel i-j lies "
+             "between partitions i and j, counted from the west, and the margins lie beside the row of partitions. "
+             "A cell inside a partition is an error.", "",
+             "The first table takes a cell's unit from the first part of its name, which only registers and a few "
+             "named cells keep, and splits the cells without one into those of the synthesized netlist and those "
+             "that layout added. The second takes it from the synthesized netlist, where a register's unit is its name "
+             "and the combinational cells join the registers they reach, and lists the cells that layout added apart.", ""]
+    lines += table("By name", named, named_order)
+    lines += table(f"By unit of the netlist {sources[1]}", found, found_order)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def check_top_plan(design_path, design, macros, settings_folder, synth, lefs, libs, report, table_path):
+    """Release 1.2's floorplan of the top: released pins, unit regions, channels, and the region table."""
+    folder = Path(settings_folder)
+    check_pins(design_path, read_pin_table(folder / PIN_TABLE), report)
+    masters = layout_cells.read_lef_masters(lefs)
+    blocks = {name: one for name, one in design["components"].items() if one[1] is not None and macros[one[0]][0] == "BLOCK"}
+    partitions = partition_boxes(blocks, macros)
+    if len(partitions) < 2:
+        for name in ("regions/plan", "regions/units", "regions/channels"):
+            report.check(name, False, f"{len(partitions)} partitions placed, no channel to find")
+        return
+    try:
+        units = cell_units(synth, lefs)
+    except top_units.InputError as error:
+        units = None
+        report.check("regions/units", False, f"no units from {synth}: {error}")
+    check_regions(design, macros, masters, partitions, read_regions(folder / REGION_FILE), units, report)
+    check_channels(design, macros, masters, partitions, read_liberty(libs), report)
+    if table_path and units is not None:
+        Path(table_path).write_text(region_table(design, macros, masters, partitions, units, [str(design_path), str(synth)]))
+
+
+def kit_lefs(extra):
+    """The kit's cell and SRAM LEF views, then the given ones."""
+    return [PLATFORM / "lef" / name for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                                                 "asap7sc7p5t_28_R_1x_220121a.lef", "fakeregfile_32x46.lef")] \
+        + [Path(name) for name in extra]
 
 
 def main():
@@ -470,22 +813,38 @@ def main():
     parser.add_argument("--settings", help="the level's flow folder (default flow/LEVEL)")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files beside the kit's cells and SRAM")
     parser.add_argument("--synth", help="the synthesized netlist (default build/LEVEL/synth.v)")
+    parser.add_argument("--liberty", nargs="*", help="Liberty files of the cells (default the kit's SS corner)")
+    parser.add_argument("--table", help="where the top's region table goes (reStructuredText)")
     arguments = parser.parse_args()
 
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
-    lefs = [platform / name for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-                                         "asap7sc7p5t_28_R_1x_220121a.lef", "fakeregfile_32x46.lef")]
-    lefs += [Path(name) for name in arguments.lef]
+    lefs = kit_lefs(arguments.lef)
     synth = Path(arguments.synth or f"build/{arguments.level}/synth.v")
-    missing = [str(path) for path in lefs + [Path(arguments.def_file), synth] if not path.is_file()]
+    folder = Path(arguments.settings or f"flow/{arguments.level}")
+    needed = lefs + [Path(arguments.def_file), synth]
+
+    # The top's cells by function, from the libraries that synthesis maps to
+    library = PLATFORM / "lib/NLDM"
+    libs = [Path(name) for name in arguments.liberty] if arguments.liberty is not None else \
+        [library / f"asap7sc7p5t_{group}_{vt}_SS_nldm_{stamp}" for vt in ("LVT", "SLVT", "RVT")
+         for group, stamp in (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
+                              ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib"))]
+    if arguments.level == "ted_top":
+        needed += libs + [folder / PIN_TABLE, folder / REGION_FILE]
+    missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         raise SystemExit(f"missing: {', '.join(missing)}")
 
     macros = read_lef(lefs)
     design = read_def(arguments.def_file)
-    settings = read_settings(arguments.settings or f"flow/{arguments.level}")
+    settings = read_settings(folder)
     report = Failures()
-    check_level(arguments.level, design, settings, macros, report, netlist_area(synth, macros) if arguments.level == "ted_partition" else None)
+    viewed = check_level(arguments.level, design, settings, macros, report,
+                         netlist_area(synth, macros) if arguments.level == "ted_partition" else None)
+    if arguments.level == "ted_top" and viewed:
+        check_top_plan(arguments.def_file, design, macros, folder, synth, lefs, libs, report, arguments.table)
+    elif arguments.level == "ted_top":
+        for name in ("pins/release", "regions/plan", "regions/units", "regions/channels"):
+            report.check(name, False, "not run, since masters have no LEF")
     print(f"floorplan {arguments.level}: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
