@@ -21,7 +21,7 @@ CI_FLOW_TARGETS ?= route routed-views
 # the flow and the steps that read its layout: the flow at THREADS (8) and
 # the function checks at CI_CORES (4) on the 15 cores. Each step's output is
 # kept apart and printed whole once both lines have ended.
-CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad equivalence
+CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad pins-moved regions-moved equivalence
 CI_LAYOUT_STEPS = $(filter-out function,$(CI_STEPS))
 CI_LOGS = build/ci
 
@@ -86,7 +86,8 @@ ci-layout:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py ted_partition build/ted_partition/$(CI_STAGE_ted_partition).def
-	python3 scripts/check_floorplan.py ted_top build/ted_top/$(CI_STAGE_ted_top).def --lef build/ted_partition/routed/ted_partition.lef
+	python3 scripts/check_floorplan.py ted_top build/ted_top/$(CI_STAGE_ted_top).def --synth build/ted_top/synth.v \
+	  --lef build/ted_partition/routed/ted_partition.lef
 
 # The floorplan check must reject a floorplan with planted faults, each by name
 CI_PLANTED = layers/setting layers/pins orientation/fakeregfile_32x46 keepout/cells utilization/setting \
@@ -110,6 +111,32 @@ ci-scan-clocks-bad:
 	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log | grep -qF -f $(SCAN_CLOCKS_BAD)/expected.txt \
 	  || { cat $(SCAN_CLOCKS_BAD)/check.log; echo "mixed chain not caught"; exit 1; }
 	@grep "^FAIL scan/clocks:" $(SCAN_CLOCKS_BAD)/check.log
+
+# The released pin check must reject the routed top with one pin moved by one track
+PINS_MOVED = build/pins_moved
+ci-pins-moved:
+	@python3 tests/cases/pins_moved/make_bad.py build/ted_top/$(CI_STAGE_ted_top).def $(PINS_MOVED)
+	@! python3 scripts/check_floorplan.py ted_top $(PINS_MOVED)/ted_top.def --synth build/ted_top/synth.v \
+	  --lef build/ted_partition/routed/ted_partition.lef > $(PINS_MOVED)/check.log
+	@grep "^FAIL pins/release:" $(PINS_MOVED)/check.log | grep -qF -f $(PINS_MOVED)/expected.txt \
+	  || { cat $(PINS_MOVED)/check.log; echo "moved pin not caught"; exit 1; }
+	@grep "^FAIL pins/release:" $(PINS_MOVED)/check.log
+
+# The region check must pass the routed top with every unit's cells moved into
+# its region, and reject the same top with one loop filter register left out
+REGIONS_MOVED = build/regions_moved
+regions_check = python3 scripts/check_floorplan.py ted_top $(1) --synth build/ted_top/synth.v \
+	--lef build/ted_partition/routed/ted_partition.lef
+ci-regions-moved:
+	@python3 tests/cases/regions_moved/make_bad.py build/ted_top/$(CI_STAGE_ted_top).def build/ted_top/synth.v \
+	  $(REGIONS_MOVED) --lef build/ted_partition/routed/ted_partition.lef
+	@$(call regions_check,$(REGIONS_MOVED)/in_place.def) > $(REGIONS_MOVED)/in_place.log || true
+	@grep "^PASS regions/units:" $(REGIONS_MOVED)/in_place.log \
+	  || { cat $(REGIONS_MOVED)/in_place.log; echo "units in their regions not passed"; exit 1; }
+	@! $(call regions_check,$(REGIONS_MOVED)/ted_top.def) > $(REGIONS_MOVED)/check.log
+	@grep "^FAIL regions/units: 1 of " $(REGIONS_MOVED)/check.log | grep -qF -f $(REGIONS_MOVED)/expected.txt \
+	  || { cat $(REGIONS_MOVED)/check.log; echo "moved register not caught"; exit 1; }
+	@grep "^FAIL regions/units:" $(REGIONS_MOVED)/check.log
 
 # Equivalence of the last netlist with the RTL
 ci-equivalence:
