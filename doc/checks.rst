@@ -207,17 +207,18 @@ parasitics check alone (``signoff run --only parasitics``, into
 written from it were up to 34.8 ps pessimistic and 20.9 ps optimistic at the
 top on run r22, where flat timing reads sign-off's parasitics.
 
-Release 1.1
------------
+Floorplan check
+---------------
 
-``make eco-checks`` runs the same checks on the functional ECO of release
-1.1: the ECO's routed top (``build/eco/integrator_preset/layout``) beside
-release 1.0.1's routed partition, with sign-off's whole run of
-``signoff/ted_top_eco.toml`` for the IR sum and the top's model, the top's
-model of release 1.1 from ``views/release_1.1``, and results under
-``build/eco/integrator_preset/checks``. Its budget table goes there too, not
-to ``doc/``. ``make signoff`` runs it last. Its figures are in the run
-record of release 1.1 (``runs/release_1.1.rst``).
+CI runs one more script on the placed levels, ``scripts/check_floorplan.py``,
+which holds each level to the floorplan and scan targets (utilization,
+keep-outs, pin sides, macro places, routing layers, and every chain
+stitched and on one clock). At the top it also holds every pin to the
+released pin table, every unit's cells to their region (``regions/units``)
+and the channels between partitions to buffers, inverters, clock cells and
+hold buffers (``regions/channels``), as the plan's section "Top placement"
+describes. CI also gives it floorplans with planted faults, each of which it
+must reject by name.
 
 Latest figures
 --------------

@@ -9,9 +9,21 @@ run that covers it. A run named in the last column is a testbench run
 (*Verification plan*, Runs) unless it says otherwise.
 
 A review of the change for release 1.1, the integrator preset, made by
-reading the plan and the change's description, added CR-1 to CR-5. Their runs
-are those of release 1.1's testbench and of the ECO's database, and a row
-whose result says open has not been run yet.
+reading the plan and the change's description, added CR-1 to CR-5, and the
+change's own runs found CR-6 and CR-7. Their results are those of release
+1.1, where the preset was a functional ECO on the routed top of release
+1.0.1. Release 1.2 holds the preset in its sources, so the bench runs of
+CR-1 to CR-3 and CR-6 run on the sources at both levels. CR-4, CR-5 and CR-7
+concern how the ECO clocked, placed and stitched the new flops. In release
+1.2 synthesis and the flow treat them like every other flop, and the clock
+table, equivalence and the floorplan check's one-clock rule for chains cover
+them on the top's layout.
+
+A review of the change for release 1.2, the top placed to its plan, made by
+reading the plan, added FP-1 to FP-3. It started from the placed top of
+release 1.0.1, where the determinant and the phase stood in the channels and
+the loop filter and the ring node in the south strip. The fixes are in the
+top's floorplan scripts, and no test of these rows has a recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +63,7 @@ whose result says open has not been run yet.
      - With empty tables or zero bins det = 0, a vectoring CORDIC returned
        about 1.74 rad every block and the integrator ran to its rail.
      - serious
-     - Qualification (all tables full, |det| above ``FLOOR``), integrator and
+     - Qualification (all tables full, \|det\| above ``FLOOR``), integrator and
        proportional term held, saturating integrator, quadrant fold.
      - ``zero_bins``
    * - DR-5
@@ -206,8 +218,8 @@ whose result says open has not been run yet.
        clock table (``make check-clock-table``) with the new sinks, on the
        ECO's database. Equivalence passed on layout run e21 (the ECO's
        routed top and the released partition against the patched RTL).
-       The clock table on the ECO's database is the own checks' (``make
-       eco-checks``).
+       The clock table with the new sinks passed on the ECO's database in
+       release 1.1's own checks (``runs/release_1.1.rst``).
    * - CR-5
      - Stitching the new ``ring_clk`` flops (34 by the plan's estimate) and
        ``core_clk`` flops (18) into the nearest chain puts an untimed
@@ -220,8 +232,9 @@ whose result says open has not been run yet.
        chain lengths on the ECO's database, and the floorplan and scan check
        of CI, which holds every chain to one clock and must be seen failing
        on a chain that mixes them. The floorplan and scan check passed on the
-       ECO's database and failed on the planted mix; the scan shift
-       simulation on the ECO's database is open.
+       ECO's database and failed on the planted mix. The scan shift
+       simulation passed on the ECO's database in release 1.1's own checks
+       (``runs/release_1.1.rst``).
    * - CR-6 (found in the change's own runs)
      - From random starts the patched top closed the loop with a random
        ``PRESET`` (8 of 60 seeds of one run): the core domain left reset
@@ -250,7 +263,48 @@ whose result says open has not been run yet.
      - New inputs take the nearest net of a released buffer tree, so that
        the new flops are placed beside their peers, and new flops behind a
        clock gate stay on its output; behind a tree buffer they hang on a
-       copy of that buffer (``flow/eco_functional.tcl``).
-     - Sign-off's clocks check on run e21 (16 of 16 items), ``make
-       eco-equivalence`` and the own clock-latency check
-       (``runs/release_1.1_eco.rst``).
+       copy of that buffer (release 1.1's ECO stage).
+     - Sign-off's clocks check on run e21 (16 of 16 items), equivalence of
+       the ECO's routed top with the patched RTL, and the own clock-latency
+       check (``runs/release_1.1_eco.rst``).
+   * - FP-1
+     - With the whole ring node at the north strip's west end, the core
+       copies of the gains, ``enable`` and ``PRESET``, which feed the
+       integrator in one cycle, and the snapshot that reads it become paths
+       of about 215 um. If the loop filter follows them west instead, its
+       path to the ``tcorr_*`` pins grows from about 150 to 215 um (70 to
+       100 ps at SS).
+     - serious
+     - The ring node is split by clock. Its ``ring_clk`` registers and
+       synchronizers stay at the west end, its ``core_clk`` registers share
+       the loop filter's region, and the loop filter sits above the centre
+       channel (plan, "Top placement").
+     - The region table of the placed top, and placed timing at SS of the
+       paths from the core copy to the integrator and from the integrator to
+       the ``tcorr_*`` registers. Fix in the floorplan scripts, no result yet.
+   * - FP-2
+     - With the loop filter on the north clock branch and the ``tcorr_*``
+       registers on a south leaf, most of each clock path is uncommon. At
+       5% OCV that costs about 50 ps by the review's estimate, beside the
+       20 ps of uncertainty and about 150 um of wire, on a stage that stood
+       in one place in release 1.0.1.
+     - serious
+     - The ``tcorr_*`` registers stand with the loop filter, on its clock
+       branch, and drive the wire to the pins within the 318 ps that the
+       output delay leaves. They stay inside the port registers' 34 ps
+       window.
+     - Placed and signed-off setup at SS of the stage from the integrator to
+       the ``tcorr_*`` pins, and the clock table's port-register window. Fix
+       in the floorplan scripts, no result yet.
+   * - FP-3
+     - Only the listed units were held to regions, so the reset,
+       qualification or ``tcorr_valid`` logic could still land in a channel
+       between partitions with CI passing.
+     - minor
+     - Every legalization of the top moves logic out of the channels, and
+       the floorplan check requires every cell in a channel to be a buffer,
+       inverter, clock cell or hold buffer, judged by its function, with the
+       channels found from the partitions' placed boxes.
+     - The floorplan check's channel rule (``regions/channels``) in CI, which
+       must also be seen failing on the placed top of release 1.0.1. Fix in
+       the floorplan scripts and the check, no result yet.

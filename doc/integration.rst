@@ -21,45 +21,34 @@ tree of commit 7c26806 with the RTL of commit 54805b9 (as in release 1.0,
 run r22). The Run column names its source: r39's sign-off reports
 (``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or
 its views and models, and "constraints" for a setting that no run measures.
-Later commits change only documents and run records, so ``views/`` holds
-r39's views. r39 is the last of sixteen layouts that moved the partition's
-port budgets until the top, now held to them in its own layout, measured
-within their rule (run record *Runs r23 to r39*).
+``views/`` holds r39's views. r39 is the last of sixteen layouts that moved
+the partition's port budgets until the top, now held to them in its own
+layout, measured within their rule (run record *Runs r23 to r39*).
 
 ``make signoff`` rebuilt both levels in a fresh clone of that commit, and both
 whole sign-off runs gave SIGNOFF PASS, with every own check passing, both
 timing-model checks among them; both release runs (``make release``) in the
 same clone gave SIGNOFF PASS with the release bars.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the integrator preset, one top register through which the
-host starts a loop from a known rate (*Interfaces of the timing-error
-detector*, section "Loop enable and preset"). It is release 1.0.1's layout
-with the change applied as a functional ECO (``integrator_preset``) to the
-top's routed database. The ECO takes the difference between the netlists of
-the frozen and the patched top, which must lie in the top's ring node and
-loop filter, removes and adds those cells in the routed database, places the
-new ones in free sites of the south strip near the loop filter and ring node,
-and routes the change incrementally.
+Release 1.2 holds the integrator preset (register ``PRESET``, *Interfaces of
+the timing-error detector*, section "Loop enable and preset") in its sources,
+and lays the top out again to the placement of the plan (*Band-edge
+timing-error detector: specification and plan*, section "Top placement").
+What the chip wires to does not change. The outline, the partitions'
+places and every pin's layer, position and order are those of releases 1.0.1
+and 1.1, since the floorplan places each pin from the released pin table, and
+the partition keeps its layout and views of release 1.0.1. The top's own
+placement, its clock tree and its scan chains change, and with them the top's
+timing model, power and chain lengths.
 
-The partition is not laid out again, so its views in ``views/`` stay those of
-release 1.0.1. The ECO must keep the top's outline, ports, pin shapes and pin
-order, so the pin table (see Pins) and the chip's wiring to the block do not
-change. The top's other views are written again from the ECO's database, and
-its sign-off configuration (``signoff/ted_top_eco.toml``) includes the top's
-limits unchanged. The scan chains change in length. Chain 8 gains the new
-``ring_clk`` flops and one ``core_clk`` chain of the south strip the new
-``core_clk`` flops, 34 and 18 by the estimate in *Band-edge timing-error
-detector: specification and plan*, section "Register ring and the two
-domains". In layout run e21 chain 8 took the 34 new ``ring_clk`` flops (its
-north segment 61 to 95) and chain 7 the 21 new ``core_clk`` flops (its south
-segment 55 to 76), the plan's 18 and the three of the fresh-reload guard
-(review row CR-6). The scan description of release 1.1
-(``views/release_1.1/ted_top_scan.txt``) gives the lengths. The figures in
-the rest of these notes are of release 1.0.1; those of release 1.1 are in its
-run records (``runs/release_1.1_eco.rst``, ``runs/release_1.1.rst``).
+The top's views in ``views/`` hold neither the preset's flops nor the new
+placement, and the figures of these notes that depend on the top's layout are
+r39's. Release 1.1 (layout run e21, the preset put into r39's routed top) has
+its figures in its run records (``runs/release_1.1.rst``,
+``runs/release_1.1_eco.rst``).
 
 Views
 -----
@@ -130,9 +119,8 @@ spaced 0.096 um, every second M5 track. Each partition's 128 bin bits enter
 right below that partition in bit order, and the narrow core buses are grouped
 at the centre around ``core_clk``, which stands 12 nm west of the exact centre
 (230.664 um) on its track. ``views/ted_top_pins.txt`` lists every pin with its
-location and its budget in both modes. The flow places the west pins and the
-central buses, which can move when the block is laid out again, so the chip
-must take them from the views of the layout that it integrates.
+location and its budget in both modes. The floorplan places every pin from
+that table, so laying the top out again does not move them.
 
 ========  =====  ==============================================  =====  ====================================
 Edge      Layer  Pins                                            Count  Position (um, r39 pin table)
@@ -273,20 +261,20 @@ A power-on sequence is:
    the reset values do not suit.
 4. Send all 36 coefficient pairs. A block is qualified only when every
    partition's table holds all 12 of its groups written since the core reset.
-5. In release 1.1, write ``PRESET`` at node 6 if the loop is to start from a
-   known rate (see Carrier handover and relock).
+5. Write ``PRESET`` at node 6 if the loop is to start from a known rate (see
+   Carrier handover and relock).
 6. Write ``CTRL.enable`` = 1 at node 6. Until then every block still gives a
    ``tcorr_valid``, with ``tcorr_data`` = 0.
 
 A reset of one domain alone leaves the other running. Note that a ring reset
 alone returns every ring register to its reset value, ``CTRL.enable`` = 0 among
 them, and the core takes them by the reload that follows, so the loop stays
-open until software writes ``CTRL`` again. In release 1.1 ``PRESET`` returns to
-0 as well. A core reset of any length, even
-three core cycles (the testbench's ``short_core_reset``), reloads the ring
-registers into the core (*Interfaces of the timing-error detector*, section
-"Where requests meet"). In release 1.1 the loop then closes from ``PRESET``,
-which the core reset leaves in the ring domain, when ``CTRL.enable`` is 1.
+open until software writes ``CTRL`` again, and ``PRESET`` returns to 0. A core
+reset of any length, even three core cycles (the testbench's
+``short_core_reset``), reloads the ring registers into the core (*Interfaces
+of the timing-error detector*, section "Where requests meet"). The loop then
+closes from ``PRESET``, which the core reset leaves in the ring domain, when
+``CTRL.enable`` is 1.
 
 Data ports and their budgets
 ----------------------------
@@ -414,20 +402,20 @@ Frame at ``ring_in`` (hex)     Effect
 ``65 00 00``                   Read node 6, register 5 (``STATUS``). At ``ring_out`` the same frame
                                carries the value 8 ring cycles later.
 ``64 00 00``                   Read node 6, register 4 (``INTEG``), the integrator's bits 23:8
-``E6 C8 00``                   Write 0x00C8 to node 6, register 6 (``PRESET``), release 1.1 only
+``E6 C8 00``                   Write 0x00C8 to node 6, register 6 (``PRESET``)
 =============================  ====================================================================
 
 The ring master on the chip must not start a header inside a frame, since a
 node then drops the frame in progress without writing.
 
-Carrier handover and relock (release 1.1)
------------------------------------------
+Carrier handover and relock
+---------------------------
 
 The DSP has one detector per carrier, and both carriers are sampled by the
-same ADC clock, so both loops settle to the same rate. In release 1.0.1 a
-loop always starts from an integrator of 0 when it closes, and the second
-carrier pulls in from scratch. In release 1.1 the host can start it from the
-rate that the other detector has learned.
+same ADC clock, so both loops settle to the same rate. Without a preset a
+loop starts from an integrator of 0 when it closes, and the second carrier
+pulls in from scratch. With ``PRESET`` the host starts it from the rate that
+the other detector has learned.
 
 To hand the rate of detector A, settled, to detector B:
 
@@ -463,14 +451,13 @@ The host can confirm the handover over the ring:
 At the pins, B's first correction after the close is exactly ``PRESET`` if
 its block is unqualified. For 0x00C8 that is 200. If it is qualified with
 e = 1000 at the reset gains, it adds 250 to I = 200 x 256, I >> 8 stays 200,
-and the correction is 200 + 62 = 262. In release 1.0.1 the same block would
-give 0 and 62.
+and the correction is 200 + 62 = 262. From an integrator of 0 the same block
+would give 0 and 62.
 
 The same register serves a relock on one carrier. Through a fade the loop
 stays closed and the integrator holds, so the corrections keep the learned
 rate (see Data ports and their budgets). If the host opens the loop during
-or after the fade, for example to restart acquisition, the next close
-restarts in release 1.0.1 from 0. In release 1.1 the host reads the
+or after the fade, for example to restart acquisition, the host reads the
 detector's own ``INTEG`` before it opens the loop, writes it to ``PRESET``, and
 closes the loop when the signal returns, which then starts at the rate it had.
 ``INTEG`` must be read before the loop opens, because an open loop reads
@@ -565,7 +552,10 @@ Chain  Clock       Length  Odd    Top south  Each partition  Top north
 
 The lengths come from r39's chain reports through ``views/ted_top_scan.txt``,
 which also names the first and last flop of every part and gives the
-protocol. ``test_mode`` is high for the whole test, which takes both resets
+protocol. They do not count the preset's flops (34 on ``ring_clk`` and 21 on
+``core_clk``, *Band-edge timing-error detector: specification and plan*,
+section "Register ring and the two domains"), which the top's chains of
+release 1.2 take in, each on its own clock. ``test_mode`` is high for the whole test, which takes both resets
 past their synchronizers and holds the SRAM enables low, and the resets are
 held high. Both clocks come from the tester at 10 ns, in phase. With
 ``scan_en`` high every chain shifts one bit at each rising edge, so loading

@@ -16,11 +16,6 @@ presented in pin cycle *t* is captured by the rising edge that ends cycle *t*,
 which we call edge *t+1*. All buses are little-endian and every signed value is
 two's complement. Active-low signals end in ``_n``.
 
-This document describes releases 1.0.1 and 1.1. Release 1.1 adds one top
-register, ``PRESET``, and the loop behaviour that goes with it (section "Loop
-enable and preset"). Where the two releases differ the text says so, and
-everything else applies to both.
-
 Top ports (``ted_top``)
 -----------------------
 
@@ -273,66 +268,58 @@ and the node drops the one in progress without writing.
 Top registers (node 6)
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The Release column gives the first release that has the register. In release
-1.0.1 address 6 is unused, like addresses 7 to 15 in both releases.
+Addresses 7 to 15 are unused.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 11 8 10 8 56
+   :widths: 7 11 8 10 64
 
    * - Addr
      - Name
      - Access
      - Reset
-     - Release
      - Fields
    * - 0
      - ``CTRL``
      - RW
      - 0x0000
-     - 1.0
      - bit 0 ``enable``: close the loop. Bits 15:1 are stored and read back.
-       From release 1.1 a write with bit 0 = 0 also sets the open flag.
+       A write with bit 0 = 0 also sets the open flag (section "Loop enable
+       and preset").
    * - 1
      - ``GAIN``
      - RW
      - 0x0A04
-     - 1.0
      - bits 3:0 ``kp_shift``, bits 11:8 ``ki_shift``. Other bits are stored.
    * - 2
      - ``FLOOR``
      - RW
      - 0x0004
-     - 1.0
      - Qualification floor on the determinant (plan, loop filter).
    * - 3
      - ``ERROR``
      - RO
      - 0x0000
-     - 1.0
      - Last phase error, snapshot.
    * - 4
      - ``INTEG``
      - RO
      - 0x0000
-     - 1.0
-     - Integrator bits 23:8, snapshot. While the loop is open it reads 0 in
-       release 1.0.1 and ``PRESET`` in release 1.1.
+     - Integrator bits 23:8, snapshot. While the loop is open it reads the
+       ``PRESET`` of the core copy.
    * - 5
      - ``STATUS``
      - RO
      - 0x0000
-     - 1.0
      - bit 0 last block qualified, bit 1 all tables full, bits 15:8 count of
        corrections sent (modulo 256), snapshot.
    * - 6
      - ``PRESET``
      - RW
      - 0x0000
-     - 1.1
-     - Signed start value of integrator bits 23:8, whose bits 7:0 start at 0.
-       The integrator is held at it while the loop is open, and the loop
-       starts from it when it closes.
+     - Signed start value P of integrator bits 23:8, whose bits 7:0 start at
+       0. While the loop is open the integrator is held at P x 2^8, and when
+       the loop closes it starts from there. A read returns the master copy.
 
 Partition registers (node 0 to 5)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -377,20 +364,18 @@ edge h+2 at the top's node and edge h+3+p at partition *p*. The core domain
 takes a snapshot about every six ring cycles, and the lower bound comes from the
 synchronizer that brings its acknowledge back to the ring side.
 
-In release 1.1 ``PRESET`` is one more RW register of the top's node. It has a
-master copy and a core copy like the others, and it reloads with ``CTRL``,
-``GAIN`` and ``FLOOR`` in the same reload.
+The top's four RW registers (``CTRL``, ``GAIN``, ``FLOOR`` and ``PRESET``)
+reload together, in one reload.
 
-Loop enable and preset (release 1.1)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Loop enable and preset
+^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.1 lets the host start the loop from a known rate, typically the
-``INTEG`` value of the other carrier's detector. ``PRESET`` holds a signed
-value P. While the loop is open the integrator I is held at P x 2^8 instead
-of 0, and when the loop closes the first block updates I from there.
-Corrections stay 0 while the loop is open, as in release 1.0.1. With P = 0
-release 1.1 behaves at the pins as release 1.0.1, with the one exception
-given at the end of this section.
+``PRESET`` lets the host start the loop from a known rate, typically the
+``INTEG`` value of the other carrier's detector, or this detector's own value
+read before the loop was opened. It holds a signed value P. While the loop is
+open the integrator I is held at P x 2^8, and when the loop closes the first
+block updates I from there. Every block processed with the loop open gives a
+correction of 0.
 
 *Loop enable.* The loop filter does not read ``enable`` straight from the
 core copy. It works from the *loop enable*, a register that takes the core
@@ -407,7 +392,7 @@ cycle, and that enable travels with the block to the correction register:
 * With loop enable 1 the block updates I as in the plan's section "Loop
   filter". A qualified block adds its scaled error, an unqualified one leaves
   I as it is, and ``tcorr_data`` is sat16(proportional + I[23:8]) with the
-  updated I, exactly as in release 1.0.1.
+  updated I.
 * With loop enable 0 the block does not update I, and its ``tcorr_data`` is
   0 although I need not be 0.
 
@@ -421,9 +406,8 @@ rises it holds exactly the ``PRESET`` of the reload that closed the loop. The
 first block processed with loop enable 1 updates from that value, qualified or
 not. While the loop enable stays 1 the integrator does not read ``PRESET``, so
 a ``PRESET`` write while the loop is closed acts only when the loop is next
-opened. P x 2^8 always fits
-the integrator: 0x7FFF gives 0x7FFF00, and 0x8000 gives 0x800000, its lower
-rail.
+opened. P x 2^8 always fits the integrator. 0x7FFF gives 0x7FFF00, and 0x8000
+gives 0x800000, its lower rail.
 
 *Open flag.* A reload copies the master copy as it stands. A write of
 ``enable`` = 0 that is followed by a write of ``enable`` = 1 before a reload
@@ -459,13 +443,6 @@ of section "Master copies and snapshots". For a block whose update cycle
 falls within those bounds it must accept the outcome of either loop enable,
 and the integrator values that follow from each. Every other block has one
 outcome.
-
-*Difference from release 1.0.1.* When a write of ``enable`` = 0 is followed
-by a write of ``enable`` = 1 before a reload has taken the 0, release 1.0.1
-never opens the loop, and its integrator keeps its value. Release 1.1 opens
-the loop for one core cycle, so the integrator restarts from ``PRESET``, which
-is 0 if it was never written. The loop latency and the correction interval do
-not change.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -509,9 +486,7 @@ Where requests meet
      - The block keeps the loop enable of its update cycle. A block updated
        open gives 0 even if the loop has closed by its correction, and a block
        updated closed gives its full correction even if the loop has opened.
-       Release 1.0.1 gives the same outcome, with the open integrator at 0.
    * - ``PRESET``, ``CTRL`` = 0 and ``CTRL`` = 1 in back-to-back frames
-       (release 1.1)
      - The writes can fall into one, two or three reloads. In every case the
        write of 0 opens the loop at the core for at least one core cycle,
        either by its own reload or by the open flag, and the reload that
@@ -521,20 +496,20 @@ Where requests meet
        the writes, a block updated while the loop is open gives 0, and the
        first block updated after the close updates from the new ``PRESET``.
    * - A ``PRESET`` write whose reload lands after the close and before the
-       first closed block (release 1.1)
+       first closed block
      - Changes nothing in the loop. The integrator keeps the ``PRESET`` of the
        closing reload, the first closed block updates from it, and ``INTEG``
        reads it until qualified blocks move it. A read of ``PRESET`` returns
        the new value, which acts from the next open.
-   * - A ``PRESET`` write while the loop is closed (release 1.1)
+   * - A ``PRESET`` write while the loop is closed
      - The master and core copies take it, and the integrator and the
        corrections do not change. The value acts when the loop next opens.
        The integrator is then held at it, and the next close starts from it.
-   * - A ``PRESET`` write while the loop is open (release 1.1)
+   * - A ``PRESET`` write while the loop is open
      - From the edge after its reload lands, the integrator is held at the
        new value, and ``INTEG`` reads it from the next snapshot. The
        corrections stay 0.
-   * - A ``PRESET`` write racing a core reset (release 1.1)
+   * - A ``PRESET`` write racing a core reset
      - The master copy takes the write in either order, as any ring write.
        From the reset until the first reload after its end, the core copy
        holds ``PRESET`` = 0 and ``enable`` = 0, so the loop is open, the
@@ -544,7 +519,7 @@ Where requests meet
        master's ``enable`` is 1). If the write met that reload in flight, the
        loop closes from the previous ``PRESET``, and the written value follows
        by a second reload and acts from the next open.
-   * - A ``PRESET`` write racing a ring reset (release 1.1)
+   * - A ``PRESET`` write racing a ring reset
      - The write is lost in either order. If the node took it before the
        reset, the reset returns ``PRESET`` to 0, and a frame during the reset
        is dropped. A reload already in flight can still bring the written
@@ -563,11 +538,11 @@ While ``core_rst_n`` is low, ``tcorr_valid`` is low within three cycles, and a
 block whose correction has not left by then is lost. A core reset clears the
 coefficient tables' written flags, the accumulators, the loop filter and the
 core copies of the registers; the ring domain and the ring registers carry on.
-In release 1.1 a core reset also clears the loop enable and the per-block
-enables. The integrator is 0 in reset, and after the release it follows
-P x 2^8 of the core copy, which is 0 until the reload that follows the
-release brings the master's ``PRESET``. The open flag is on the ring side, so
-a core reset leaves it as it is.
+A core reset also clears the loop enable and the per-block enables. The
+integrator is 0 in reset, and after the release it follows P x 2^8 of the core
+copy, which is 0 until the reload that follows the release brings the master's
+``PRESET``. The open flag is on the ring side, so a core reset leaves it as it
+is.
 
 Likewise let R be the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is seen high. A frame whose header is presented in the ring
@@ -577,10 +552,9 @@ core domain carries on, and takes the reset values by the reload. A snapshot
 register reads 0 until the first snapshot after the reset: a read whose low
 byte the node sends at edge R+6 or earlier (the top's node) or R+7 or earlier
 (a partition) returns 0, and later reads follow the rule of the register ring
-section.
-In release 1.1 a ring reset also returns ``PRESET`` to 0 and clears the open
-flag. The reload after it brings ``PRESET`` = 0 and ``enable`` = 0 to the
-core, so the loop opens with the integrator at 0.
+section. A ring reset also clears the open flag. The reload after it brings
+``PRESET`` = 0 and ``enable`` = 0 to the core, so the loop opens with the
+integrator at 0.
 
 Scan
 ----
@@ -600,3 +574,16 @@ block reads back what it held before, which is the same row of the block two
 before it (the plan's double buffer). While a block is read, in pin cycles T+7
 to T+20 of a block whose ``bin_start`` is in cycle *T*, ``test_mode`` must be
 low, since the read data is then unknown.
+
+Releases
+--------
+
+Releases 1.0 and 1.0.1 have no ``PRESET``. Address 6 of node 6 is unused
+there, the open integrator is held at 0, and no open flag is kept. With
+``PRESET`` = 0 releases 1.1 and 1.2 behave at the pins as 1.0.1, except when a
+write of ``enable`` = 0 is followed by a write of ``enable`` = 1 before a
+reload has taken the 0. Release 1.0.1 then never opens the loop, and its
+integrator keeps its value. Releases 1.1 and 1.2 open the loop for one core
+cycle, so the integrator restarts from ``PRESET``, which is 0 if it was never
+written. The loop latency and the correction interval are the same in every
+release. Releases 1.1 and 1.2 differ only in their layout.

@@ -170,7 +170,7 @@ is unchanged.
 imaginary parts.
 
 *Qualification.* A block is *qualified* when every partition reported
-``corr_full`` = 1 and max(|D_re|, |D_im|) >> 10 >= ``FLOOR`` (the top's
+``corr_full`` = 1 and max(\|D_re\|, \|D_im\|) >> 10 >= ``FLOOR`` (the top's
 register, reset value 4).
 
 *Second normalization.* As above over the two parts of D, with s2 =
@@ -193,49 +193,38 @@ never qualified.
 Loop filter
 ^^^^^^^^^^^
 
-The integrator I is 24-bit signed, reset to 0. With ``enable`` = 0 the
-integrator is held at 0 and every correction is 0. Otherwise, for each block:
+The integrator I is 24-bit signed, reset to 0. The top's register ``PRESET``
+holds a signed 16-bit value P, the value from which the loop starts when it
+closes. The loop filter does not use the core copy's ``enable`` directly but a
+*loop enable*, a flop that copies it in every cycle. The loop enable is 0 in
+core reset, and also in the first cycle after the core copy takes a reload
+that carries the ring node's open flag (Register ring and the two domains).
+In every cycle in which the loop enable is 0, I loads P x 2^8. That value
+always fits in 24 bits, so the load needs no saturation.
+
+A block is processed with the loop enable of the cycle in which the loop
+filter takes its phase error e. A second flop, the block enable, carries that
+value with the block to the correction register. For a block with enable 1:
 
 * qualified: I = sat24(I + ((e << 8) >> ki_shift)), and the proportional term
   is e >> kp_shift;
 * not qualified: I holds and the proportional term is 0;
 * ``tcorr_data`` = sat16(proportional + (I >> 8)), using the new I.
 
-``tcorr_data`` is therefore a per-block increment. Through a fade the
-interpolator keeps turning at the integrator's rate, and a stale proportional
-term never drives it. sat24 and sat16 clamp to the signed range.
+A block with enable 0 leaves I alone, and its ``tcorr_data`` is 0 although I
+need not be 0. ``tcorr_data`` is a per-block increment. Through a fade the interpolator keeps turning at the integrator's rate, and a stale
+proportional term never drives it. sat24 and sat16 clamp to the signed range.
 
-*Preset (release 1.1).* The rules above are those of release 1.0.1. Release
-1.1 changes only what the integrator holds while the loop is open. The top's
-register ``PRESET`` holds a signed 16-bit value P, and while the loop is open
-the integrator is held at P x 2^8 instead of 0. P x 2^8 always fits in 24
-bits, so the load needs no saturation. The loop filter gains three things:
-
-* a loop enable, a flop that copies the core copy's ``enable`` every cycle and
-  that the loop filter uses in its place. It is 0 in core reset, and in the
-  first cycle after the core copy takes a reload that carries the ring node's
-  open flag (Register ring and the two domains).
-* a load of P x 2^8 from the core copy into the integrator in every cycle in
-  which the loop enable is 0.
-* a block enable, a flop that takes the loop enable of the cycle in which the
-  loop filter takes the block's phase error and carries it to the correction
-  register. A block with enable 1 updates I and gives its correction exactly
-  as above. A block with enable 0 leaves I alone, and its correction is forced
-  to 0, since I need not be 0.
-
-When the loop closes, I therefore holds exactly the P of the reload that
-closed it, and the first block updates from it, qualified or not. A ``PRESET``
-write while the loop is closed changes nothing until the loop is next opened.
-``INTEG`` reads I[23:8] in both releases, so in release 1.1 it reads P while
-the loop is open. For example, with P = 0x0400 and the reset gains
-(``kp_shift`` 4, ``ki_shift`` 10), I is held at 0x040000 and every correction
-is 0 while the loop is open. If the first closed block is unqualified its
-correction is 1024. If it is qualified with e = 1000 it adds 250 to I, which
-leaves I >> 8 at 1024, and its correction is 1024 + 62 = 1086. With P = 0
-the loop filter behaves as release 1.0.1's, except after a write of
-``enable`` = 0 that is followed by ``enable`` = 1 within one reload. The cycle
-rules, and where requests meet, are in the interface document, section "Loop
-enable and preset".
+When the loop closes, I holds exactly the P of the reload that closed it, and
+the first block updates from it, qualified or not. A ``PRESET`` write while
+the loop is closed changes nothing until the loop is next opened. ``INTEG``
+reads I[23:8], so it reads P while the loop is open. For example, with
+P = 0x0400 and the reset gains (``kp_shift`` 4, ``ki_shift`` 10), I is held
+at 0x040000 and every correction is 0 while the loop is open. If the first
+closed block is unqualified its correction is 1024. If it is qualified with
+e = 1000 it adds 250 to I, which leaves I >> 8 at 1024, and its correction is
+1024 + 62 = 1086. The cycle rules, and where requests meet, are in the
+interface document, section "Loop enable and preset".
 
 Latency
 ^^^^^^^
@@ -274,9 +263,8 @@ pins to ``corr_valid`` at the partition pins and 18 in the top, in the
 ``workload`` run of the README's commit. Every stage is sized for about 500 ps of logic
 at SS, after clock-to-output, setup, uncertainty and derates.
 
-Release 1.1 adds no stage to this path. The loop enable and the block enable
-sit beside the loop filter's registers, so the latency must stay at 37 cycles
-and the correction interval at 12.
+The loop enable and the block enable sit beside the loop filter's registers
+and add no stage. At full rate a correction leaves every 12 cycles.
 
 Register ring and the two domains
 ---------------------------------
@@ -307,25 +295,27 @@ the ring side copies them when it sees the acknowledge. The core-side holding
 register has no reset, since the ring side copies it only after a completed
 capture.
 
-*Release 1.1.* The top's node gains a fourth RW register, ``PRESET`` at
-address 6, and the other registers keep their addresses. It has the same
-three copies as the others, 16 master flops, 16 more bits of the holding
-register and 16 bits of the core copy, each under the clock gate of its own
-register group, and it reloads in the same reload. The ring side also keeps a
-sticky open flag. Every write of ``CTRL`` with bit 0 = 0 sets it, and it is
-cleared when the holding register loads, unless such a write arrives in that
-same ring cycle. One more bit of the holding register carries it across.
-When the core copies a holding register whose open bit is 1, it forces the
-loop enable to 0 for one cycle, so that the loop filter sees an open and a
-close and the integrator restarts from ``PRESET``. Without the flag, a write of
-``CTRL`` = 0 followed by ``CTRL`` = 1 before the reload of the 0 would reach
-the core as a 1 alone, because a reload copies the master as it stands. A
-ring reset clears the flag, and the reload after it carries ``enable`` = 0
-anyway.
+The top's node has four RW registers (``CTRL``, ``GAIN``, ``FLOOR`` and
+``PRESET``), all reloaded together. Its ring side also keeps a sticky open
+flag. Every write of ``CTRL`` with bit 0 = 0 sets it, and it is cleared when
+the holding register loads, unless such a write arrives in that same ring
+cycle. One more bit of the holding register carries it across. When the core
+copies a holding register whose open bit is 1, it forces the loop enable to 0
+for one cycle, so that the loop filter sees an open and a close and the
+integrator restarts from ``PRESET``. The flag is needed because a reload copies
+the master as it stands, so a write of ``CTRL`` = 0 followed by ``CTRL`` = 1
+before the reload of the 0 would otherwise reach the core as a 1 alone. A ring
+reset clears the flag, and the reload after it carries ``enable`` = 0 anyway.
 
-Our estimate of the logic, from the specification of the change, is below.
-Synthesis of the patched top gives the figures of record. Every new flop is a
-scan flop with a synchronous reset where it needs one, like the rest.
+At power-on the core domain can leave reset while the ring side still holds
+a random state, with a reload request already high and nothing written in
+the holding register. The top's node therefore has a fresh-request guard,
+and copies only a request that it has seen rise after its core reset ended
+and its synchronizer settled (two cycles). The skipped request is still acknowledged, and the reload that the
+core reset asks for follows it. The partitions' nodes copy any request.
+
+The preset and the guard take these flops in the top's node and loop filter,
+each on the clock and clock gate of its own register group:
 
 .. list-table::
    :header-rows: 1
@@ -354,23 +344,10 @@ scan flop with a synchronous reset where it needs one, like the rest.
      - ``core_clk``
      - none
      - 2
-   * - Total
-     -
-     -
-     - 52 (34 on ``ring_clk``, 18 on ``core_clk``)
-
-Beside the flops come about 200 gates. There is one gate a bit for the
-master copy's write, the core copy's reset, the integrator's load of bits
-23:8, the forced zero of the correction and the read selection of address 6
-(80 in all), an inverter for each new flop's output, since the scan flops
-have QN alone (52), and a dozen for the flag, the loop enable, the block
-enable and the master copy's clock gate. ASAP7's complex gates take some of
-these together and the synthesis of the whole top maps them its own way, so
-we allow a third more for that and for repair buffers on the change's nets,
-and hold the change to 320 cells in all. We wrote this estimate with the
-first ECO runs at hand (the run record of release 1.1), not before them.
-Against the top's 17,166 synthesized cells (Levels and sizes) the change is
-small.
+   * - Fresh-request guard (two settling flops and the armed flag)
+     - ``core_clk``
+     - none
+     - 3
 
 Resets
 ^^^^^^
@@ -400,17 +377,10 @@ tables, the accumulators and the ring registers. Their test enable is
 ``scan_en``. Port registers, ``corr_*`` among them, are not gated, because a
 gate's delay would pull them off the mean arrival of the other port registers.
 
-In release 1.1 each new bit of the ring node's master, holding and core-copy
-registers is clocked by the gated clock of its own register group, which the
-ECO finds by query. Only the loop filter's
-two new flops (``core_clk``) and the open flag (``ring_clk``) are on ungated
-clocks. The new ``ring_clk`` flops join chain 8 and the new ``core_clk`` flops
-one ``core_clk`` chain, so that no chain mixes the two clocks (*Design
-review*, CR-4 and CR-5). That chain is one of the strip that holds the loop
-filter and the ring node. In the layout of release 1.0.1 this is the south
-strip, where 77 of the loop filter's 84 flops and 169 of the ring node's 235
-lie, and not the north strip that the floorplan section plans for the loop
-filter.
+The ``PRESET`` bits of the ring node's master, holding and core-copy
+registers sit behind the same clock gates as the other bits of those
+registers. Every chain keeps to one clock, so the ``ring_clk`` flops are all in
+chain 8, and the floorplan check fails on a chain that mixes the clocks.
 
 Floorplan
 ---------
@@ -418,9 +388,9 @@ Floorplan
 The die is about three times as wide as it is tall. The six partitions stand in
 a row along the south edge with channels of at most 12 um between them. A
 south strip about 8 um tall holds the coefficient fan-out and the clock trunk,
-and a north strip about 20 um tall holds the combiner, determinant, phase and
-loop filter, with the top's ring node at its west end. The core clock pin is
-at the centre of the south edge.
+and a north strip about 20 um tall holds the combiner, normalizer,
+determinant, phase and loop filter, with the ring domain of the top's ring node
+at its west end. The core clock pin is at the centre of the south edge.
 
 Inside a partition the three SRAMs are stacked along the east edge in the
 lower half, flush with the edge, their pins facing the logic. Input registers
@@ -469,6 +439,110 @@ top comes out three times as wide as it is tall:
 After placement, clock tree, repair and fill the partition's cells fill about
 76% of its core (run r16).
 
+Top placement
+^^^^^^^^^^^^^
+
+The top's netlist is flat, and only its registers keep their unit's name.
+``scripts/top_units.py`` finds each unit's cells in the synthesized netlist.
+A register belongs to the unit of its name, and a combinational cell to the
+unit whose registers it reaches. Where it reaches several, a logic cell joins
+the one that also drives it. The floorplan holds each unit to its region
+(``flow/ted_top/regions.txt``, drawn by ``flow/ted_top/setup.tcl``). The
+north strip and the west margin hold the regions below, in um from the die's
+south-west corner. The coefficient fan-out has its own region in the south
+strip, by the centre pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Holds
+   * - ``ring_west``
+     - 1.08 to 38.0
+     - 133.92 to 153.09
+     - the ring node's ``ring_clk`` registers and synchronizers
+   * - ``combiner_west``
+     - 38.0 to 111.0
+     - 133.92 to 153.09
+     - the combiner's input registers and pair sum of partitions 0 and 1
+   * - ``combiner_middle``
+     - 111.0 to 308.0
+     - 133.92 to 139.86
+     - the same for partitions 2 and 3, and the sum of the three pairs
+   * - ``normalizer``
+     - 111.0 to 139.0
+     - 139.86 to 153.09
+     - the normalizer
+   * - ``determinant``
+     - 139.0 to 222.0
+     - 139.86 to 153.09
+     - the determinant
+   * - ``loop_filter``
+     - 222.0 to 240.0
+     - 139.86 to 153.09
+     - the loop filter with the ``tcorr_*`` registers, and the ring node's
+       ``core_clk`` registers
+   * - ``phase``
+     - 240.0 to 308.0
+     - 139.86 to 153.09
+     - the phase
+   * - ``combiner_east``
+     - 308.0 to 460.248
+     - 133.92 to 153.09
+     - the combiner's input registers and pair sum of partitions 4 and 5
+   * - ``west``
+     - 1.08 to 14.04
+     - 8.10 to 133.92
+     - the reset synchronizers and the ring output register
+
+Every partition's 210 ``corr_*`` pins stand on its north edge, so the
+combiner is split by its pairs of partitions. Each pair's input registers and
+pair sum stand over that pair, the wide buses rise straight into them, and only
+the pair sums run along the strip. The middle pair and the final sum take a
+band 22 rows (5.94 um) tall along the partitions' north edge from x = 111 to
+308 um. Above that band the normalizer, determinant, loop filter and phase
+stand side by side, directly above the final sum.
+
+The loop filter sits above the centre channel (x = 224.664 to 236.664 um),
+straight above the ``tcorr_*`` pins, so that its path down to them is about
+150 um long. Had it followed the ring node's core copies to the west end,
+the path would be about 215 um. The result therefore crosses the die once,
+from the loop filter to the pins. The ``tcorr_*`` registers belong to the
+loop filter and stand in its region, on the loop filter's branch of the clock
+tree, so the stage from the integrator to them loses no OCV to a split of
+the clock near its root. They drive the wire to the pins within the 318 ps
+that the 340 ps output delay and the 20 ps of uncertainty leave of the
+period, and they stay inside the port registers' 34 ps window.
+
+The ring node is split by clock. Its ``ring_clk`` registers and synchronizers
+stay at the west end, by the ring ports. Its ``core_clk`` registers (the core
+copies of the four RW registers, the core side of both handshakes and the
+snapshot's capture register) share the loop filter's region, because the core
+copies of the gains, ``enable`` and ``PRESET`` feed the integrator within one
+cycle and the snapshot reads it. The paths between the two parts are the
+node's clock-domain crossings, which keep their bound of one core period
+(*Port budgets and constraints*, section "Exceptions").
+
+The regions are inclusive. A unit's cells must stay inside its region, but
+other cells may stand in it too, because the repairs keep their buffers out
+of exclusive fences. With the whole north strip fenced exclusively, the
+buffers between north-strip cells went down the channels.
+
+The channels between partitions hold only buffers, inverters, clock cells and
+hold buffers, since they are kept for the coefficient, scan and clock routes.
+Before every legalization of the top the flow moves any other cell whose
+centre stands in a channel straight out to the strip beside it. The floorplan
+check in CI (``scripts/check_floorplan.py``) finds the channels from the
+partitions' placed boxes and fails on any other cell in them, judged by its
+function, and on a unit cell outside its region.
+
+The pins keep the layer, position and order of release 1.1, because chip
+integration holds the top's LEF. The floorplan places each pin from the
+released pin table (``flow/ted_top/pins_release_1.1.txt``) and stops on a pin
+that the table lacks. The outline and the partitions' places are unchanged.
+
 Clocking
 --------
 
@@ -503,3 +577,29 @@ register tree. ``ring_clk`` has its own tree along the north strip.
 
 Vt use is LVT by default, SLVT only where a path needs it (at most 35% of
 cells), and RVT for hold buffers.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+   * - 1.0, 1.0.1
+     - The design as specified above without ``PRESET`` (layout runs r22 and
+       r39). The integrator starts from 0 at every close.
+   * - 1.1
+     - ``PRESET``, the loop and block enables, the open flag and the
+       fresh-request guard, added as a functional ECO to the routed top of
+       release 1.0.1 (layout run e21), the partition unchanged.
+   * - 1.2
+     - The same function in the sources, and the top laid out again to the
+       placement above, with the pins of release 1.1. The partition keeps the
+       layout of release 1.0.1.
+
+With ``PRESET`` = 0 the loop filter of 1.1 and 1.2 behaves as that of 1.0.1,
+except after a write of ``enable`` = 0 followed by ``enable`` = 1 within one
+reload. Release 1.0.1 then never opens the loop and keeps its integrator,
+while the open flag opens it for one cycle and the integrator restarts from
+``PRESET``.
