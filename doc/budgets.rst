@@ -14,11 +14,10 @@ written into the partition's sign-off configuration as well, so that sign-off
 holds its constraints to them.
 
 The measured figures in this document belong to release 1.0.1 (layout run
-r39). Release 1.1 changes only the top's ring node and loop filter by a
-functional ECO and keeps these budgets; its own budget table (``make
-eco-checks``, written into the build) found every budget within the rule,
-the least margin again +17.4 ps, in the fresh-clone run of its run record
-(``runs/release_1.1.rst``).
+r39). Release 1.1 kept these budgets, and its budget table found every budget
+within the rule, the least margin again +17.4 ps, in the fresh-clone run of
+its run record (``runs/release_1.1.rst``). Release 1.2 keeps them too, with
+the partition's layout of release 1.0.1.
 
 Constraint files
 ----------------
@@ -286,18 +285,48 @@ Since r24 the partition's layout and both of its sign-off modes read the one
 table, and the top's layout holds each partition pin to it
 (``flow/ted_top/budget_bound.tcl``). Each pin gets the budget less the rule's
 margin as an output delay at an input pin, or an input delay at an output
-pin, referenced to the copy's clock pin and counted, like the budget, from
-the partition's own mean insertion behind that pin, which the routed
-partition's views give at SS and FF. The delay takes the place of the
-model's check at the pin. A maximum asks 15 ps and the top's ECO, which
-repairs setup with 20 ps to spare, the rest; a minimum asks the rule's 15 ps
-and every hold repair keeps 10 ps more. Maximums hold from the clock tree on,
-minimums from routing on; the correlation outputs' minimum and the pair
-outputs are left to the partition's model (the bound's header gives the
-reasons). ``scan_in[8]``'s minimum asks 2 ps instead of 15: flat timing in
-shift mode reads its hold about 16 ps later than the top's functional layout
-constraints do, and with 15 ps it came out at 41.0 to 47.3 ps in four runs
-(r32 to r38).
+pin. The delay is referenced to the copy's clock pin and counts, like the
+budget, from the partition's own mean insertion behind that pin, which the
+routed partition's views give at SS and FF. It takes the place of the
+model's check at the pin, which asks no more, since the partition meets its
+budgets at its own sign-off. A maximum asks 15 ps beyond the budget and
+leaves the rest of the rule's 30 ps to the top's repair after routing, which
+keeps 20 ps of setup margin of its own. A minimum asks the rule's 15 ps, and
+every hold repair keeps 10 ps more, which covers the few ps by which flat
+timing reads these pins earlier than the layout does (up to 7 ps at
+``ring_in_*``, run r31). ``scan_in[8]``'s minimum asks 2 ps instead of 15,
+because flat timing in shift mode reads its hold about 16 ps later than the
+top's functional layout constraints do, and with 15 ps it came out at 41.0
+to 47.3 ps in four runs (r32 to r38).
+
+Maximums hold from the clock tree on, for the repairs that follow it.
+Placement and the tree builder see only the partition's own model, because
+the tree builder spends skew on data paths. Against a bound counted from the
+copy's clock pin it clocked two copies 25 ps earlier than their clock-latency
+windows allow, to give the correlation paths room (run r23). Minimums hold
+from routing on, where the wires are known (see the list below). Between the
+tree and routing a minimum is set but asks nothing, in place of the model's
+hold check.
+
+One delay serves both corners, while the partition's insertion is about
+40 ps longer at SS than at FF. An input's maximum therefore counts from the
+SS insertion and its minimum from the FF one, so that each is exact at the
+corner that binds it and looser at the other. An output's maximum, also from
+the SS insertion, is 40 ps harder at FF, where the top's paths keep far more.
+An output's minimum has no good choice. From the FF insertion it would ask
+the top's paths at SS to hold data that changes 40 ps before the partition
+can change it, which cost 4,000 hold buffers in run r23b, and from the SS
+insertion it would not bound anything at FF. The correlation outputs'
+minimum is therefore left to the partition's model, and flat timing measures
+it.
+
+The bound also leaves out the maximums of the scan inputs and of
+``scan_en``, which layout cuts or bounds to 2 ns and sign-off times at the
+shift period, and the pair outputs between copies (``ring_out_*`` and
+``scan_out``), whose -100 ps the rule keeps as they are and whose inputs carry
+the bound. The minimums of the scan inputs and of ``scan_en`` are the shift
+rows, because hold does not follow the period and layout times the enable's
+hold from its pin as the shift mode does.
 
 Sixteen layouts of both levels, r24 to r39, went into the table
 (``runs/r39_budget_bound.rst``). What they taught:
