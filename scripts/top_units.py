@@ -31,9 +31,10 @@ COMBINER_PARTS = ["combiner_west", "combiner_middle", "combiner_east"]
 COMBINER_BITS = 208
 COMBINER_INPUT = re.compile(r"^u_combiner\.(corr_data_q|corr_full_q|corr_valid_q)\[(\d+)\]")
 COMBINER_PAIR = re.compile(r"^u_combiner\.(pair_sum|pair_valid|pair_full)\[(\d+)\]")
-# The reset control's synchronizers, apart from its copies for each partition
+# The reset control's synchronizers, and its copy of each reset for each partition
 RESET_SYNC = "reset_sync"
 RESET_SYNCHRONIZER = re.compile(r"^u_reset_control\.u_\w+_reset_sync\.")
+RESET_COPY = re.compile(r"^u_reset_control\.partition_(core|ring)_reset_n\[(\d)\]")
 # The top's own registers outside any unit (the ring output register) stand
 # by the west ports with the reset control
 TOP_REGISTERS = "west_ports"
@@ -44,7 +45,8 @@ SYNCHRONIZER = re.compile(r"_sync\.(first_stage|q)\b")
 # The order in which a logic cell that drives several units is given to one
 UNITS = ["loop_filter", RING_CORE, "phase", "determinant", "normalizer", "combiner_middle",
          "combiner_west", "combiner_east",
-         RING_WEST, "coef_fanout", RESET_SYNC, "reset_control", TOP_REGISTERS]
+         RING_WEST, "coef_fanout", RESET_SYNC] + [f"reset_copy_{index}" for index in range(6)] \
+    + ["reset_control", TOP_REGISTERS]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_GATE = re.compile(r"^ICG")
 PASSING = re.compile(r"^(BUF|INV|HB)")
@@ -176,6 +178,9 @@ def register_unit(netlist, name):
     first = name.split(".")[0]
     if RESET_SYNCHRONIZER.match(name):
         return RESET_SYNC
+    found = RESET_COPY.match(name)
+    if found:
+        return f"reset_copy_{found.group(2)}"
     if first == COMBINER:
         found = COMBINER_INPUT.match(name)
         if found:
