@@ -171,7 +171,7 @@ proc clear_channels {{firm 0}} {
   set channels [partition_channels]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master isBlock] || [$master getType] ne "CORE"
+    if {[$inst isFixed] || [$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
         || [regexp {^(BUF|INV|HB|ICG|CKINV)} [$master getName]]} {
       continue
     }
