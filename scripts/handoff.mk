@@ -22,9 +22,9 @@ HANDOFF_LEVELS = ted_partition ted_top
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 # The layout run in runs/ that built each level, which the manifest names
-# against every view of the level. It says "unnamed" where none is given.
-LAYOUT_RUN_ted_partition ?= unnamed
-LAYOUT_RUN_ted_top ?= unnamed
+# against every view of the level.
+LAYOUT_RUN_ted_partition ?= r39
+LAYOUT_RUN_ted_top ?= r54
 
 # Sign-off's extracted parasitics of a level at a corner, for the copies
 handoff_spef = $(HANDOFF_SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
