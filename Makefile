@@ -42,7 +42,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
 PARTITION = $(BUILD)/ted_partition
 TOP = $(BUILD)/ted_top
 
-.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures early equivalence signoff release clean FORCE
+.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures region-picture early equivalence signoff release clean FORCE
 .SECONDARY:
 
 all: place
@@ -248,6 +248,11 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/route.def IMAGE_FILE=$@ \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_$*)" \
 	openroad -no_init -no_splash -exit -threads 4 flow/image.tcl > $(BUILD)/$*/logs/image_route.log 2>&1
+
+# The placed top with its units' regions, for a run's record: make region-picture RUN=r54
+region-picture: $(TOP)/place.def $(TOP)/synth.v
+	python3 scripts/region_picture.py $(TOP)/place.def --synth $(TOP)/synth.v \
+	  --lef $(CELL_LEFS) $(PARTITION)/routed/ted_partition.lef --out runs/$(RUN)_ted_top_regions.png
 
 # Small copies for a run's record: make run-pictures RUN=r07 [PICTURE_STAGE=route]
 PICTURE_STAGE ?= place

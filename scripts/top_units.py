@@ -272,8 +272,9 @@ def assign(netlist):
     return units
 
 
-def cell_areas(lef_paths):
-    areas = {}
+def cell_sizes(lef_paths):
+    """Width and height of each master in um."""
+    sizes = {}
     for path in lef_paths:
         master = None
         for line in Path(path).read_text().splitlines():
@@ -281,8 +282,12 @@ def cell_areas(lef_paths):
             if len(words) >= 2 and words[0] == "MACRO":
                 master = words[1]
             elif len(words) >= 4 and words[0] == "SIZE" and master:
-                areas[master] = float(words[1]) * float(words[3])
-    return areas
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def cell_areas(lef_paths):
+    return {master: width * height for master, (width, height) in cell_sizes(lef_paths).items()}
 
 
 def main():
