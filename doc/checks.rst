@@ -213,12 +213,54 @@ Floorplan check
 CI runs one more script on the placed levels, ``scripts/check_floorplan.py``,
 which holds each level to the floorplan and scan targets (utilization,
 keep-outs, pin sides, macro places, routing layers, and every chain
-stitched and on one clock). At the top it also holds every pin to the
-released pin table, every unit's cells to their region (``regions/units``)
-and the channels between partitions to buffers, inverters, clock cells and
-hold buffers (``regions/channels``), as the plan's section "Top placement"
-describes. CI also gives it floorplans with planted faults, each of which it
-must reject by name.
+stitched and on one clock). CI also gives it floorplans with planted faults,
+each of which it must reject by name.
+
+At the top four more items hold the layout to release 1.1's pins and to the
+plan's section "Top placement". The units' cells are found from the
+synthesized netlist (``--synth``) and the channels from the partitions'
+placed boxes, and a cell counts where its centre stands. On the placed and
+routed top of run r54 all 22 items of the check pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Item
+     - Rule
+     - Run r54
+     - Seen failing on
+   * - ``pins/release``
+     - every signal pin on the layer and at the centre of release 1.1's pin
+       table, within 1 nm, and no pin missing or added
+     - all 932 pins
+     - ``ci-pins-moved``: the CI build's top with ``tcorr_valid``
+       moved one track along the south edge
+       (``tests/cases/pins_moved/make_bad.py``)
+   * - ``regions/plan``
+     - the north-strip units' regions above the partitions' north edge, and
+       the loop filter's region across the centre channel
+     - pass
+     - none yet
+   * - ``regions/units``
+     - every cell of a unit that has a region inside one of its boxes
+     - all 16,826 unit cells placed, 16,160 routed
+     - release 1.0.1's placed top, 13,335 of 16,393 unit cells outside, and
+       ``ci-regions-moved``: the CI build's top with every unit cell
+       moved into its region, which must pass, and then one loop filter
+       register moved into the south strip
+       (``tests/cases/regions_moved/make_bad.py``)
+   * - ``regions/channels``
+     - only buffers, inverters, clock cells and hold buffers in the channels
+       between partitions, judged by the cell's Liberty function
+     - 272 cells in the routed channels, 230 buffers and 42 inverters
+     - release 1.0.1's placed top, where 6,134 of the 9,724 cells in the
+       channels are of other kinds
+
+The region tables of both placed tops, which the check writes with
+``--table``, are in ``runs/regions_release_1.0.1.rst`` and
+``runs/regions_release_1.2.rst``, with pictures in
+``runs/r39_ted_top_regions.png`` and ``runs/r54_ted_top_regions.png``.
 
 Latest figures
 --------------

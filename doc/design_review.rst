@@ -23,7 +23,8 @@ A review of the change for release 1.2, the top placed to its plan, made by
 reading the plan, added FP-1 to FP-3. It started from the placed top of
 release 1.0.1, where the determinant and the phase stood in the channels and
 the loop filter and the ring node in the south strip. The fixes are in the
-top's floorplan scripts, and no test of these rows has a recorded result yet.
+top's floorplan scripts, and the results are those of layout run r54, the
+top of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +280,12 @@ top's floorplan scripts, and no test of these rows has a recorded result yet.
        synchronizers stay at the west end, its ``core_clk`` registers share
        the loop filter's region, and the loop filter sits above the centre
        channel (plan, "Top placement").
-     - The region table of the placed top, and placed timing at SS of the
-       paths from the core copy to the integrator and from the integrator to
-       the ``tcorr_*`` registers. Fix in the floorplan scripts, no result yet.
+     - The floorplan check's ``regions/units`` on r54 finds all 16,826 unit
+       cells of the placed top and 16,160 of the routed top in their
+       regions. It fails on the placed top of release 1.0.1, where 13,335 of
+       16,393 stand outside. Placed timing at SS of r54: core copies to the
+       integrator +36.0 ps, integrator to the ``tcorr_*`` registers
+       +21.5 ps, integrator to the snapshot +392.3 ps.
    * - FP-2
      - With the loop filter on the north clock branch and the ``tcorr_*``
        registers on a south leaf, most of each clock path is uncommon. At
@@ -293,9 +297,11 @@ top's floorplan scripts, and no test of these rows has a recorded result yet.
        branch, and drive the wire to the pins within the 318 ps that the
        output delay leaves. They stay inside the port registers' 34 ps
        window.
-     - Placed and signed-off setup at SS of the stage from the integrator to
-       the ``tcorr_*`` pins, and the clock table's port-register window. Fix
-       in the floorplan scripts, no result yet.
+     - Placed setup at SS of r54: +21.5 ps into the ``tcorr_*`` registers
+       and +43.0 ps from them to the pins (about 146 um). The worst setup
+       path of r54's sign-off probe (+9.8 ps at SS) lies inside the
+       combiner. The signed-off setup of this stage and the clock table's
+       port-register window will be in ``runs/release_1.2.rst``.
    * - FP-3
      - Only the listed units were held to regions, so the reset,
        qualification or ``tcorr_valid`` logic could still land in a channel
@@ -305,6 +311,7 @@ top's floorplan scripts, and no test of these rows has a recorded result yet.
        the floorplan check requires every cell in a channel to be a buffer,
        inverter, clock cell or hold buffer, judged by its function, with the
        channels found from the partitions' placed boxes.
-     - The floorplan check's channel rule (``regions/channels``) in CI, which
-       must also be seen failing on the placed top of release 1.0.1. Fix in
-       the floorplan scripts and the check, no result yet.
+     - The floorplan check's channel rule (``regions/channels``) in CI. On
+       r54's routed top the channels hold 272 cells, 230 buffers and 42
+       inverters. On the placed top of release 1.0.1 it fails, with 6,134
+       of the 9,724 cells in the channels of other kinds.

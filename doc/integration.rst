@@ -21,9 +21,10 @@ tree of commit 7c26806 with the RTL of commit 54805b9 (as in release 1.0,
 run r22). The Run column names its source: r39's sign-off reports
 (``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or
 its views and models, and "constraints" for a setting that no run measures.
-``views/`` holds r39's views. r39 is the last of sixteen layouts that moved
-the partition's port budgets until the top, now held to them in its own
-layout, measured within their rule (run record *Runs r23 to r39*).
+r39 is the last of sixteen layouts that moved the partition's port budgets
+until the top, now held to them in its own layout, measured within their rule
+(run record *Runs r23 to r39*). The top's views in ``views/`` have since been
+replaced by those of release 1.2 (next section).
 
 ``make signoff`` rebuilt both levels in a fresh clone of that commit, and both
 whole sign-off runs gave SIGNOFF PASS, with every own check passing, both
@@ -44,11 +45,26 @@ the partition keeps its layout and views of release 1.0.1. The top's own
 placement, its clock tree and its scan chains change, and with them the top's
 timing model, power and chain lengths.
 
-The top's views in ``views/`` hold neither the preset's flops nor the new
-placement, and the figures of these notes that depend on the top's layout are
-r39's. Release 1.1 (layout run e21, the preset put into r39's routed top) has
-its figures in its run records (``runs/release_1.1.rst``,
-``runs/release_1.1_eco.rst``).
+The top's views in ``views/`` are those of layout run r54, the top of
+release 1.2. Its timing models, constraints by mode and scan description
+come from the new layout, with the preset's flops. The LEF and the pin table
+are unchanged from release 1.1. The partition's views are still r39's.
+
+Sign-off of r54 is still being measured, so the figures of these notes that
+depend on the top's layout are r39's. A sign-off probe of r54 read setup
++9.8 ps at SS and hold +8.8 ps at FF, with 352,108 um of routed wire. The
+setup is below release 1.0.1's +11.1 ps and the wire above release 1.1's
+328,680 um, and both are listed as open in ``signoff/pending``. Release 1.1
+(layout run e21, the preset put into r39's routed top) has its figures in its
+run records (``runs/release_1.1.rst``, ``runs/release_1.1_eco.rst``).
+
+Inside the top, the combiner stands in a band along the partitions' north
+edge with the determinant, normalizer, loop filter and phase above it, the
+``tcorr_*`` registers with the loop filter above the centre channel, and
+only buffers, inverters, clock cells and hold buffers in the channels between
+partitions (*Band-edge
+timing-error detector: specification and plan*, section "Top placement").
+None of this changes what the chip sees at the outline.
 
 Views
 -----
@@ -56,7 +72,8 @@ Views
 ``make handoff-views`` writes the text views of both levels into
 ``build/handoff/`` from the routed databases, and ``make views`` copies them
 into ``views/``. In r39's sign-off runs the committed views equalled the built
-ones (each level's ``rebuilt`` check). ``make handoff`` adds the GDS, DEF,
+ones (each level's ``rebuilt`` check). That check has not yet been recorded
+for r54's views of the top. ``make handoff`` adds the GDS, DEF,
 netlists, sign-off's SPEF, the power feed table and a manifest with each
 file's checksum; the run record of release 1.0.1 gives the checksums of r39's.
 
@@ -120,7 +137,10 @@ right below that partition in bit order, and the narrow core buses are grouped
 at the centre around ``core_clk``, which stands 12 nm west of the exact centre
 (230.664 um) on its track. ``views/ted_top_pins.txt`` lists every pin with its
 location and its budget in both modes. The floorplan places every pin from
-that table, so laying the top out again does not move them.
+that table, so laying the top out again does not move them. The floorplan
+check's ``pins/release`` holds every pin to the table's layer and centre
+within 1 nm, and on r54 all 932 pins pass it (*Own checks*, section
+"Floorplan check").
 
 ========  =====  ==============================================  =====  ====================================
 Edge      Layer  Pins                                            Count  Position (um, r39 pin table)

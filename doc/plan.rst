@@ -446,75 +446,89 @@ The top's netlist is flat, and only its registers keep their unit's name.
 ``scripts/top_units.py`` finds each unit's cells in the synthesized netlist.
 A register belongs to the unit of its name, and a combinational cell to the
 unit whose registers it reaches. Where it reaches several, a logic cell joins
-the one that also drives it. The floorplan holds each unit to its region
-(``flow/ted_top/regions.txt``, drawn by ``flow/ted_top/setup.tcl``). The
-north strip and the west margin hold the regions below, in um from the die's
-south-west corner. The coefficient fan-out has its own region in the south
-strip, by the centre pins.
+the one that also drives it. Each unit has a region in
+``flow/ted_top/regions.txt``, whose boxes lie on the site and row grid and
+clear of the partitions. The partitions stand at x = 14.064 + 74.208 i um
+and y = 8.128 to 133.948 um, so the north strip's regions start at the first
+row above them (y = 134.19 um). The table gives the file's figures in um
+from the die's south-west corner, rounded to 0.1 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - x
-     - y
+     - x (um)
+     - y (um)
      - Holds
-   * - ``ring_west``
-     - 1.08 to 38.0
-     - 133.92 to 153.09
-     - the ring node's ``ring_clk`` registers and synchronizers
    * - ``combiner_west``
-     - 38.0 to 111.0
-     - 133.92 to 153.09
+     - 25.0 to 140.0
+     - 134.2 to 141.8
      - the combiner's input registers and pair sum of partitions 0 and 1
    * - ``combiner_middle``
-     - 111.0 to 308.0
-     - 133.92 to 139.86
+     - 140.0 to 320.0
+     - 134.2 to 141.8
      - the same for partitions 2 and 3, and the sum of the three pairs
-   * - ``normalizer``
-     - 111.0 to 139.0
-     - 139.86 to 153.09
-     - the normalizer
+   * - ``combiner_east``
+     - 320.0 to 460.2
+     - 134.2 to 141.8
+     - the same for partitions 4 and 5
    * - ``determinant``
-     - 139.0 to 222.0
-     - 139.86 to 153.09
+     - 25.0 to 150.0
+     - 141.8 to 153.1
      - the determinant
+   * - ``normalizer``
+     - 150.0 to 216.0
+     - 141.8 to 153.1
+     - the normalizer
    * - ``loop_filter``
-     - 222.0 to 240.0
-     - 139.86 to 153.09
+     - 216.0 to 246.0
+     - 141.8 to 153.1
      - the loop filter with the ``tcorr_*`` registers, and the ring node's
        ``core_clk`` registers
    * - ``phase``
-     - 240.0 to 308.0
-     - 139.86 to 153.09
+     - 246.0 to 380.0
+     - 141.8 to 153.1
      - the phase
-   * - ``combiner_east``
-     - 308.0 to 460.248
-     - 133.92 to 153.09
-     - the combiner's input registers and pair sum of partitions 4 and 5
+   * - ``ring_west``
+     - 1.1 to 25.0
+     - 134.2 to 153.1
+     - the ring node's ``ring_clk`` registers and synchronizers
    * - ``west``
-     - 1.08 to 14.04
-     - 8.10 to 133.92
+     - 1.1 to 14.0
+     - 8.1 to 133.9
      - the reset synchronizers and the ring output register
+   * - ``coef_fanout``
+     - 168.0 to 236.6
+     - 1.1 to 8.1
+     - the coefficient registers and their fan-out
+   * - ``reset_copy_0`` to ``reset_copy_5``
+     - 14.0 wide from 4.1, 78.2, 152.5, 236.7, 300.9 and 375.1
+     - 1.1 to 8.1
+     - each partition's copies of the resets
 
-Every partition's 210 ``corr_*`` pins stand on its north edge, so the
-combiner is split by its pairs of partitions. Each pair's input registers and
-pair sum stand over that pair, the wide buses rise straight into them, and only
-the pair sums run along the strip. The middle pair and the final sum take a
-band 22 rows (5.94 um) tall along the partitions' north edge from x = 111 to
-308 um. Above that band the normalizer, determinant, loop filter and phase
-stand side by side, directly above the final sum.
+The combiner takes a band of 28 rows (7.56 um) along the partitions' north
+edge, where every partition has its 210 ``corr_*`` pins. It is split by its
+pairs of partitions. Each pair's input registers and pair sum stand over that
+pair, the wide buses rise straight into them, and only the pair sums run
+along the band to the final sum in the middle region. Above the band stand,
+from west to east, the determinant, the normalizer, the loop filter and the
+phase. The normalizer stands over the middle, where the final sums arrive.
+With the normalizer over partitions 0 and 1 the sums ran west to it and back
+east, and the global router overflowed (runs r47 and r48). The strip's east
+end above the band is left free.
 
-The loop filter sits above the centre channel (x = 224.664 to 236.664 um),
-straight above the ``tcorr_*`` pins, so that its path down to them is about
-150 um long. Had it followed the ring node's core copies to the west end,
+Routing, not area, set the regions' sizes. The normalizer is a barrel
+shifter of many-input multiplexers under wide select nets, and neither it
+nor the determinant routed above about 50% of its region's area over the pin
+field of partition 2 (runs r46 and r49 to r52). Every region therefore holds
+its synthesized cells at 25% to 43% of its area. The runs are in the run
+record *Release 1.2: the top laid out to its floorplan*.
+
+The loop filter sits above the centre channel (x = 224.7 to 236.7 um),
+straight above the ``tcorr_*`` pins, so its path down to them is about
+146 um long. Had it followed the ring node's core copies to the west end,
 the path would be about 215 um. The result therefore crosses the die once,
-from the loop filter to the pins. The ``tcorr_*`` registers belong to the
-loop filter and stand in its region, on the loop filter's branch of the clock
-tree, so the stage from the integrator to them loses no OCV to a split of
-the clock near its root. They drive the wire to the pins within the 318 ps
-that the 340 ps output delay and the 20 ps of uncertainty leave of the
-period, and they stay inside the port registers' 34 ps window.
+from the loop filter to the pins.
 
 The ring node is split by clock. Its ``ring_clk`` registers and synchronizers
 stay at the west end, by the ring ports. Its ``core_clk`` registers (the core
@@ -525,18 +539,56 @@ cycle and the snapshot reads it. The paths between the two parts are the
 node's clock-domain crossings, which keep their bound of one core period
 (*Port budgets and constraints*, section "Exceptions").
 
-The regions are inclusive. A unit's cells must stay inside its region, but
-other cells may stand in it too, because the repairs keep their buffers out
-of exclusive fences. With the whole north strip fenced exclusively, the
-buffers between north-strip cells went down the channels.
+In the south strip the coefficient registers stand by the centre pins. Each
+partition's reset copies stand at the foot of the channel west of it, about
+70 um below the partition's reset pins, and partition 3's stand under its
+south-west corner, beside the coefficient fan-out.
+
+The regions guide global placement only, and the flow itself holds the units
+to them afterwards. The layout tool's repairs and tree builder keep every
+cell they add out of every region, and its legalizer keeps a cell that is
+not a member out of a region whether the region is exclusive or inclusive.
+With the north strip all regions, the buffers between north-strip cells went
+down the channels and the global router overflowed. The regions therefore
+leave the database after global placement (``flow/ted_top/setup.tcl``).
+Before every later legalization the flow moves each unit cell that stands
+outside its region to the nearest place inside it, and each logic cell, tie
+cells included, out of the channels. Legalization pushes a few cells back
+across an edge, so after two rounds the last few go into free legal places,
+which are held while the rest is legalized.
 
 The channels between partitions hold only buffers, inverters, clock cells and
 hold buffers, since they are kept for the coefficient, scan and clock routes.
-Before every legalization of the top the flow moves any other cell whose
-centre stands in a channel straight out to the strip beside it. The floorplan
-check in CI (``scripts/check_floorplan.py``) finds the channels from the
-partitions' placed boxes and fails on any other cell in them, judged by its
-function, and on a unit cell outside its region.
+The floorplan check in CI (``scripts/check_floorplan.py``) finds the channels
+from the partitions' placed boxes and fails on any other cell in them, judged
+by its function, and on a unit cell outside its region.
+
+The ``tcorr_*`` registers belong to the loop filter and stand in its region,
+on the loop filter's branch of the clock tree. We chose this from placed
+timing at SS of run r54 (ideal clocks, placement's wire estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slack (ps)
+   * - core copies of the gains, ``enable`` and ``PRESET`` to the integrator
+     - +36.0
+   * - integrator and proportional registers to the ``tcorr_*`` registers
+     - +21.5
+   * - ``tcorr_*`` registers to the ``tcorr_*`` pins, about 146 um
+     - +43.0
+   * - integrator to the snapshot
+     - +392.3
+
+The stage into the ``tcorr_*`` registers (sum, saturation and forced-zero
+select) keeps only 21.5 ps. With the registers beside the pins in the south
+strip it would also carry the 146 um of wire, about 100 ps at SS. With the
+registers beside the loop filter, both ends of that stage share one clock
+branch, and it loses no OCV to a split near the root. The registers drive the wire to the
+pins within the 318 ps that the 340 ps output delay and the 20 ps of
+uncertainty leave of the period, and they must stay inside the port
+registers' 34 ps window.
 
 The pins keep the layer, position and order of release 1.1, because chip
 integration holds the top's LEF. The floorplan places each pin from the
