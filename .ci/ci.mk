@@ -123,7 +123,8 @@ ci-pins-moved:
 	@grep "^FAIL pins/release:" $(PINS_MOVED)/check.log
 
 # The region check must pass the routed top with every unit's cells moved into
-# its region, and reject the same top with one loop filter register left out
+# its region, reject the same top with one loop filter register moved out, and
+# reject a plan whose loop filter region has left the centre channel
 REGIONS_MOVED = build/regions_moved
 regions_check = python3 scripts/check_floorplan.py ted_top $(1) --synth build/ted_top/synth.v \
 	--lef build/ted_partition/routed/ted_partition.lef
@@ -137,6 +138,10 @@ ci-regions-moved:
 	@grep "^FAIL regions/units: 1 of " $(REGIONS_MOVED)/check.log | grep -qF -f $(REGIONS_MOVED)/expected.txt \
 	  || { cat $(REGIONS_MOVED)/check.log; echo "moved register not caught"; exit 1; }
 	@grep "^FAIL regions/units:" $(REGIONS_MOVED)/check.log
+	@! $(call regions_check,build/ted_top/$(CI_STAGE_ted_top).def) --settings $(REGIONS_MOVED)/settings > $(REGIONS_MOVED)/plan.log
+	@grep "^FAIL regions/plan:" $(REGIONS_MOVED)/plan.log | grep -q "loop_filter" \
+	  || { cat $(REGIONS_MOVED)/plan.log; echo "loop filter region off the centre channel not caught"; exit 1; }
+	@grep "^FAIL regions/plan:" $(REGIONS_MOVED)/plan.log
 
 # Equivalence of the last netlist with the RTL
 ci-equivalence:

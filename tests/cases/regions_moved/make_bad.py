@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Writes two top DEFs for the region check: one with every cell of a unit that has a region
 moved to the centre of its region's first box, and the same with one loop filter register
-moved to the foot of the south strip below its region.
+moved to the foot of the south strip below its region; and a copy of the top's flow
+folder whose loop filter region stands 60 um west of the centre channel.
 
   make_bad.py build/ted_top/route.def build/ted_top/synth.v build/regions_moved --lef PARTITION.lef
 """
 
 import argparse
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -72,7 +74,18 @@ def main():
     (folder / "ted_top.def").write_text(header + f"{moved - 1} unit cells moved into their regions, "
                                         f"{UNIT} register {kept[1]} moved out of its region\n" + text[:start] + "\n".join(bad) + text[end:])
     (folder / "expected.txt").write_text(f"first {kept[1]} ({UNIT}) at ({kept[2]:.3f}, {kept[3]:.3f})\n")
-    print(f"make_bad: {moved} unit cells moved into their regions, {kept[1]} moved out to ({kept[2]:.3f}, {kept[3]:.3f})")
+    settings = folder / "settings"
+    shutil.rmtree(settings, ignore_errors=True)
+    shutil.copytree(arguments.settings, settings)
+    regions = []
+    for line in (settings / REGION_FILE).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["region", UNIT]:
+            line = f"region {UNIT} {float(words[2]) - 60:.3f} {words[3]} {float(words[4]) - 60:.3f} {words[5]}"
+        regions.append(line)
+    (settings / REGION_FILE).write_text("\n".join(regions) + "\n")
+    print(f"make_bad: {moved} unit cells moved into their regions, {kept[1]} moved out to ({kept[2]:.3f}, {kept[3]:.3f}); "
+          f"{UNIT} region moved 60 um west in {settings}")
     return 0
 
 
