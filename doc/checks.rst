@@ -241,7 +241,8 @@ routed top of run r54 all 22 items of the check pass.
      - the north-strip units' regions above the partitions' north edge, and
        the loop filter's region across the centre channel
      - pass
-     - none yet
+     - ``ci-regions-moved``: a copy of the top's flow folder whose loop
+       filter region stands 60 um west of the centre channel
    * - ``regions/units``
      - every cell of a unit that has a region inside one of its boxes
      - all 16,826 unit cells placed, 16,160 routed
