@@ -10,7 +10,7 @@ ted_partition,exceptions,11
 ted_partition,hold_slack_ns,0.010186
 ted_partition,max_delays_ns,0.67797
 ted_partition,period_ns,0.67797
-ted_partition,power_mw,51.3463
+ted_partition,power_mw,51.2686
 ted_partition,setup_slack_ns,0.019593
 ted_partition,synth_cells,30666
 ted_partition,timed_endpoints,27459
@@ -18,19 +18,19 @@ ted_partition,wire_length_um,163563
 ted_top,bench_correction_interval_cycles,12
 ted_top,bench_interpolator_phase,1.02029e+06
 ted_top,bench_loop_latency_cycles,37
-ted_top,cell_area_um2,3830.73
+ted_top,cell_area_um2,3944.75
 ted_top,core_area_um2,69797.2
 ted_top,die_area_um2,71122.9
-ted_top,excepted_endpoints,446
+ted_top,excepted_endpoints,514
 ted_top,exceptions,14
-ted_top,hold_slack_ns,0.008479
+ted_top,hold_slack_ns,0.008837
 ted_top,max_delays_ns,0.67797
 ted_top,period_ns,0.67797
-ted_top,power_mw,322.286
-ted_top,setup_slack_ns,0.011126
-ted_top,synth_cells,17166
-ted_top,timed_endpoints,23938
-ted_top,wire_length_um,323743
+ted_top,power_mw,321.835
+ted_top,setup_slack_ns,0.009768
+ted_top,synth_cells,17451
+ted_top,timed_endpoints,24213
+ted_top,wire_length_um,352108
 ted_top_eco,bench_correction_interval_cycles,12
 ted_top_eco,bench_interpolator_phase,1.02029e+06
 ted_top_eco,bench_loop_latency_cycles,37
