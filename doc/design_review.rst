@@ -299,9 +299,12 @@ top of release 1.2.
        window.
      - Placed setup at SS of r54: +21.5 ps into the ``tcorr_*`` registers
        and +43.0 ps from them to the pins (about 146 um). The worst setup
-       path of r54's sign-off probe (+9.8 ps at SS) lies inside the
-       combiner. The signed-off setup of this stage and the clock table's
-       port-register window will be in ``runs/release_1.2.rst``.
+       path of r54's sign-off (+9.8 ps at SS) lies inside the combiner.
+       Signed off (r54), the stage keeps +88.6 ps and the path to the pins
+       +57.8 ps; the clock table puts the ``tcorr_*`` registers at 261.8 to
+       265.4 ps and the integrator at 261.5 to 262.1 ps at SS, inside the
+       top's port-register window of 252.2 to 269.7 ps
+       (``runs/release_1.2.rst``).
    * - FP-3
      - Only the listed units were held to regions, so the reset,
        qualification or ``tcorr_valid`` logic could still land in a channel
