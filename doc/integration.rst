@@ -16,20 +16,20 @@ and tested from its views alone. *Interfaces of the timing-error detector*
 specifies its ports, registers and protocols in full, and we cite it by
 section.
 
-Every figure below is of layout run r39, release 1.0.1, built from the
-tree of commit 7c26806 with the RTL of commit 54805b9 (as in release 1.0,
-run r22). The Run column names its source: r39's sign-off reports
-(``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or
-its views and models, and "constraints" for a setting that no run measures.
-r39 is the last of sixteen layouts that moved the partition's port budgets
-until the top, now held to them in its own layout, measured within their rule
-(run record *Runs r23 to r39*). The top's views in ``views/`` have since been
-replaced by those of release 1.2 (next section).
+The figures of the partition below are of layout run r39, release 1.0.1,
+built from the tree of commit 7c26806 with the RTL of commit 54805b9 (as in
+release 1.0, run r22). r39 is the last of sixteen layouts that moved the
+partition's port budgets until the top, now held to them in its own layout,
+measured within their rule (run record *Runs r23 to r39*). The figures of the
+top are of layout run r54, the top of release 1.2 (next section). The Run
+column names the run and the source: its sign-off reports
+(``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or its
+views and models, and "constraints" for a setting that no run measures.
 
-``make signoff`` rebuilt both levels in a fresh clone of that commit, and both
-whole sign-off runs gave SIGNOFF PASS, with every own check passing, both
-timing-model checks among them; both release runs (``make release``) in the
-same clone gave SIGNOFF PASS with the release bars.
+For r39, ``make signoff`` rebuilt both levels in a fresh clone of that commit,
+and both whole sign-off runs gave SIGNOFF PASS, with every own check passing,
+both timing-model checks among them. Both release runs (``make release``) in
+the same clone gave SIGNOFF PASS with the release bars.
 
 Release 1.2
 -----------
@@ -50,11 +50,25 @@ release 1.2. Its timing models, constraints by mode and scan description
 come from the new layout, with the preset's flops. The LEF and the pin table
 are unchanged from release 1.1. The partition's views are still r39's.
 
-Sign-off of r54 is still being measured, so the figures of these notes that
-depend on the top's layout are r39's. A sign-off probe of r54 read setup
-+9.8 ps at SS and hold +8.8 ps at FF, with 352,108 um of routed wire. The
-setup is below release 1.0.1's +11.1 ps and the wire above release 1.1's
-328,680 um, and both are listed as open in ``signoff/pending``. Release 1.1
+``make signoff`` built release 1.2 from the tree of commit 25200da in a
+fresh clone with an empty build folder, the partition again as r39's layout.
+Both whole sign-off runs gave SIGNOFF PASS, and every own check passed but the
+budget table. In r54 six of the partition's 42 port budgets lie outside the
+rule of *Port budgets and constraints*: the maximum of ``bin_data`` in both
+modes and of ``bin_valid`` and ``bin_start``, the minimum of ``ring_in_*`` in
+both modes, and the minimum of ``scan_en`` in shift. The top's new layout
+moved its share of these pins. They are listed with their margins in
+*Partition budgets against flat timing*, section "Port budgets", and as open
+in ``signoff/pending``, and make exits with an error on them. The release
+runs (``make release``) and the hand-off (``make handoff``) of r54 have no
+figures in the run record *Release 1.2* yet, so these notes give none.
+
+Against release 1.0.1, r54's top has less setup slack at SS (+9.8 ps, from
++11.1 ps) and more hold slack at FF (+8.8 ps, from +8.5 ps). Flat timing has
+less of both (+5.7 ps of setup, from +8.2 ps, and +10.1 ps of hold, from
++10.3 ps), and the routed wire of the top, 352,108 um, is more than release
+1.1's 328,680 um. Every slack stays positive, and all of these but the top's
+hold are listed as open in ``signoff/pending``. Release 1.1
 (layout run e21, the preset put into r39's routed top) has its figures in its
 run records (``runs/release_1.1.rst``, ``runs/release_1.1_eco.rst``).
 
@@ -71,9 +85,8 @@ Views
 
 ``make handoff-views`` writes the text views of both levels into
 ``build/handoff/`` from the routed databases, and ``make views`` copies them
-into ``views/``. In r39's sign-off runs the committed views equalled the built
-ones (each level's ``rebuilt`` check). That check has not yet been recorded
-for r54's views of the top. ``make handoff`` adds the GDS, DEF,
+into ``views/``. In the sign-off runs of r39 and of r54 the committed views
+equalled the built ones (each level's ``rebuilt`` check). ``make handoff`` adds the GDS, DEF,
 netlists, sign-off's SPEF, the power feed table and a manifest with each
 file's checksum; the run record of release 1.0.1 gives the checksums of r39's.
 
@@ -113,7 +126,7 @@ halo outside its outline.
 Item                            Value                                          Run
 ==============================  =============================================  ============
 Outline                         461.328 x 154.170 um (71,122.9 um2)            r39 LEF
-Core                            459.162 x 152.010 um                           r39 sign-off
+Core                            459.162 x 152.010 um                           r54 sign-off
 Partition outline               62.208 x 125.820 um, six copies, all R0        r39 sign-off
 Partition origins               x = 14.064 + 74.208 k um (k = 0 to 5),         r39 DEF
                                 y = 8.128 um
@@ -122,10 +135,10 @@ SRAMs                           18 (three ``fakeregfile_32x46`` a partition)   r
 
 The router takes signals on M2 to M6 in the partitions and M2 to M7 at the top,
 and clock nets on M4 and above. M1 carries only the cells' own pins and the
-supply rails, and M8 and M9 only the top's supply grid. Sign-off's wire lengths
-of r39 show exactly this use: no signal wire on M1, M8 or M9 at either level,
-none on M7 in the partition, and 19,058 um on M7 at the top, which reaches the
-partitions' M6 pins from there.
+supply rails, and M8 and M9 only the top's supply grid. Sign-off's wire lengths show
+exactly this use: no signal wire on M1, M8 or M9 at either level, none on M7
+in the partition (r39), and 10,932 um on M7 at the top (r54), which reaches
+the partitions' M6 pins from there.
 
 Pins
 ----
@@ -178,14 +191,14 @@ them.
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
 Period                                          677.97 ps (1.475 GHz) at SS, 0.63 V, 100 C          constraints
-Pin capacitance                                 2.73 fF SS, 2.92 fF TT, 3.22 fF FF                  r39 models
-Mean arrival at the top's registers             250.1 ps SS, 195.5 ps TT, 166.9 ps FF               r39 sign-off
-Top's port registers, off that mean             at most 8.9 ps at SS (limit 33.9 ps)                r39 sign-off
-Flops and SRAM clock pins, both levels          231.5 to 275.8 ps at SS, skew 44.3 ps               r39 clock table
-Arrival at the partitions' clock pins           102.2 to 113.3 ps at SS                             r39 clock table
-Clock tree path of the model, 20 ps at the pin  205.1 ps min, 264.0 ps max (rise, SS)               r39 SS model
-Minimum period of the model                     667.13 ps SS, 492.05 ps TT, 402.38 ps FF            r39 models
-Minimum pulse width of the model                92.5 ps high, 124.7 ps low (SS, 0 ps transition)    r39 SS model
+Pin capacitance                                 2.53 fF SS, 2.72 fF TT, 3.02 fF FF                  r54 models
+Mean arrival at the top's registers             247.8 ps SS, 192.9 ps TT, 163.9 ps FF               r54 sign-off
+Top's port registers, off that mean             at most 6.8 ps at SS (limit 33.9 ps)                r54 sign-off
+Flops and SRAM clock pins, both levels          252.2 to 277.7 ps at SS, skew 25.5 ps               r54 clock table
+Arrival at the partitions' clock pins           125.7 to 127.7 ps at SS                             r54 clock table
+Clock tree path of the model, 20 ps at the pin  228.5 ps min, 266.5 ps max (rise, SS)               r54 SS model
+Minimum period of the model                     668.38 ps SS, 492.11 ps TT, 407.73 ps FF            r54 models
+Minimum pulse width of the model                93.3 ps high, 129.0 ps low (SS, 0 ps transition)    r54 SS model
 ==============================================  ==================================================  ===============
 
 The clock table is ``make check-clock-table``, which takes every arrival from
@@ -196,8 +209,8 @@ the mean arrival of ``core_clk`` at the top's own registers, not from the pin,
 and the top's port registers are clocked within a few ps of that mean. The
 chip must therefore clock its registers at the far end of these buses (the
 equalizer's bin and coefficient registers and the interpolator's input
-register) at that same instant, 250.1 ps at SS and 166.9 ps at FF after its
-clock reaches our ``core_clk`` pin. Any error in that balance comes straight
+register) at that same instant, 247.8 ps at SS and 163.9 ps at FF (r54) after
+its clock reaches our ``core_clk`` pin. Any error in that balance comes straight
 off a budget. For example, equalizer registers clocked 40 ps after ours leave
 230 ps of the 270 ps, and registers clocked 40 ps before ours need 40 ps of
 delay on the chip's path to hold. The Liberty models carry the block's clock
@@ -215,8 +228,8 @@ west edge with the ring ports, and it is constrained like ``core_clk``.
 ==============================================  ==================================================  ===============
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
-Mean arrival at the top's registers             268.9 ps SS, 212.0 ps TT, 181.8 ps FF               r39 sign-off
-Arrival at every flop of both levels            264.7 to 301.2 ps at SS, skew 36.4 ps               r39 clock table
+Mean arrival at the top's registers             272.6 ps SS, 213.7 ps TT, 181.9 ps FF               r54 sign-off
+Arrival at every flop of both levels            278.3 to 296.8 ps at SS, skew 18.6 ps               r54 clock table
 ==============================================  ==================================================  ===============
 
 In scan test the tester drives both clock pins at 10 ns (100 MHz), in phase.
@@ -234,21 +247,21 @@ the rising edge, 5% OCV included, counted from the block's clock pin: at each
 partition's clock pin, from that pin to the partition's own flops and SRAM
 clock pins, and at the top's own flops. ``make check-clock-latency`` checks
 every copy against them at SS and FF. The table gives each window in ps, with
-the range of r39's arrivals over the six copies in parentheses.
+the range of r54's arrivals over the six copies in parentheses.
 
 ============  ======  ===========================  ===========================  ===========================
 Clock         Corner  Partition clock pin          Partition's own tree         Top's flops
 ============  ======  ===========================  ===========================  ===========================
-``core_clk``  SS      85 to 135 (102.2 to 113.3)   110 to 165 (129.3 to 150.7)  225 to 295 (258.3 to 275.8)
-``core_clk``  FF      55 to 95 (69.5 to 81.4)      65 to 105 (82.0 to 97.9)     140 to 190 (164.1 to 185.0)
-``ring_clk``  SS      175 to 240 (183.2 to 217.4)  58 to 100 (80.0 to 86.1)     270 to 330 (284.0 to 291.2)
-``ring_clk``  FF      120 to 185 (123.9 to 149.1)  35 to 68 (54.3 to 59.1)      180 to 240 (189.0 to 196.2)
+``core_clk``  SS      85 to 135 (125.7 to 127.7)   110 to 165 (128.6 to 150.0)  225 to 295 (252.2 to 270.6)
+``core_clk``  FF      55 to 95 (82.0 to 86.5)      65 to 105 (81.6 to 97.1)     140 to 190 (163.9 to 175.5)
+``ring_clk``  SS      175 to 240 (195.3 to 210.2)  58 to 100 (82.9 to 87.4)     270 to 330 (282.0 to 289.4)
+``ring_clk``  FF      120 to 185 (131.9 to 151.7)  35 to 68 (55.9 to 59.8)      180 to 240 (186.2 to 197.2)
 ============  ======  ===========================  ===========================  ===========================
 
 Put together, the windows allow at most 105 ps of skew and 300 ps of
 insertion for ``core_clk`` at SS (80 ps and 200 ps at FF), inside the
-specification's 120 ps and 640 ps. In ``make signoff`` the check found none
-of its 52 items outside these windows. The top windows, the ``core_clk`` pin
+specification's 120 ps and 640 ps. In r54's ``make signoff`` the check found
+none of its 52 items outside these windows. The top windows, the ``core_clk`` pin
 windows and the ``ring_clk`` pin window at FF were widened by 5 to 15 ps
 after the layouts of r26 to r38, whose trees reached the top's own flops and
 three partition clock pins up to that much outside them (*Port budgets and
@@ -266,7 +279,7 @@ the top and once in each partition, and every functional flop takes it
 synchronously. The clock of a domain must therefore run while its reset is
 low. Each pin is bounded to 677.97 ps to its synchronizer with no removal
 check, so the chip can drive either reset from any clock or from none. The
-synchronizer's recovery check passed with 564.0 ps of slack at SS (r39
+synchronizer's recovery check passed with 649.4 ps of slack at SS (r54
 sign-off). The timing models cannot carry that bound (see Timing model).
 
 A power-on sequence is:
@@ -303,18 +316,18 @@ Every input is constrained as driven by a ``BUFx4_ASAP7_75t_L``. Budgets are
 in ps from the mean clock arrival at the top's own registers (see Clocks).
 
 ================================  =====  ===================  ===================  =====  ==============================
-Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r39)
+Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r54)
 ================================  =====  ===================  ===================  =====  ==============================
 ``bin_*``                         in     270 / 0              3200 / 0                    met
 ``coef_*``                        in     300 / 0              3200 / 0                    met
-``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +132.9 ps setup SS,
-                                                                                          +59.9 ps hold FF
+``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +57.8 ps setup SS,
+                                                                                          +100.1 ps hold FF
 ``ring_in_*``                     in     3200 / 0             3200 / 0                    met
 ``ring_out_*``                    out    3200 / 0             3200 / 0             5 fF   met
 ``scan_in``, ``scan_out``         both   cut                  3200 / 0             5 fF   met
 ``scan_en``                       in     held at 0            3200 / 0                    met
 ``test_mode``                     in     held at 0            held at 1
-``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +564.0 ps SS
+``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +649.4 ps SS
 ================================  =====  ===================  ===================  =====  ==============================
 
 The ring ports are timed against ``ring_clk`` and ``scan_in[8]`` and
@@ -326,19 +339,19 @@ specification's minimum of 0, which the chip must meet.
 
 In functional operation the chip must tie ``scan_en`` and ``test_mode`` low,
 and it should tie the ``scan_in`` pins low or drive them from its test
-controller. At the worst paths the top has +11.1 ps of setup slack at SS and
-+8.5 ps of hold slack at FF, and the partition +19.6 ps and +10.2 ps (r39
-sign-off). Sign-off timed the top with the partition's timing model in
-``views/``. Our flat timing of both levels passed in both modes at SS and FF,
-with +8.2 ps of setup and +10.3 ps of hold slack at the worst paths (both
-inside the top's combiner, on the flow's extraction), and +80.7 ps and
-+35.7 ps between the levels.
+controller. At the worst paths the top has +9.8 ps of setup slack at SS and
++8.8 ps of hold slack at FF (r54 sign-off), and the partition +19.6 ps and
++10.2 ps (r39 sign-off). Sign-off timed the top with the partition's timing
+model in ``views/``. Our flat timing of both levels in r54 passed in both
+modes at SS and FF, with +5.7 ps of setup and +10.1 ps of hold slack at the
+worst paths (both inside the top's combiner), and +67.7 ps and +46.0 ps
+between the levels.
 
 *Bins.* A block is 12 consecutive cycles of ``bin_valid``, the first with
 ``bin_start``, with any gap or none between blocks (*Interfaces of the
 timing-error detector*, section "Bin port"). At full rate a correction leaves
 every 12 cycles, 37 cycles after row 11 of its block is at the pins (bench
-figures of r39's sign-off, against a bound of 45).
+figures of r54's sign-off, against a bound of 45).
 
 *Coefficients.* Each ``coef_valid`` cycle writes two groups, so a full refresh
 of all 72 groups takes 36 cycles. A group presented in pin cycle *t* applies to
@@ -373,11 +386,12 @@ against its own routed netlist. A model may be at most 8 ps optimistic (the
 hold uncertainty that every path carries) and 20 ps pessimistic (the setup
 uncertainty).
 
-On r39 both pass. The top's model is at most 6.1 ps pessimistic
+Both pass. The top's model of r54 is at most 5.7 ps pessimistic
 (``core_rst_n`` setup at SS) and 2.1 ps optimistic (``ring_in_*`` hold at
-SS), over 38 groups and 3,714 port checks; the partition's at most 11.9 ps
-pessimistic (``ring_in_data[4]`` setup at SS) and 1.5 ps optimistic, over 42
-groups and 1,930 port checks. The models of r22 had been written from the
+FF), over 38 groups and 3,714 port checks. The partition's model of r39 is at
+most 11.9 ps pessimistic (``ring_in_data[4]`` setup at SS) and 1.5 ps
+optimistic, over 42 groups and 1,930 port checks, and r54's sign-off found
+the same worst difference. The models of r22 had been written from the
 layout tool's own extraction, which gives 8 to 11% more wire capacitance
 than sign-off's with the same rules; the top's then missed the check in 9
 of 38 groups, by up to 34.8 ps. The chip needs no margin for the models
@@ -513,17 +527,18 @@ configuration) and the top's ``ir`` check run again.
 ======  =====  ========================================  ===========  ===================================  ============
 Rail    Bumps  Bump centres (um)                         Feed points  Current                              Run
 ======  =====  ========================================  ===========  ===================================  ============
-VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          460.4 mA, 17.1 mA a bump on average  r39 sign-off
+VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          459.8 mA, 17.0 mA a bump on average  r54 sign-off
                125
-VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          460.4 mA, 17.1 mA a bump on average  r39 sign-off
+VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          459.8 mA, 17.0 mA a bump on average  r54 sign-off
                150
 ======  =====  ========================================  ===========  ===================================  ============
 
-The current is the block's 322.3 mW on the testbench's workload at the typical
-corner, over the 0.70 V of the analysis. Of that power the six partitions draw
-308.1 mW (51.35 mW each, 28.71 mW of it in the three SRAMs) and the top's own
-cells 14.2 mW (r39 sign-off). The power feed table lists every feed point of
-every bump.
+The current is the block's 321.8 mW on the testbench's workload at the typical
+corner, over the 0.70 V of the analysis (r54 sign-off). Of that power the six
+partitions draw 307.6 mW and the top's own cells 14.2 mW. Each partition
+counts with the 51.27 mW of its own sign-off in the same release run, 28.67 mW
+of it in the three SRAMs (r39's sign-off gave 51.35 mW on the same layout).
+The power feed table lists every feed point of every bump.
 
 The specification's limit of 3% static drop per rail is shared between the
 levels, since their drops add: 1% for the partition, fed at its M6 pins, and 2%
@@ -535,14 +550,16 @@ in these figures and must be budgeted by the chip on top of them.
 Level            Limit  VDD                      VSS                      Run
 ===============  =====  =======================  =======================  ==============
 Partition        1%     0.586% (4.1 mV)          0.598% (4.19 mV)         r39 sign-off
-Top              2%     1.516% (10.6 mV, at      1.679% (11.8 mV, at      r39 sign-off
+Top              2%     1.514% (10.6 mV, at      1.672% (11.7 mV, at      r54 sign-off
                         ``u_partition_4``)       ``u_partition_1``)
-Both levels      3%     2.102%                   2.277%                   r39 sign-off
+Both levels      3%     2.100%                   2.270%                   sum of the two
 ===============  =====  =======================  =======================  ==============
 
 The top's worst places lie at mid-height over the partitions (y = 70 to
 71 um), between bumps. Our IR sum check (``make check-ir-drop-sum``) adds the
-worse rail of each level and gave 2.277%.
+worse rail of each level and gave 2.269% on r54. It took the partition's
+0.597% from the partition's sign-off in the same release run, 0.001% below
+r39's.
 
 Scan
 ----
@@ -559,54 +576,55 @@ inverted.
 =====  ==========  ======  =====  =========  ==============  =========
 Chain  Clock       Length  Odd    Top south  Each partition  Top north
 =====  ==========  ======  =====  =========  ==============  =========
-0      core_clk    4,445   yes    56         657             447
-1      core_clk    4,444   no     56         657             446
-2      core_clk    4,450   no     56         658             446
-3      core_clk    4,443   yes    55         657             446
-4      core_clk    4,443   yes    55         657             446
-5      core_clk    4,449   yes    55         658             446
-6      core_clk    4,443   yes    55         657             446
-7      core_clk    4,449   yes    55         658             446
-8      ring_clk    579     yes    113        68              58
+0      core_clk    4,447   yes    40         657             465
+1      core_clk    4,447   yes    40         657             465
+2      core_clk    4,453   yes    40         658             465
+3      core_clk    4,446   no     39         657             465
+4      core_clk    4,446   no     39         657             465
+5      core_clk    4,452   no     39         658             465
+6      core_clk    4,445   yes    39         657             464
+7      core_clk    4,451   yes    39         658             464
+8      ring_clk    613     yes    8          68              197
 =====  ==========  ======  =====  =========  ==============  =========
 
-The lengths come from r39's chain reports through ``views/ted_top_scan.txt``,
+The lengths come from r54's chain reports through ``views/ted_top_scan.txt``,
 which also names the first and last flop of every part and gives the
-protocol. They do not count the preset's flops (34 on ``ring_clk`` and 21 on
+protocol. They include the preset's flops (34 on ``ring_clk`` and 21 on
 ``core_clk``, *Band-edge timing-error detector: specification and plan*,
-section "Register ring and the two domains"), which the top's chains of
-release 1.2 take in, each on its own clock. ``test_mode`` is high for the whole test, which takes both resets
+section "Register ring and the two domains"), each on a chain of its own
+clock. ``test_mode`` is high for the whole test, which takes both resets
 past their synchronizers and holds the SRAM enables low, and the resets are
 held high. Both clocks come from the tester at 10 ns, in phase. With
 ``scan_en`` high every chain shifts one bit at each rising edge, so loading
-the longest chain takes 4,450 cycles (44.5 us). For capture, ``scan_en`` falls
+the longest chain takes 4,453 cycles (44.5 us). For capture, ``scan_en`` falls
 after a shift edge, one rising edge of both clocks captures, and ``scan_en``
 rises again before the next edge. ``scan_en`` is also the test enable of every
 clock gate.
 
-Our scan shift simulation (``make check-scan-shift``) of r39's routed
-netlists shifted through all nine chains at once, captured once and unloaded,
-with no wrong bit among 4,490 shifted and 39,858 unloaded bits, and the
-enables of all 18 SRAMs stayed low. At that capture 768 flops took an unknown
-value from the SRAMs, whose enables ``test_mode`` holds low, and test patterns
-must mask those flops.
+Our scan shift simulation (``make check-scan-shift``) of the routed netlists
+of r54 and r39 shifted through all nine chains at once, captured once and
+unloaded, with no wrong bit among 4,462 shifted and 39,885 unloaded bits, and
+the enables of all 18 SRAMs stayed low. 768 of the unloaded bits were
+unknown. These are the flops that capture from the SRAMs, whose enables
+``test_mode`` holds low, and test patterns must mask them.
 
 Known limitations
 -----------------
 
-The rows come mostly from sign-off's notes in r39's reports, and each leaves
-something unchecked that a chip team would otherwise assume.
+The rows come mostly from sign-off's notes in the reports of r39 (partition)
+and r54 (top), and each leaves something unchecked that a chip team would
+otherwise assume.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Limitation
-     - What it means for the chip (r39)
+     - What it means for the chip
    * - DRC on sampled windows
      - The deck ran on 36 of the partition's 91 windows and 151 of the top's
        752. Markers in rules that stock blocks also break (24,836 in 12 rules
-       at the partition, 260,584 in 15 at the top) are not judged. The chip's
+       at the partition, 272,455 in 17 at the top) are not judged. The chip's
        full DRC is the first to see every window.
    * - LVS without device extraction
      - ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to
@@ -625,7 +643,7 @@ something unchecked that a chip team would otherwise assume.
        left out. One set of RC rules serves both corners (see Timing model).
        The kit has no antenna rules, and none were checked.
    * - Equivalence with the RTL
-     - Every compare point was proved except 21 of the top's 14,147 and 1,741
+     - Every compare point was proved except 13 of the top's 14,312 and 1,741
        of the partition's 16,566, which rest on 64 random runs of 20,000
        cycles without a difference. Both comparisons held ``scan_en`` at 0 and
        left out the scan outputs.
@@ -642,18 +660,23 @@ something unchecked that a chip team would otherwise assume.
 Open items
 ----------
 
-No target of the specification is missed on r39, both levels pass sign-off,
-and every own check passes, both timing-model checks among them. Left for
-the chip to know:
+No target of the specification is missed on r54, both levels pass sign-off,
+and every own check passes but the budget table. Left for the chip to know:
 
-* The margins that fell from release 1.0: the top's setup slack at sign-off
-  (+11.1 ps, from +22.9 ps) and hold slack (+8.5 ps, from +11.9 ps), flat
-  timing's worst setup (+8.2 ps, from +10.6 ps) and the core clock's skew
-  over both levels (44.3 ps, from 25.8 ps). All are inside their limits.
-* The partition's budgets hold for this top as measured, and the top's
-  layout is held to them; a partition laid out again may move the top's
-  share and need the budgets moved once more (*Port budgets and
-  constraints*, section "One table, bounded in the top's layout").
-* ``make handoff`` on r39 wrote every view with its manifest of sizes and
-  checksums; the run record of release 1.0.1 gives the checksums of the
+* Six of the partition's 42 port budgets lie outside their rule in r54
+  (``bin_data`` max, ``bin_valid`` and ``bin_start`` max, ``ring_in_*`` min
+  and ``scan_en`` min in shift). The budget table fails on them, so ``make
+  signoff`` exits with an error although both levels give SIGNOFF PASS. They
+  are listed in *Partition budgets against flat timing*, section "Port
+  budgets", and in ``signoff/pending``. Moving the budgets means laying the
+  partition out again (*Port budgets and constraints*, section "One table,
+  bounded in the top's layout").
+* The margins that fell from release 1.0.1 in r54: the top's setup slack at
+  sign-off (+9.8 ps, from +11.1 ps) and flat timing's worst setup (+5.7 ps,
+  from +8.2 ps) and hold (+10.1 ps, from +10.3 ps). All are inside their
+  limits. The core clock's skew over both levels fell to 25.5 ps, from
+  44.3 ps.
+* The release runs and the hand-off of r54 are not yet recorded. ``make
+  handoff`` on r39 wrote every view with its manifest of sizes and
+  checksums, and the run record of release 1.0.1 gives the checksums of the
   large ones.

@@ -53,15 +53,17 @@ RTL synthesizes to fewer:
      - Placed cells (taps, fill, tree and repair included)
    * - ``ted_partition``, each
      - 30,666
-     - 36,122
+     - 36,062
    * - ``ted_top``, own cells
-     - 17,166
-     - 27,129
+     - 17,451
+     - 27,534
    * - Six partitions and the top
-     - 201,162
-     - 243,861
+     - 201,447
+     - 243,906
 
-The figures are sign-off's ``synth_cells`` and ``placed_cells`` of run r22.
+The figures are sign-off's ``synth_cells`` and ``placed_cells`` of release
+1.2, layout run r39 for the partition and r54 for the top, whose own cells
+take 3,944.8 um2.
 The cells came out larger on average than the estimate assumed (about
 0.15 um2 of standard-cell area a cell in the partition, against the 0.11 um2
 that 45,000 cells in the planned area imply), because synthesis maps the
