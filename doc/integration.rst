@@ -676,7 +676,7 @@ and every own check passes but the budget table. Left for the chip to know:
   from +8.2 ps) and hold (+10.1 ps, from +10.3 ps). All are inside their
   limits. The core clock's skew over both levels fell to 25.5 ps, from
   44.3 ps.
-* The release runs and the hand-off of r54 are not yet recorded. ``make
-  handoff`` on r39 wrote every view with its manifest of sizes and
-  checksums, and the run record of release 1.0.1 gives the checksums of the
-  large ones.
+* Both release runs of r54 pass, the top's with the own checks' five
+  faults caught, and ``make handoff`` on r54 wrote every view with its
+  manifest of sizes and checksums; the run record of release 1.2 gives the
+  checksums of the large ones.

@@ -15,80 +15,95 @@ three SRAMs), placed six times in a row along the south edge, and the top
 `ted_top`, which owns the clock and holds the combiner, determinant, CORDIC
 and loop filter along the north edge.
 
-![Top level, routed (run r39)](runs/r39_ted_top.png)
+![Top level, routed (run r54)](runs/r54_ted_top.png)
+
+## Release 1.2 (the top placed to its plan)
+
+Release 1.2 lays the top out again so that its own logic stands where the
+plan puts it, with the function of release 1.1 and the partition of release
+1.0.1 unchanged. The integrator preset of 1.1 (register `PRESET`) is now part
+of the source: `rtl/`, `tb/`, the model and the test cases hold it, and the
+ECO's patches, configuration and views left the tree. The partition's
+netlist, layout and views rebuild byte-equal to 1.0.1's (run r39).
+
+- **Units in regions.** `scripts/top_units.py` finds the cells of each unit
+  of the top's flat netlist (registers by name, logic by the registers it
+  reaches), and `flow/ted_top/regions.txt` gives each unit its region: the
+  combiner in a band along the partitions' north edge, split over its three
+  pairs of partitions, with the determinant, normalizer, loop filter and
+  phase above it, the loop filter over the centre channel, and the ring node
+  split by clock (plan, section "Top placement"). The regions guide global
+  placement; the flow then holds the units to them at every legalization
+  and keeps all logic out of the channels between partitions.
+- **The `tcorr_*` registers** stand with the loop filter on its clock branch
+  and drive the 146 um to the pins: placed +21.5 ps into them and +43.0 ps
+  to the pins, signed off +88.6 and +57.8 ps (run r54).
+- **Pins** are placed from release 1.1's pin table; the LEF is unchanged.
+- **The floorplan check** holds every unit cell to its region, every cell in
+  a channel to a buffer, inverter, clock cell or hold buffer by its Liberty
+  function, and every pin to release 1.1's table. It fails on release
+  1.0.1's placed top (13,335 of 16,393 unit cells outside, 6,134 logic cells
+  in the channels) and on planted bad inputs in CI.
+- **Reproducible GDS.** The GDS of both levels carries no write time, so two
+  clean builds of one commit give the same bytes; the hand-off manifest
+  names the layout run of each level (r39, r54).
+
+Release 1.2 is layout run r54, built and signed off from the tree of commit
+25200da in a fresh clone with an empty build folder and the locked limits
+beside it (`runs/release_1.2.rst`); the fifteen layouts r40 to r54 that led
+to it are in `runs/release_1.2_layout.rst`. There, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `ted_partition` (29 checks)
+and `ted_top` (30 checks), and every own check passed but the budget table,
+so make exited 2.
+
+![Placed top of run r54, each unit's cells and region in one colour](runs/r54_ted_top_regions.png)
+
+| Figure | Target | 1.2 (r54) | 1.1 (e21) | 1.0.1 (r39) |
+|---|---|---|---|---|
+| Unit cells outside their region / logic in the channels | 0 / 0 | 0 / 0 | | 13,335 / 6,134 |
+| Setup at SS, top, sign-off | at least +11.1 ps | **+9.8 ps** | +8.3 ps | +11.1 ps |
+| Hold, worst corner, top, sign-off | at least +8.5 ps | +8.8 ps (FF) | +7.7 ps | +8.5 ps |
+| Flat timing, worst setup / hold | +8.2 / +10.3 ps | **+5.7 / +10.1 ps** | +2.1 / +9.2 ps | +8.2 / +10.3 ps |
+| Partition budgets within the rule | 42 of 42 | **36 of 42** | 42 | 42 |
+| Core clock skew / insertion | 120 / 640 ps | 25.5 / 277.7 ps | 53.7 / 287.0 ps | 44.3 / 275.8 ps |
+| Clock-latency windows | 52 | 52 of 52 | 52 | 52 |
+| Wire, top | at most 328,680 um | **352,108 um** | 328,680 um | 323,743 um |
+| Power at TT, six partitions included | at most 322.3 mW | 321.8 mW | 322.3 mW | 322.3 mW |
+| Hold buffers / SLVT, top | 7% / 35% | 3.27% / 22.46% | | 1.82% / 27.62% |
+| IR drop, top / both levels | 2% / 3% | 1.67% / 2.269% | 2.277% | 1.68% / 2.28% |
+| Timing models against flat timing | 8 / 20 ps | top +5.7 ps, partition +11.9 ps | | |
+| Loop latency / correction interval | 45 / 12 cycles | 37 / 12 | 37 / 12 | 37 / 12 |
+| Cells placed, top | | 27,534 | | 26,490 |
+
+Figures in bold miss their target and are listed in `signoff/pending`.
+
+Closed: the fold of release 1.1 into the source (bench 12 of 12 runs, latency
+37 and interval 12, coverage 554 of 554 lines and 170 of 170 branches,
+mutants 29 of 30 with the same survivor as 1.1); the top's regions and the
+channel rule, held by the floorplan check in CI; the `tcorr_*` placement
+chosen from placed timing; pins from the released table; both levels'
+whole sign-off runs; the hand-off views of the top of r54 in `views/`, held
+by `[[rebuilt]]`; reproducible GDS; the manifest's layout runs. CI passed 11
+of 11 steps in 938 s (16 minutes) on a fresh clone of 2931c2d with an empty
+HOME.
+
+Open (`signoff/pending`): the top's sign-off setup (+9.8 ps, 1.3 ps short of
+1.0.1), flat timing's setup (+5.7 ps, 2.5 ps short) and hold (+10.1 ps,
+0.2 ps short), all on combiner and scan paths; the top's wire (352,108 um,
+7% over 1.1); and six partition budgets outside the rule (`bin_data` and
+`bin_valid`/`bin_start` maxima, `ring_in_*` minimum, `scan_en` shift
+minimum), which fail the budget check and so `make signoff`. No layout after
+r53 aimed at these, and the budgets' cause was not traced. Moving the
+budgets would lay the partition out again.
 
 ## Release 1.1 (integrator preset)
 
-Release 1.1 adds the top register `PRESET`, from which the loop filter's
-integrator starts when the loop closes, so that a second carrier's detector
-or a relock after a fade starts at the clock-offset rate already known
-(plan, section "Release 1.1: integrator preset, as a functional ECO";
-review rows CR-1 to CR-7 in `doc/design_review.rst`). It is a functional ECO
-on the routed top of release 1.0.1: the frozen tree still builds 1.0.1
-exactly, the change lives as patches in `eco/integrator_preset/`, and
-`make eco` synthesizes the patched top, takes the netlist difference and
-puts it into the routed top of 1.0.1 (`flow/eco_functional.tcl`). The
-partition is not laid out again.
-
-Release 1.1 is layout run e21, built and signed off from the tree of commit
-ddb1fe0 in a fresh clone with an empty build folder, where `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` exited 0 with SIGNOFF PASS for all three
-configurations (`ted_partition`, `ted_top` and `ted_top_eco`, the locked
-limits compared) and every own check passing on both releases. In the same
-clone, `make release` gave SIGNOFF PASS for all three with `--release` (30,
-32 and 32 checks passed) and `make handoff` wrote the views of both
-releases, those of 1.1 equal to the committed ones in `views/release_1.1/`.
-Later commits change only documents and run records. `runs/release_1.1.rst`
-records the commands, times, report excerpts and checksums, and
-`runs/release_1.1_eco.rst` the 21 ECO runs that led to e21.
-
-![Changed region of the top, the change's 307 cells in green (run e21)](runs/e21_ted_top_eco_region.png)
-
-| Figure | Goal or limit | 1.1 (e21) | 1.0.1 (r39) |
-|---|---|---|---|
-| Cells added / removed / moved | at most 320 / 0 / 0 | 307 / 0 / 0 | |
-| Released nets routed again | at most 601 (2% of 30,093) | 551 (858 with the 307 new nets) | |
-| Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes | |
-| Setup at SS, sign-off | met | +8.3 ps | +11.1 ps |
-| Hold, worst corner, sign-off | met | +7.7 ps (FF) | +8.5 ps |
-| Flat timing, worst setup / hold | met | +2.1 / +9.2 ps | +8.2 / +10.3 ps |
-| Clock skew / insertion, core_clk | 120 / 640 ps | 53.7 / 287.0 ps | 44.3 / 275.8 ps |
-| Clock-latency windows | `constraints/clock_latency.toml` | 52 of 52 met | 52 of 52 |
-| Loop latency / correction interval | 45 / 12 cycles | 37 / 12 | 37 / 12 |
-| Equivalence with the patched RTL | proved | top and partition proved | |
-| Power at TT, six partitions included | (estimate) | 322.3 mW | 322.3 mW |
-| Standard-cell area of the top | | 3,874.1 um2 | 3,830.7 um2 |
-
-Where a margin moved by more than 2 ps: the top's setup (-2.8 ps) and flat
-timing's worst setup (-6.1 ps) are both on one new path, a `GAIN` bit of the
-core copy into the integrator through the preset's load multiplexer; the
-config clock gate now clocks 41 flops where it clocked 25, which makes its
-flops launch later. Keeping the new flops off that gate cost either the
-top's clock-latency window (a buffer behind the gate, run e20) or
-equivalence (a second gate, run e19); `runs/release_1.1_eco.rst` gives the
-runs. Flat timing reads the layout tool's extraction, which is more
-pessimistic than sign-off's.
-
-Closed: the patches in `eco/integrator_preset/` (RTL, model, bench and
-cases) with the bench's new preset runs (review rows CR-1 to CR-7 in
-`doc/design_review.rst`); the ECO stage on the routed top of 1.0.1 (`make
-eco`); equivalence of the ECO's routed top and of the released partition
-with the patched RTL (`make eco-equivalence`); the whole sign-off run of
-`ted_top_eco` and every own check on the ECO's database; the hand-off views
-of the changed top in `views/release_1.1/`, held by `[[rebuilt]]`; `make
-signoff`, `make release` and `make handoff` cover both releases. CI runs the
-ECO through routing, its layout checks and equivalence, `lock,design,bench`
-on its configuration, and the floorplan and scan check that holds every
-chain to one clock and is seen failing on a planted mixed chain: `.ci/run`
-passed 13 of 13 steps in 1,080 s (18 minutes) from a fresh clone of 56bec48
-(whose tree differs from ddb1fe0 only in documents and run records) with an
-empty HOME and `THREADS=4`, beside the release runs on the same machine;
-on 30d0483, with 8 threads, it took 1,094 s.
-
-Open: nothing is listed in `signoff/pending`. The margins above that fell
-by more than 2 ps are explained, not won back. The ECO's configuration
-plants no fault of the own checks in its release run; they are planted in
-the top's release run of 1.0.1 only.
+Release 1.1 added the top register `PRESET`, from which the loop filter's
+integrator starts when the loop closes, as a functional ECO on the routed
+top of release 1.0.1 (layout run e21). It was built and signed off from the
+tree of commit ddb1fe0, where `make signoff`, `make release` and `make
+handoff` passed for both releases; `runs/release_1.1.rst` and
+`runs/release_1.1_eco.rst` record it. Its figures are in the table above.
 
 ## Release 1.0.1
 
@@ -177,18 +192,7 @@ one set of RC rules; power leaves out glitches. Sign-off counts each SRAM at
 its Liberty power plus the specification's 1.5 mW, and figures that rest on
 the SRAM's typical-only Liberty are estimates.
 
-### Releases
-
-| Release | Tree built and signed off | Layout run | RTL | Record |
-|---|---|---|---|---|
-| 1.1 | ddb1fe0 | e21 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1.rst`, `runs/release_1.1_eco.rst` |
-| 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
-| 1.0 | 16105d0 (sign-off files of 87880e4) | r22 | 54805b9 | `runs/release_1.0.rst` |
-
-To rebuild a release, check out its tree into a fresh clone with an empty
-build folder and run the commands below.
-
-### Closed
+### Closed in 1.0.1
 
 The specification, model, RTL at full size (frozen at commit 54805b9), the
 testbench (12 runs; coverage; mutants, with one survivor that no output can
@@ -202,10 +206,11 @@ timing models checked against flat timing, the integration notes, the whole
 and release sign-off runs of both levels, and the own checks, each also shown
 failing on its bad input, five of them inside the top's release run.
 
-### Open
+### Open in 1.0.1
 
-Nothing is listed in `signoff/pending`: both levels' whole and release
-sign-off runs pass and every own check passes on r39. What stays open:
+On r39 nothing was listed in `signoff/pending`: both levels' whole and
+release sign-off runs passed and every own check passed. What stayed open,
+and stays open in 1.2 where it is not named above:
 
 - The margins that fell from 1.0, explained above: the top's sign-off setup
   (+22.9 to +11.1 ps) and hold (+11.9 to +8.5 ps), flat timing's worst setup
@@ -226,25 +231,27 @@ sign-off runs pass and every own check passes on r39. What stays open:
   again may therefore need the budgets moved once more, as the budget check
   will say (`runs/r39_budget_bound.rst`).
 
-### Rebuilding
+## Releases
 
-From a fresh clone with `build/` empty (a link to a large disk is fine):
+| Release | Tree built and signed off | Layout run | RTL | Record |
+|---|---|---|---|---|
+| 1.2 | 25200da | r54 (top), r39 (partition) | 1.1's, folded into `rtl/` | `runs/release_1.2.rst`, `runs/release_1.2_layout.rst` |
+| 1.1 | ddb1fe0 | e21 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1.rst`, `runs/release_1.1_eco.rst` |
+| 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
+| 1.0 | 16105d0 (sign-off files of 87880e4) | r22 | 54805b9 | `runs/release_1.0.rst` |
+
+To rebuild a release, check out its tree into a fresh clone with an empty
+`build/` (a link to a large disk is fine) and run:
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make release THREADS=8
-    make handoff THREADS=4 HANDOFF_RUN=e21
+    make handoff THREADS=8
 
-These build and sign off both releases. In the clone of ddb1fe0 (release
-1.1) `make signoff` took 71 minutes on 8 threads: release 1.0.1 as below,
-then the ECO's layout, its views, its whole sign-off run (about 15 minutes)
-and its own checks. `make release` took 50 minutes and `make handoff` 8.
-In the clone of 7c26806 (release 1.0.1 alone), `make signoff` took 43
-minutes 51 seconds: 3 minutes of layout for both levels, the GDS, 3.5
-minutes of hand-off views with sign-off's extraction of both levels, 9.5
-minutes for the partition's whole sign-off run, 18 for the top's and 10 for
-the own checks; `make release` took 36 minutes and `make handoff` 6 minutes
-on 4 threads. The sign-off command and the installed tools are required
-(`tools/README.rst`).
+In the clone of 25200da (release 1.2) `make signoff` took 46 minutes 30
+seconds on 8 threads and exited 2 on the budget check alone (see above);
+`make release` took 34 minutes (SIGNOFF PASS at both levels with `--release`, 30 and 32 checks, the own checks' five faults caught) and `make handoff` 3.5. The tree of ddb1fe0 builds and signs off both 1.0.1 and 1.1
+(there `make handoff` takes `HANDOFF_RUN=e21`). The sign-off command and the
+installed tools are required (`tools/README.rst`).
 
 ## Documents
 
