@@ -147,4 +147,5 @@ CI
 ``.ci/run`` (``make ci``) from a fresh clone of 2931c2d with an empty HOME,
 beside the release run: 11 of 11 steps passed in 938 s. Its tree differs
 from 25200da in CI's region check, which now also plants a region off the
-centre channel, and in documents.
+centre channel, and in documents. On a fresh clone of 455d722, after the
+release runs, 11 of 11 passed in 781 s.

@@ -82,10 +82,11 @@ Closed: the fold of release 1.1 into the source (bench 12 of 12 runs, latency
 mutants 29 of 30 with the same survivor as 1.1); the top's regions and the
 channel rule, held by the floorplan check in CI; the `tcorr_*` placement
 chosen from placed timing; pins from the released table; both levels'
-whole sign-off runs; the hand-off views of the top of r54 in `views/`, held
+whole sign-off runs and release runs (30 and 32 checks, the own checks'
+five faults caught); the hand-off views of the top of r54 in `views/`, held
 by `[[rebuilt]]`; reproducible GDS; the manifest's layout runs. CI passed 11
-of 11 steps in 938 s (16 minutes) on a fresh clone of 2931c2d with an empty
-HOME.
+of 11 steps in 781 s (13 minutes) on a fresh clone of 455d722 with an empty
+HOME, whose tree differs from this one only in the README.
 
 Open (`signoff/pending`): the top's sign-off setup (+9.8 ps, 1.3 ps short of
 1.0.1), flat timing's setup (+5.7 ps, 2.5 ps short) and hold (+10.1 ps,
