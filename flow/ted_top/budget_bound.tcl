@@ -15,13 +15,24 @@ source constraints/ted_partition_budgets.sdc
 # between this layout's timing and flat timing at the pins (0.3 ps on the
 # worst bin_data pin of run r54).
 set budget_margin(max) 31.0
-# The hold repairs add their margin to a minimum's bound (10 ps in routing,
-# 12 ps in the ECO, flow/ted_top/eco.tcl), so a repaired pin lands 18 to
-# 20 ps inside its budget: 3 ps within the rule's 15 ps for the difference
-# to flat timing (1.6 ps earlier in flat timing on the worst ring_in_* pin of
-# run r54), and well below the rule's 40 ps. Pins that need no repair stay
-# where they are.
-set budget_margin(min) 8.0
+# A hold repair adds its margin to a minimum's bound, so the bound lies 18 ps
+# inside the budget less the repair's hold margin (10 ps in routing, 15 ps in
+# the ECO, flow/ted_top/eco.tcl): a repaired pin lands 18 ps inside its
+# budget, 3 ps within the rule's 15 ps for the difference to flat timing
+# (1.6 ps earlier in flat timing on the worst ring_in_* pin of run r54), and
+# well below the rule's 40 ps. Pins that need no repair stay where they are.
+set budget_min_inside 18.0
+
+# The budgets of pins fed straight from the top's input ports (the bins and
+# scan_en) count from the port's input delay, which this layout counts from
+# the top's register nearest the top's mean clock arrival and flat timing
+# from the one nearest the mean over both levels. The two differ by up to
+# 9.5 ps at FF (bin_start of copy 2, run r65), so these rows keep 9 ps more
+# inside their budgets, at both ends.
+set budget_reference_allowance 9.0
+proc budget_from_port {ports} {
+  expr {[string match bin_* [lindex $ports 0]] || [lindex $ports 0] eq "scan_en"}
+}
 
 # Setup and hold uncertainty, as the top's constraints set them
 set budget_uncertainty(max) 20.0
@@ -40,6 +51,11 @@ if {[info commands budget_bound_repair_timing] eq ""} {
     set at [lsearch -exact $args -setup_margin]
     if {$at >= 0} {
       set ::budget_repair_setup_margin [lindex $args $at+1]
+    }
+    set ::budget_repair_hold_margin 10.0
+    set at [lsearch -exact $args -hold_margin]
+    if {$at >= 0} {
+      set ::budget_repair_hold_margin [lindex $args $at+1]
     }
     uplevel #0 [list source $::env(BUDGET_BOUND)]
     budget_bound_repair_timing {*}$args
@@ -126,7 +142,11 @@ proc budget_bound_rows {} {
 if {![info exists ::budget_repair_setup_margin]} {
   set ::budget_repair_setup_margin 0.0
 }
+if {![info exists ::budget_repair_hold_margin]} {
+  set ::budget_repair_hold_margin 10.0
+}
 set budget_margin(max) [expr {$budget_margin(max) - $::budget_repair_setup_margin}]
+set budget_margin(min) [expr {$budget_min_inside - $::budget_repair_hold_margin}]
 set budget_scan_en_max [expr {$budget_scan_en_max + $::budget_repair_setup_margin}]
 
 set budget_pins 0
@@ -150,6 +170,9 @@ foreach partition [lsort [lmap cell [get_cells * -filter "ref_name == ted_partit
     set period [get_property [get_clocks $clock] period]
     foreach check $checks {
       set margin $budget_margin($check)
+      if {[budget_from_port $ports]} {
+        set margin [expr {$margin + $budget_reference_allowance}]
+      }
       set uncertainty $budget_uncertainty($check)
       if {$direction eq "input" && $check eq "max"} {
         # Arrival at the pin no later than the mean plus the budget less the margin

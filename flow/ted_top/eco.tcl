@@ -122,12 +122,70 @@ proc eco_buffers_to_rvt {patterns} {
   puts "eco: $swapped buffers in front of the partitions' [join $patterns {, }] pins swapped to RVT"
 }
 eco_buffers_to_rvt {bin_data* core_rst_n}
+
+# Useful skew on the adder side. The combiner's pair sums are carry chains of
+# about 27 SLVT cells from corr_data_q, whose leaf of the tree runs about
+# 33 ps after the pair sums' own (run r64: +3.0 ps at sign-off, -3.2 ps in
+# flat timing). corr_data_q stays as it is, since it holds the correlations'
+# budget; a capture register between two of the top's registers that misses
+# the margin, while the paths it launches keep over 40 ps and its data input
+# over 20 ps of hold, takes its clock through one more buffer beside it,
+# about 15 ps later at SS. Registers that drive output ports keep theirs.
+# The hold repair below then pads the scan inputs.
+proc eco_slack_of {command} {
+  with_output_to_variable text $command
+  if {[regexp {\n\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text -> slack]} {
+    return $slack
+  }
+  return ""
+}
+proc eco_capture_skew {margin count master} {
+  with_output_to_variable text [list report_checks -path_delay max -corner ss -group_path_count $count \
+    -endpoint_path_count 1 -digits 3]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set start ""
+  set delayed {}
+  foreach line [split $text \n] {
+    regexp {^Startpoint: (\S+)} $line -> start
+    regexp {^Endpoint: (\S+)} $line -> end
+    if {![regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      continue
+    }
+    if {$slack >= $margin || ![eco_register $start] || ![eco_register $end] || $end in $delayed} {
+      continue
+    }
+    # Port registers keep the tree's clock, which holds them inside the
+    # ports' window
+    if {[eco_slack_of [list report_checks -path_delay max -corner ss -from [get_cells $end] -to [all_outputs] \
+        -format end]] ne ""} {
+      continue
+    }
+    set launched [eco_slack_of [list report_checks -path_delay max -corner ss -from [get_cells $end] -format end]]
+    set held [eco_slack_of [list report_checks -path_delay min -corner ff -to [get_pins $end/D] -format end]]
+    if {$launched eq "" || $held eq "" || $launched < 40 || $held < 20} {
+      puts "eco: $end keeps its clock (setup $slack, launched paths $launched, hold at D $held ps)"
+      continue
+    }
+    set inst [$block findInst $end]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $master -load_pins [get_pins $end/CLK] -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name skew_[llength $delayed] -net_name skew_net_[llength $delayed]
+    lappend delayed $end
+    puts "eco: $end clocked through $master (setup $slack, launched paths $launched, hold at D $held ps)"
+  }
+  puts "eco: [llength $delayed] capture registers clocked later"
+}
+eco_capture_skew 12 400 BUFx4f_ASAP7_75t_SL
 repair_timing -setup -setup_margin 20 {*}$::route_repair_options
 
-# The hold repair's margin here is 12 ps (10 ps in routing), since flat timing
-# reads the top's worst hold (scan stitches between units) within 0.2 ps of
-# this layout's figure and the target is 10.3 ps.
-repair_timing -hold -hold_margin 12 {*}$::hold_repair_options
+# The hold repair's margin here is 15 ps (10 ps in routing): the top's worst
+# hold paths are scan stitches between the loop filter and the ring node,
+# which flat timing and sign-off read 2 to 3 ps below this layout's figure
+# (12 ps asked, 10.1 ps in flat timing and 9.6 ps at sign-off, run r64),
+# against a target of 10.3 ps in flat timing. The budget bound keeps the
+# partitions' minima where they were (flow/ted_top/budget_bound.tcl).
+repair_timing -hold -hold_margin 15 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 if {[layout_signature] ne $eco_before} {
