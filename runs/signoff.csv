@@ -18,33 +18,16 @@ ted_partition,wire_length_um,163563
 ted_top,bench_correction_interval_cycles,12
 ted_top,bench_interpolator_phase,1.02029e+06
 ted_top,bench_loop_latency_cycles,37
-ted_top,cell_area_um2,3944.75
+ted_top,cell_area_um2,3864.24
 ted_top,core_area_um2,69797.2
 ted_top,die_area_um2,71122.9
 ted_top,excepted_endpoints,514
 ted_top,exceptions,14
-ted_top,hold_slack_ns,0.008837
+ted_top,hold_slack_ns,0.008627
 ted_top,max_delays_ns,0.67797
 ted_top,period_ns,0.67797
-ted_top,power_mw,321.835
-ted_top,setup_slack_ns,0.009768
+ted_top,power_mw,321.694
+ted_top,setup_slack_ns,0.018363
 ted_top,synth_cells,17451
 ted_top,timed_endpoints,24213
-ted_top,wire_length_um,352108
-ted_top_eco,bench_correction_interval_cycles,12
-ted_top_eco,bench_interpolator_phase,1.02029e+06
-ted_top_eco,bench_loop_latency_cycles,37
-ted_top_eco,cell_area_um2,3874.07
-ted_top_eco,core_area_um2,69797.2
-ted_top_eco,die_area_um2,71122.9
-ted_top_eco,excepted_endpoints,514
-ted_top_eco,exceptions,14
-ted_top_eco,hold_slack_ns,0.007677
-ted_top_eco,max_delays_ns,0.67797
-ted_top_eco,period_ns,0.67797
-ted_top_eco,power_mw,322.297
-ted_top_eco,released_nets_rerouted,551
-ted_top_eco,setup_slack_ns,0.008281
-ted_top_eco,synth_cells,17451
-ted_top_eco,timed_endpoints,24213
-ted_top_eco,wire_length_um,328680
+ted_top,wire_length_um,352086
