@@ -17,7 +17,10 @@ The measured figures in this document belong to release 1.0.1 (layout run
 r39). Release 1.1 kept these budgets, and its budget table found every budget
 within the rule, the least margin again +17.4 ps, in the fresh-clone run of
 its run record (``runs/release_1.1.rst``). Release 1.2 keeps them too, with
-the partition's layout of release 1.0.1.
+the partition's layout of release 1.0.1; its top (run r54) left six budgets
+outside the rule. Release 1.2.1 keeps the budgets and the partition and
+brings the top back inside them (run r66), with the bound described in
+"The bound of release 1.2.1" below.
 
 Constraint files
 ----------------
@@ -347,6 +350,49 @@ Sixteen layouts of both levels, r24 to r39, went into the table
   came out between 312 and 436 ps from one partition layout to the next, so
   that the budget was moved and the levels laid out again until one layout
   measured inside the rule (r39).
+
+The bound of release 1.2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2's top (r54) passed the bound above and missed six budgets in
+flat timing (``runs/budget_causes_r39_r54.rst``). The bound counted each
+copy from its clock pin's late arrival at FF and early arrival at SS, about
+5 and 8 ps from the copy's mean, took the timer's common-path credit into
+its minimums (17.5 ps on ``ring_in_*``), and held ``scan_en`` only to 2 ns.
+In release 1.2.1 (``flow/ted_top/budget_bound.tcl``, run r66):
+
+* Each copy is counted as flat timing counts it: the midpoint of the early
+  and late arrival at its clock pin, read in the layout session, plus the
+  partition's mean insertion from that pin. The bound is read again before
+  every timing repair, with the parasitics of the moment.
+* Minimums and the inputs' maximums are checked against the ideal clock, so
+  that no common-path credit enters them. The outputs' maximums count from
+  the copy's clock pin less half its spread, so that the FF check launches
+  at FF's time.
+* Maximums hold 31 ps inside the budget (the rule's 30, and 1 ps for the
+  difference to flat timing). Minimums hold so that a repaired pin lands
+  18 ps inside (the rule's 15, and 3 ps): a repair's own hold margin comes
+  off the bound, and a repair's setup margin off the maximums, so that the
+  ECO's 20 ps setup margin does not push the top's share past 60 ps.
+* The pins fed straight from input ports (the bins and ``scan_en``) keep
+  9 ps more at both ends, since this layout counts their input delay from
+  the top's register nearest the top's mean and flat timing from the
+  register nearest the mean over both levels (9.5 ps apart on ``bin_start``,
+  run r65).
+* ``scan_en`` reaches the partitions on a repeater chain of its own, built
+  after the tree (``flow/ted_top/clock.tcl``), is bounded at SS to each
+  copy's mean plus 360 ps, and its minimum is padded to the shift budget's
+  window. The timing views' own ``scan_en`` checks, which count the
+  partition's inner tree, are left to sign-off.
+* Where the rule wants a latest arrival within 60 ps of a budget and the
+  top's paths have over 100 ps of slack, the ECO gives the buffers in front
+  of the pins RVT: ``bin_data`` and ``core_rst_n``. The coefficients, in
+  RVT, came 12.9 ps inside their budget (r63), and keep their buffers.
+
+The budget table runs on every layout of the release (``make
+budget-table``), and its result stands with each run in
+``runs/release_1.2.1_layout.rst``: twelve layouts and three stopped runs,
+r55 to r66, of which r64 and r66 have all 42 budgets within the rule.
 
 The budgets that r39 was laid out to and signed off with, against r22's:
 

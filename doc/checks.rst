@@ -220,7 +220,10 @@ At the top four more items hold the layout to release 1.1's pins and to the
 plan's section "Top placement". The units' cells are found from the
 synthesized netlist (``--synth``) and the channels from the partitions'
 placed boxes, and a cell counts where its centre stands. On the placed and
-routed top of run r54 all 22 items of the check pass.
+routed top of run r54 all 22 items of the check pass, and on the routed top
+of run r66 (release 1.2.1, whose placement is r54's) too: all 16,826 unit
+cells in their regions, and 292 cells in the channels, 253 buffers and 39
+inverters.
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,13 @@ the loop filter and the ring node in the south strip. The fixes are in the
 top's floorplan scripts, and the results are those of layout run r54, the
 top of release 1.2.
 
+A review of the change for release 1.2.1, the top closed against the
+partition budgets, made by reading the plan, added BR-1 to BR-5. It started
+from run r54, where flat timing found six of the 42 budgets outside the rule.
+The fixes are in the top's layout bound, clock-tree script and ECO
+(``flow/ted_top/``), and the results are those of layout run r66, the top of
+release 1.2.1 (``runs/release_1.2.1_layout.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 9 29 22
@@ -318,3 +325,78 @@ top of release 1.2.
        r54's routed top the channels hold 272 cells, 230 buffers and 42
        inverters. On the placed top of release 1.0.1 it fails, with 6,134
        of the 9,724 cells in the channels of other kinds.
+   * - BR-1
+     - The copies' mean ``core_clk`` arrival moved about 18 ps later at SS
+       from r39 to r54. Moving it back with r54's routes takes
+       ``core_rst_n`` max from +34.6 to +16.6 ps and ``coef_*`` max from
+       +46.4 to +28.4 ps, outside the rule, and ``bin_valid`` min to
+       +39.9 ps: a clock move for one budget breaks others.
+     - serious
+     - The copies' clocks are not moved for a budget; every change is
+       judged on the whole table, with ``make budget-table`` on each
+       layout.
+     - The budget table of each layout r55 to r66
+       (``runs/release_1.2.1_layout.rst``). In r55 a ``scan_en`` bound that
+       reached the tree builder clocked the copies 15 to 18 ps earlier and
+       put ``bin_data``, ``coef_*`` and ``core_rst_n`` max over 60 ps and
+       ``corr_*`` min at -11.6 ps, as the review predicted. From r56 on the
+       bound is read only once the tree is built, and the copies' clocks
+       stay at r54's (r66: 239.9 to 241.7 ps at SS).
+   * - BR-2
+     - Flat timing counts the bins' 270 and 0 ps from the mean over both
+       levels, whose registers are mostly the copies', so moving the copies'
+       clock changes the bins' figure by about a ninth of the move. The
+       top's hold repair put 640 buffers on the ``bin_data`` paths, where
+       r39 had none.
+     - serious
+     - The mend is the top's hold padding: the bound counts each copy from
+       the midpoint of its clock pin's early and late arrival plus the
+       partition's insertion, as flat timing does, and not from the late
+       arrival; pins fed straight from input ports keep 9 ps more inside
+       their budgets for the difference between the top's reference
+       register and flat timing's mean.
+     - Path against path, r39 against r54 (``runs/budget_causes_r39_r54.rst``):
+       a BUFx2 of 32.5 ps at SS on ``bin_data[50]`` of copy 1 went in for a
+       3.3 ps miss against the late arrival. r66: no hold buffer on the
+       ``bin_data`` paths, ``bin_data`` max +45.0 and min +27.5 ps,
+       ``bin_valid``/``bin_start`` max +39.5 and min +20.4 ps.
+   * - BR-3
+     - The layout bound asked a maximum only 15 ps inside the budget, set no
+       upper limit on a minimum, and held ``scan_en`` only to 2 ns, so r54's
+       355.6 ps on ``bin_data`` and 230.2 ps on ``scan_en`` both passed it.
+     - serious
+     - The bound holds each maximum at 31 ps inside (the rule's 30) and each
+       minimum so that a repaired pin lands 18 ps inside (the rule's 15 to
+       40); ``scan_en`` reaches the partitions on a repeater chain of its
+       own, bounded at SS, and its minimum is padded to the window. Where a
+       budget's latest arrival came more than 60 ps inside, the buffers in
+       front of ``bin_data`` and ``core_rst_n`` take RVT in the ECO.
+     - Budget table of every layout of the release (r55 to r66): r64 and
+       r66 have all 42 within; r66's least margin is +15.8 ps
+       (``ring_in_*`` min) and ``scan_en`` min is +34.3 ps (r54: +150.2).
+       Twelve layouts and three stopped runs, each with its cause, in
+       ``runs/release_1.2.1_layout.rst``.
+   * - BR-4
+     - The short pair-sum paths start at ``corr_data_q``, which captures
+       ``corr_*`` with only 2.8 ps inside the rule, so pulling
+       ``corr_data_q`` towards the adders or clocking it earlier reopens
+       that budget.
+     - minor
+     - ``corr_data_q`` keeps its place and its clock. The pair sums close on
+       the adder side: the capture registers of near paths between the
+       top's registers take their clock through one buffer more (useful
+       skew), and the near paths' registers take SLVT.
+     - r66: sign-off setup +18.4 ps (r54: +9.8), flat timing setup
+       +13.6 ps (r54: +5.7); ``corr_*`` max +30.8 ps (r54: +32.8), read
+       after each layout (r57: +23.9, r58: +25.6, r61: +27.7 before the
+       capture registers' SLVT swap; r62 to r66: +33.8, +33.3, +33.6,
+       +32.7, +30.8).
+   * - BR-5
+     - A partition layout moves its own tree (13 ps shorter after release
+       1.0's rebuild, sixteen layouts in the budget loop), so rebuilding a
+       budget reopens the whole table.
+     - minor
+     - No budget is rebuilt: the top's mends fit every row.
+     - The partition of release 1.2.1 is release 1.0.1's, byte-equal
+       (route DEF sha256 5ac0c686...); r66's budget table has 42 of 42
+       within the rule.
