@@ -21,7 +21,7 @@ built from the tree of commit 7c26806 with the RTL of commit 54805b9 (as in
 release 1.0, run r22). r39 is the last of sixteen layouts that moved the
 partition's port budgets until the top, now held to them in its own layout,
 measured within their rule (run record *Runs r23 to r39*). The figures of the
-top are of layout run r54, the top of release 1.2 (next section). The Run
+top are of layout run r66, the top of release 1.2.1 (next sections). The Run
 column names the run and the source: its sign-off reports
 (``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or its
 views and models, and "constraints" for a setting that no run measures.
@@ -30,6 +30,30 @@ For r39, ``make signoff`` rebuilt both levels in a fresh clone of that commit,
 and both whole sign-off runs gave SIGNOFF PASS, with every own check passing,
 both timing-model checks among them. Both release runs (``make release``) in
 the same clone gave SIGNOFF PASS with the release bars.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps release 1.2's function, outline, pins, placement and
+partition, and lays out the top's clock tree, routing and ECO again (layout
+run r66) so that flat timing measures every one of the partition's 42 port
+budgets within the rule of *Port budgets and constraints*; in r54 six lay
+outside. What the chip wires to does not change. The top's timing models and
+constraints by mode in ``views/`` are r66's; its LEF, pin table and scan
+table are unchanged from release 1.2. ``make signoff`` on r66 exits 0: both
+whole sign-off runs give SIGNOFF PASS and every own check passes, the budget
+table included (the run record *Release 1.2.1* gives the fresh clone's runs).
+
+Against release 1.2, r66's top has more setup slack at SS (+18.4 ps, from
++9.8 ps) and about the same hold slack at FF (+8.6 ps, from +8.8 ps); flat
+timing has +13.6 ps of setup and +10.3 ps of hold (from +5.7 and +10.1 ps).
+The core clock's skew over both levels is 35.5 ps (from 25.5 ps), inside the
+120 ps and every clock-latency window. The top's routed wire stays at
+352,086 um, over release 1.1's 328,680 um, and is listed as open in
+``signoff/pending``. For the chip, the partitions' ``scan_en`` now comes
+from a repeater chain of its own that leaves the top's ``scan_en`` tree at
+the port, and some of the combiner's registers are clocked through one
+buffer more (useful skew inside the top); neither changes a port's budget.
 
 Release 1.2
 -----------
@@ -45,8 +69,8 @@ the partition keeps its layout and views of release 1.0.1. The top's own
 placement, its clock tree and its scan chains change, and with them the top's
 timing model, power and chain lengths.
 
-The top's views in ``views/`` are those of layout run r54, the top of
-release 1.2. Its timing models, constraints by mode and scan description
+In release 1.2 the top's views in ``views/`` were those of layout run r54.
+Its timing models, constraints by mode and scan description
 come from the new layout, with the preset's flops. The LEF and the pin table
 are unchanged from release 1.1. The partition's views are still r39's.
 
@@ -60,15 +84,15 @@ both modes, and the minimum of ``scan_en`` in shift. The top's new layout
 moved its share of these pins. They are listed with their margins in
 *Partition budgets against flat timing*, section "Port budgets", and as open
 in ``signoff/pending``, and make exits with an error on them. The release
-runs (``make release``) and the hand-off (``make handoff``) of r54 have no
-figures in the run record *Release 1.2* yet, so these notes give none.
+runs (``make release``) and the hand-off (``make handoff``) of r54 are in
+the run record *Release 1.2*. Release 1.2.1 closes these budgets.
 
 Against release 1.0.1, r54's top has less setup slack at SS (+9.8 ps, from
 +11.1 ps) and more hold slack at FF (+8.8 ps, from +8.5 ps). Flat timing has
 less of both (+5.7 ps of setup, from +8.2 ps, and +10.1 ps of hold, from
 +10.3 ps), and the routed wire of the top, 352,108 um, is more than release
-1.1's 328,680 um. Every slack stays positive, and all of these but the top's
-hold are listed as open in ``signoff/pending``. Release 1.1
+1.1's 328,680 um. Every slack stays positive; release 1.2.1 wins back the
+slacks, and the wire stays open. Release 1.1
 (layout run e21, the preset put into r39's routed top) has its figures in its
 run records (``runs/release_1.1.rst``, ``runs/release_1.1_eco.rst``).
 
@@ -85,7 +109,7 @@ Views
 
 ``make handoff-views`` writes the text views of both levels into
 ``build/handoff/`` from the routed databases, and ``make views`` copies them
-into ``views/``. In the sign-off runs of r39 and of r54 the committed views
+into ``views/``. In the sign-off runs of r39, r54 and r66 the committed views
 equalled the built ones (each level's ``rebuilt`` check). ``make handoff`` adds the GDS, DEF,
 netlists, sign-off's SPEF, the power feed table and a manifest with each
 file's checksum; the run record of release 1.0.1 gives the checksums of r39's.
@@ -126,7 +150,7 @@ halo outside its outline.
 Item                            Value                                          Run
 ==============================  =============================================  ============
 Outline                         461.328 x 154.170 um (71,122.9 um2)            r39 LEF
-Core                            459.162 x 152.010 um                           r54 sign-off
+Core                            459.162 x 152.010 um                           r66 sign-off
 Partition outline               62.208 x 125.820 um, six copies, all R0        r39 sign-off
 Partition origins               x = 14.064 + 74.208 k um (k = 0 to 5),         r39 DEF
                                 y = 8.128 um
@@ -137,7 +161,7 @@ The router takes signals on M2 to M6 in the partitions and M2 to M7 at the top,
 and clock nets on M4 and above. M1 carries only the cells' own pins and the
 supply rails, and M8 and M9 only the top's supply grid. Sign-off's wire lengths show
 exactly this use: no signal wire on M1, M8 or M9 at either level, none on M7
-in the partition (r39), and 10,932 um on M7 at the top (r54), which reaches
+in the partition (r39), and 12,297 um on M7 at the top (r66), which reaches
 the partitions' M6 pins from there.
 
 Pins
@@ -152,7 +176,7 @@ at the centre around ``core_clk``, which stands 12 nm west of the exact centre
 location and its budget in both modes. The floorplan places every pin from
 that table, so laying the top out again does not move them. The floorplan
 check's ``pins/release`` holds every pin to the table's layer and centre
-within 1 nm, and on r54 all 932 pins pass it (*Own checks*, section
+within 1 nm, and on r54 and r66 all 932 pins pass it (*Own checks*, section
 "Floorplan check").
 
 ========  =====  ==============================================  =====  ====================================
@@ -191,14 +215,14 @@ them.
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
 Period                                          677.97 ps (1.475 GHz) at SS, 0.63 V, 100 C          constraints
-Pin capacitance                                 2.53 fF SS, 2.72 fF TT, 3.02 fF FF                  r54 models
-Mean arrival at the top's registers             247.8 ps SS, 192.9 ps TT, 163.9 ps FF               r54 sign-off
-Top's port registers, off that mean             at most 6.8 ps at SS (limit 33.9 ps)                r54 sign-off
-Flops and SRAM clock pins, both levels          252.2 to 277.7 ps at SS, skew 25.5 ps               r54 clock table
-Arrival at the partitions' clock pins           125.7 to 127.7 ps at SS                             r54 clock table
-Clock tree path of the model, 20 ps at the pin  228.5 ps min, 266.5 ps max (rise, SS)               r54 SS model
-Minimum period of the model                     668.38 ps SS, 492.11 ps TT, 407.73 ps FF            r54 models
-Minimum pulse width of the model                93.3 ps high, 129.0 ps low (SS, 0 ps transition)    r54 SS model
+Pin capacitance                                 2.51 fF SS, 2.71 fF TT, 3.01 fF FF                  r66 models
+Mean arrival at the top's registers             247.3 ps SS, 192.5 ps TT, 163.6 ps FF               r66 sign-off
+Top's port registers, off that mean             at most 7.1 ps at SS (limit 33.9 ps)                r66 sign-off
+Flops and SRAM clock pins, both levels          253.2 to 288.7 ps at SS, skew 35.5 ps               r66 clock table
+Arrival at the partitions' clock pins           126.6 to 129.0 ps at SS                             r66 clock table
+Clock tree path of the model, 20 ps at the pin  228.9 ps min, 275.0 ps max (rise, SS)               r66 SS model
+Minimum period of the model                     659.93 ps SS, 493.20 ps TT, 404.79 ps FF            r66 models
+Minimum pulse width of the model                93.4 ps high, 129.3 ps low (SS, 0 ps transition)    r66 SS model
 ==============================================  ==================================================  ===============
 
 The clock table is ``make check-clock-table``, which takes every arrival from
@@ -209,7 +233,7 @@ the mean arrival of ``core_clk`` at the top's own registers, not from the pin,
 and the top's port registers are clocked within a few ps of that mean. The
 chip must therefore clock its registers at the far end of these buses (the
 equalizer's bin and coefficient registers and the interpolator's input
-register) at that same instant, 247.8 ps at SS and 163.9 ps at FF (r54) after
+register) at that same instant, 247.3 ps at SS and 163.6 ps at FF (r66) after
 its clock reaches our ``core_clk`` pin. Any error in that balance comes straight
 off a budget. For example, equalizer registers clocked 40 ps after ours leave
 230 ps of the 270 ps, and registers clocked 40 ps before ours need 40 ps of
@@ -228,8 +252,8 @@ west edge with the ring ports, and it is constrained like ``core_clk``.
 ==============================================  ==================================================  ===============
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
-Mean arrival at the top's registers             272.6 ps SS, 213.7 ps TT, 181.9 ps FF               r54 sign-off
-Arrival at every flop of both levels            278.3 to 296.8 ps at SS, skew 18.6 ps               r54 clock table
+Mean arrival at the top's registers             272.9 ps SS, 213.9 ps TT, 182.1 ps FF               r66 sign-off
+Arrival at every flop of both levels            279.3 to 306.5 ps at SS, skew 27.2 ps               r66 clock table
 ==============================================  ==================================================  ===============
 
 In scan test the tester drives both clock pins at 10 ns (100 MHz), in phase.
@@ -247,21 +271,21 @@ the rising edge, 5% OCV included, counted from the block's clock pin: at each
 partition's clock pin, from that pin to the partition's own flops and SRAM
 clock pins, and at the top's own flops. ``make check-clock-latency`` checks
 every copy against them at SS and FF. The table gives each window in ps, with
-the range of r54's arrivals over the six copies in parentheses.
+the range of r66's arrivals over the six copies in parentheses.
 
 ============  ======  ===========================  ===========================  ===========================
 Clock         Corner  Partition clock pin          Partition's own tree         Top's flops
 ============  ======  ===========================  ===========================  ===========================
-``core_clk``  SS      85 to 135 (125.7 to 127.7)   110 to 165 (128.6 to 150.0)  225 to 295 (252.2 to 270.6)
-``core_clk``  FF      55 to 95 (82.0 to 86.5)      65 to 105 (81.6 to 97.1)     140 to 190 (163.9 to 175.5)
-``ring_clk``  SS      175 to 240 (195.3 to 210.2)  58 to 100 (82.9 to 87.4)     270 to 330 (282.0 to 289.4)
-``ring_clk``  FF      120 to 185 (131.9 to 151.7)  35 to 68 (55.9 to 59.8)      180 to 240 (186.2 to 197.2)
+``core_clk``  SS      85 to 135 (126.6 to 129.0)   110 to 165 (128.6 to 150.1)  225 to 295 (253.2 to 288.7)
+``core_clk``  FF      55 to 95 (83.0 to 88.7)      65 to 105 (81.6 to 97.2)     140 to 190 (166.0 to 187.7)
+``ring_clk``  SS      175 to 240 (196.3 to 218.2)  58 to 100 (82.8 to 88.3)     270 to 330 (283.2 to 296.6)
+``ring_clk``  FF      120 to 185 (132.6 to 155.2)  35 to 68 (55.9 to 60.3)      180 to 240 (187.2 to 203.8)
 ============  ======  ===========================  ===========================  ===========================
 
 Put together, the windows allow at most 105 ps of skew and 300 ps of
 insertion for ``core_clk`` at SS (80 ps and 200 ps at FF), inside the
-specification's 120 ps and 640 ps. In r54's ``make signoff`` the check found
-none of its 52 items outside these windows. The top windows, the ``core_clk`` pin
+specification's 120 ps and 640 ps. In r54's and r66's ``make signoff`` the
+check found none of its 52 items outside these windows. The top windows, the ``core_clk`` pin
 windows and the ``ring_clk`` pin window at FF were widened by 5 to 15 ps
 after the layouts of r26 to r38, whose trees reached the top's own flops and
 three partition clock pins up to that much outside them (*Port budgets and
@@ -279,7 +303,7 @@ the top and once in each partition, and every functional flop takes it
 synchronously. The clock of a domain must therefore run while its reset is
 low. Each pin is bounded to 677.97 ps to its synchronizer with no removal
 check, so the chip can drive either reset from any clock or from none. The
-synchronizer's recovery check passed with 649.4 ps of slack at SS (r54
+synchronizer's recovery check passed with 652.4 ps of slack at SS (r66
 sign-off). The timing models cannot carry that bound (see Timing model).
 
 A power-on sequence is:
@@ -316,18 +340,18 @@ Every input is constrained as driven by a ``BUFx4_ASAP7_75t_L``. Budgets are
 in ps from the mean clock arrival at the top's own registers (see Clocks).
 
 ================================  =====  ===================  ===================  =====  ==============================
-Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r54)
+Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r66)
 ================================  =====  ===================  ===================  =====  ==============================
 ``bin_*``                         in     270 / 0              3200 / 0                    met
 ``coef_*``                        in     300 / 0              3200 / 0                    met
-``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +57.8 ps setup SS,
-                                                                                          +100.1 ps hold FF
+``tcorr_*``                       out    340 / 0              3200 / 0             10 fF  +93.0 ps setup SS,
+                                                                                          +94.7 ps hold FF
 ``ring_in_*``                     in     3200 / 0             3200 / 0                    met
 ``ring_out_*``                    out    3200 / 0             3200 / 0             5 fF   met
 ``scan_in``, ``scan_out``         both   cut                  3200 / 0             5 fF   met
 ``scan_en``                       in     held at 0            3200 / 0                    met
 ``test_mode``                     in     held at 0            held at 1
-``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +649.4 ps SS
+``core_rst_n``, ``ring_rst_n``    in     asynchronous         asynchronous                recovery +652.4 ps SS
 ================================  =====  ===================  ===================  =====  ==============================
 
 The ring ports are timed against ``ring_clk`` and ``scan_in[8]`` and
@@ -339,19 +363,20 @@ specification's minimum of 0, which the chip must meet.
 
 In functional operation the chip must tie ``scan_en`` and ``test_mode`` low,
 and it should tie the ``scan_in`` pins low or drive them from its test
-controller. At the worst paths the top has +9.8 ps of setup slack at SS and
-+8.8 ps of hold slack at FF (r54 sign-off), and the partition +19.6 ps and
+controller. At the worst paths the top has +18.4 ps of setup slack at SS and
++8.6 ps of hold slack at FF (r66 sign-off), and the partition +19.6 ps and
 +10.2 ps (r39 sign-off). Sign-off timed the top with the partition's timing
-model in ``views/``. Our flat timing of both levels in r54 passed in both
-modes at SS and FF, with +5.7 ps of setup and +10.1 ps of hold slack at the
-worst paths (both inside the top's combiner), and +67.7 ps and +46.0 ps
-between the levels.
+model in ``views/``. Our flat timing of both levels in r66 passed in both
+modes at SS and FF, with +13.6 ps of setup and +10.3 ps of hold slack at the
+worst paths (a pair sum inside the top's combiner, and a scan stitch from the
+combiner into the determinant), and +72.2 ps and +40.9 ps between the
+levels.
 
 *Bins.* A block is 12 consecutive cycles of ``bin_valid``, the first with
 ``bin_start``, with any gap or none between blocks (*Interfaces of the
 timing-error detector*, section "Bin port"). At full rate a correction leaves
 every 12 cycles, 37 cycles after row 11 of its block is at the pins (bench
-figures of r54's sign-off, against a bound of 45).
+figures of r54's and r66's sign-off, against a bound of 45).
 
 *Coefficients.* Each ``coef_valid`` cycle writes two groups, so a full refresh
 of all 72 groups takes 36 cycles. A group presented in pin cycle *t* applies to
@@ -386,12 +411,13 @@ against its own routed netlist. A model may be at most 8 ps optimistic (the
 hold uncertainty that every path carries) and 20 ps pessimistic (the setup
 uncertainty).
 
-Both pass. The top's model of r54 is at most 5.7 ps pessimistic
-(``core_rst_n`` setup at SS) and 2.1 ps optimistic (``ring_in_*`` hold at
-FF), over 38 groups and 3,714 port checks. The partition's model of r39 is at
-most 11.9 ps pessimistic (``ring_in_data[4]`` setup at SS) and 1.5 ps
-optimistic, over 42 groups and 1,930 port checks, and r54's sign-off found
-the same worst difference. The models of r22 had been written from the
+Both pass. The top's model of r66 is at most 4.8 ps pessimistic
+(``scan_in`` setup at SS) and 4.9 ps optimistic (``scan_in`` hold at SS),
+over 38 groups and 3,714 port checks (r54's: 5.7 ps pessimistic, 2.1 ps
+optimistic). The partition's model of r39 is at most 11.9 ps pessimistic
+(``ring_in_data[4]`` setup at SS) and 1.5 ps optimistic, over 42 groups and
+1,930 port checks, and r54's and r66's sign-off found the same worst
+difference. The models of r22 had been written from the
 layout tool's own extraction, which gives 8 to 11% more wire capacitance
 than sign-off's with the same rules; the top's then missed the check in 9
 of 38 groups, by up to 34.8 ps. The chip needs no margin for the models
@@ -527,15 +553,15 @@ configuration) and the top's ``ir`` check run again.
 ======  =====  ========================================  ===========  ===================================  ============
 Rail    Bumps  Bump centres (um)                         Feed points  Current                              Run
 ======  =====  ========================================  ===========  ===================================  ============
-VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          459.8 mA, 17.0 mA a bump on average  r54 sign-off
+VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          459.6 mA, 17.0 mA a bump on average  r66 sign-off
                125
-VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          459.8 mA, 17.0 mA a bump on average  r54 sign-off
+VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          459.6 mA, 17.0 mA a bump on average  r66 sign-off
                150
 ======  =====  ========================================  ===========  ===================================  ============
 
-The current is the block's 321.8 mW on the testbench's workload at the typical
-corner, over the 0.70 V of the analysis (r54 sign-off). Of that power the six
-partitions draw 307.6 mW and the top's own cells 14.2 mW. Each partition
+The current is the block's 321.7 mW on the testbench's workload at the typical
+corner, over the 0.70 V of the analysis (r66 sign-off; r54: 321.8 mW). Of that
+power the six partitions draw 307.6 mW and the top's own cells 14.1 mW. Each partition
 counts with the 51.27 mW of its own sign-off in the same release run, 28.67 mW
 of it in the three SRAMs (r39's sign-off gave 51.35 mW on the same layout).
 The power feed table lists every feed point of every bump.
@@ -550,14 +576,14 @@ in these figures and must be budgeted by the chip on top of them.
 Level            Limit  VDD                      VSS                      Run
 ===============  =====  =======================  =======================  ==============
 Partition        1%     0.586% (4.1 mV)          0.598% (4.19 mV)         r39 sign-off
-Top              2%     1.514% (10.6 mV, at      1.672% (11.7 mV, at      r54 sign-off
+Top              2%     1.514% (10.6 mV, at      1.671% (11.7 mV, at      r66 sign-off
                         ``u_partition_4``)       ``u_partition_1``)
-Both levels      3%     2.100%                   2.270%                   sum of the two
+Both levels      3%     2.100%                   2.269%                   sum of the two
 ===============  =====  =======================  =======================  ==============
 
 The top's worst places lie at mid-height over the partitions (y = 70 to
 71 um), between bumps. Our IR sum check (``make check-ir-drop-sum``) adds the
-worse rail of each level and gave 2.269% on r54. It took the partition's
+worse rail of each level and gave 2.269% on r54 and 2.268% on r66. It took the partition's
 0.597% from the partition's sign-off in the same release run, 0.001% below
 r39's.
 
@@ -588,6 +614,7 @@ Chain  Clock       Length  Odd    Top south  Each partition  Top north
 =====  ==========  ======  =====  =========  ==============  =========
 
 The lengths come from r54's chain reports through ``views/ted_top_scan.txt``,
+which r66 leaves unchanged,
 which also names the first and last flop of every part and gives the
 protocol. They include the preset's flops (34 on ``ring_clk`` and 21 on
 ``core_clk``, *Band-edge timing-error detector: specification and plan*,
@@ -602,7 +629,7 @@ rises again before the next edge. ``scan_en`` is also the test enable of every
 clock gate.
 
 Our scan shift simulation (``make check-scan-shift``) of the routed netlists
-of r54 and r39 shifted through all nine chains at once, captured once and
+of r54, r66 and r39 shifted through all nine chains at once, captured once and
 unloaded, with no wrong bit among 4,462 shifted and 39,885 unloaded bits, and
 the enables of all 18 SRAMs stayed low. 768 of the unloaded bits were
 unknown. These are the flops that capture from the SRAMs, whose enables
@@ -612,7 +639,7 @@ Known limitations
 -----------------
 
 The rows come mostly from sign-off's notes in the reports of r39 (partition)
-and r54 (top), and each leaves something unchecked that a chip team would
+and r54 and r66 (top), and each leaves something unchecked that a chip team would
 otherwise assume.
 
 .. list-table::
@@ -643,7 +670,7 @@ otherwise assume.
        left out. One set of RC rules serves both corners (see Timing model).
        The kit has no antenna rules, and none were checked.
    * - Equivalence with the RTL
-     - Every compare point was proved except 13 of the top's 14,312 and 1,741
+     - Every compare point was proved except 17 of the top's 14,312 (r66) and 1,741
        of the partition's 16,566, which rest on 64 random runs of 20,000
        cycles without a difference. Both comparisons held ``scan_en`` at 0 and
        left out the scan outputs.
@@ -660,23 +687,19 @@ otherwise assume.
 Open items
 ----------
 
-No target of the specification is missed on r54, both levels pass sign-off,
-and every own check passes but the budget table. Left for the chip to know:
+No target of the specification is missed on r66, both levels pass sign-off,
+and every own check passes, the budget table included. Left for the chip to
+know:
 
-* Six of the partition's 42 port budgets lie outside their rule in r54
-  (``bin_data`` max, ``bin_valid`` and ``bin_start`` max, ``ring_in_*`` min
-  and ``scan_en`` min in shift). The budget table fails on them, so ``make
-  signoff`` exits with an error although both levels give SIGNOFF PASS. They
-  are listed in *Partition budgets against flat timing*, section "Port
-  budgets", and in ``signoff/pending``. Moving the budgets means laying the
-  partition out again (*Port budgets and constraints*, section "One table,
-  bounded in the top's layout").
-* The margins that fell from release 1.0.1 in r54: the top's setup slack at
-  sign-off (+9.8 ps, from +11.1 ps) and flat timing's worst setup (+5.7 ps,
-  from +8.2 ps) and hold (+10.1 ps, from +10.3 ps). All are inside their
-  limits. The core clock's skew over both levels fell to 25.5 ps, from
-  44.3 ps.
-* Both release runs of r54 pass, the top's with the own checks' five
-  faults caught, and ``make handoff`` on r54 wrote every view with its
-  manifest of sizes and checksums; the run record of release 1.2 gives the
-  checksums of the large ones.
+* The top's routed wire (352,086 um in r66) stays over release 1.1's
+  328,680 um, a target of the project's own and not of the specification; it
+  is listed in ``signoff/pending``.
+* The top's hold slack at FF is +8.6 ps at sign-off and flat timing's
+  +10.3 ps, 0.1 and 0.02 ps over the project's targets, both on scan
+  stitches between the units of the north strip; a chip flow that reads the
+  top's paths with other parasitics may find them a few ps lower.
+* Release 1.2's six budgets outside their rule are closed in r66, with
+  +15.8 ps the least margin (``ring_in_*`` min); ``corr_*`` max keeps
+  +30.8 ps, 0.8 ps inside the rule's 30 ps.
+* The release runs and the hand-off of release 1.2.1 are in the run record
+  *Release 1.2.1* (``runs/release_1.2.1.rst``).

@@ -651,6 +651,14 @@ Releases
      - The same function in the sources, and the top laid out again to the
        placement above, with the pins of release 1.1. The partition keeps the
        layout of release 1.0.1.
+   * - 1.2.1
+     - Release 1.2's placement and function, with the top's clock-tree
+       stage, routing and ECO closed against every partition budget: the
+       top's layout bound counts each copy as flat timing does, ``scan_en``
+       reaches the partitions on a repeater chain of its own, and the pair
+       sums close on the adder side (*Port budgets and constraints*, section
+       "The bound of release 1.2.1"). The partition keeps the layout of
+       release 1.0.1.
 
 With ``PRESET`` = 0 the loop filter of 1.1 and 1.2 behaves as that of 1.0.1,
 except after a write of ``enable`` = 0 followed by ``enable`` = 1 within one

@@ -15,7 +15,85 @@ three SRAMs), placed six times in a row along the south edge, and the top
 `ted_top`, which owns the clock and holds the combiner, determinant, CORDIC
 and loop filter along the north edge.
 
-![Top level, routed (run r54)](runs/r54_ted_top.png)
+![Top level, routed (run r66)](runs/r66_ted_top.png)
+
+## Release 1.2.1 (the top closed against the partition budgets)
+
+Release 1.2.1 keeps release 1.2's function, outline, pins, placement (run
+r54's, byte-equal) and partition (release 1.0.1's, run r39, byte-equal),
+and lays out the top's clock tree, routing and ECO again (layout run r66)
+so that flat timing measures every partition budget within the rule of
+*Port budgets and constraints*, and `make signoff` exits 0. The RTL and
+testbench are release 1.2's.
+
+- **The causes of 1.2's six budgets outside the rule**, from flat timing of
+  r39 against r54, path against path (`runs/budget_causes_r39_r54.rst`):
+  the top's hold repair counted each copy from its clock pin's late arrival
+  and padded 640 `bin_data` paths that flat timing found safe; the bound's
+  minima took the timer's common-path credit (17.5 ps on `ring_in_*`); and
+  `scan_en` ran through twelve buffers in series before the first partition.
+- **The layout bound counts as flat timing does** (`flow/ted_top/budget_bound.tcl`):
+  each copy from the midpoint of its clock pin's arrivals plus the
+  partition's insertion, minima against the ideal clock, every maximum 31 ps
+  and every repaired minimum 18 ps inside its budget, and 9 ps more for the
+  pins fed straight from input ports. It is read again before every repair.
+- **`scan_en`** reaches the partitions on a repeater chain of its own, built
+  after the tree, bounded from above and padded to its window.
+- **ECO** (`flow/ted_top/eco.tcl`): near paths' registers to SLVT; the
+  buffers in front of `bin_data` and `core_rst_n` to RVT, so that their
+  latest arrival stays within 60 ps of the budget; useful skew on the adder
+  side, one buffer more in front of the clock of 20 capture registers (13 of
+  them the combiner's pair sums), with `corr_data_q` and the port registers
+  held; hold repair to 15 ps.
+- **Twelve layouts and three stopped runs**, r55 to r66, each with its budget
+  table (`runs/release_1.2.1_layout.rst`); review rows BR-1 to BR-5 in
+  `doc/design_review.rst`.
+- **The hand-off manifest** names the tracked files in which a tree differs
+  from its commit, and the committed sign-off figures and budget table are
+  those that `make signoff` writes for r66, so that a release run leaves
+  the tree as committed.
+
+Release 1.2.1 is layout run r66. On the working tree of commit ff50caf
+(layout inputs as committed), `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+exited 0: SIGNOFF PASS for `ted_partition` (29 checks) and `ted_top` (30
+checks), and every own check passed. The release runs from a fresh clone
+are in `runs/release_1.2.1.rst`.
+
+| Figure | Target | 1.2.1 (r66) | 1.2 (r54) | 1.0.1 (r39) |
+|---|---|---|---|---|
+| Partition budgets within the rule (flat timing) | 42 of 42 | 42 of 42, least margin +15.8 ps | 36 of 42 | 42, +17.4 ps |
+| Setup at SS, top, sign-off | at least +11.1 ps | +18.4 ps | +9.8 ps | +11.1 ps |
+| Hold, worst corner, top, sign-off | at least +8.5 ps | +8.6 ps (FF) | +8.8 ps | +8.5 ps |
+| Flat timing, worst setup / hold | +8.2 / +10.3 ps | +13.6 / +10.3 ps | +5.7 / +10.1 ps | +8.2 / +10.3 ps |
+| Wire, top | at most 328,680 um | **352,086 um** | 352,108 um | 323,743 um |
+| Power at TT, six partitions included | at most 322.3 mW | 321.7 mW | 321.8 mW | 322.3 mW |
+| Unit cells outside their region / logic in the channels | 0 / 0 | 0 / 0 | 0 / 0 | 13,335 / 6,134 |
+| Core clock skew / insertion | 120 / 640 ps | 35.5 / 288.7 ps | 25.5 / 277.7 ps | 44.3 / 275.8 ps |
+| Clock-latency windows | 52 | 52 of 52 | 52 of 52 | 52 |
+| Hold buffers / SLVT, top | 7% / 35% | 2.79% / 26.22% | 3.27% / 22.46% | 1.82% / 27.62% |
+| IR drop, top / both levels | 2% / 3% | 1.671% / 2.268% | 1.672% / 2.269% | 1.68% / 2.28% |
+| Timing models against flat timing | 8 / 20 ps | top 4.9 / 4.8 ps, partition 1.5 / 11.9 ps | top +5.7 ps | |
+| Loop latency / correction interval | 45 / 12 cycles | 37 / 12 | 37 / 12 | 37 / 12 |
+| Cells placed, top | | 26,678 | 27,534 | 26,490 |
+
+The figures of r66 come from that `make signoff` (sign-off reports and own
+checks); the figure in bold misses its target and is listed in
+`signoff/pending`.
+
+Closed: the six budgets of release 1.2, each at its cause (42 of 42 within
+the rule, the budget table passing inside `make signoff`); the top's setup
+and flat timing's setup and hold against release 1.0.1's margins; `corr_*`
+max read after every layout (+30.8 ps in r66); the manifest's statement of
+the tree.
+
+Open (`signoff/pending`): the top's wire, 352,086 um against 328,680 um. The
+nets between the top's unnamed combinational cells carry 52,783 um more than
+in release 1.0.1, since the units' regions stretch the combiner along the
+435 um band over the partitions' pins and set the other units side by side
+above it; shortening them means moving the regions, and no layout of 1.2.1
+aimed at it. The hold margins of r66 stand 0.1 ps (sign-off) and 0.02 ps
+(flat timing) over their targets, on scan stitches between units, and
+`corr_*` max 0.8 ps inside the rule's 30 ps.
 
 ## Release 1.2 (the top placed to its plan)
 
@@ -88,14 +166,13 @@ by `[[rebuilt]]`; reproducible GDS; the manifest's layout runs. CI passed 11
 of 11 steps in 781 s (13 minutes) on a fresh clone of 455d722 with an empty
 HOME, whose tree differs from this one only in the README.
 
-Open (`signoff/pending`): the top's sign-off setup (+9.8 ps, 1.3 ps short of
-1.0.1), flat timing's setup (+5.7 ps, 2.5 ps short) and hold (+10.1 ps,
-0.2 ps short), all on combiner and scan paths; the top's wire (352,108 um,
-7% over 1.1); and six partition budgets outside the rule (`bin_data` and
-`bin_valid`/`bin_start` maxima, `ring_in_*` minimum, `scan_en` shift
-minimum), which fail the budget check and so `make signoff`. No layout after
-r53 aimed at these, and the budgets' cause was not traced. Moving the
-budgets would lay the partition out again.
+Open in 1.2, closed in 1.2.1 but for the wire: the top's sign-off setup
+(+9.8 ps, 1.3 ps short of 1.0.1), flat timing's setup (+5.7 ps, 2.5 ps
+short) and hold (+10.1 ps, 0.2 ps short), all on combiner and scan paths;
+the top's wire (352,108 um, 7% over 1.1); and six partition budgets outside
+the rule (`bin_data` and `bin_valid`/`bin_start` maxima, `ring_in_*`
+minimum, `scan_en` shift minimum), which failed the budget check and so
+`make signoff`.
 
 ## Release 1.1 (integrator preset)
 
@@ -236,6 +313,7 @@ and stays open in 1.2 where it is not named above:
 
 | Release | Tree built and signed off | Layout run | RTL | Record |
 |---|---|---|---|---|
+| 1.2.1 | 63b3324 | r66 (top), r39 (partition) | 1.2's | `runs/release_1.2.1.rst`, `runs/release_1.2.1_layout.rst`, `runs/budget_causes_r39_r54.rst` |
 | 1.2 | 25200da | r54 (top), r39 (partition) | 1.1's, folded into `rtl/` | `runs/release_1.2.rst`, `runs/release_1.2_layout.rst` |
 | 1.1 | ddb1fe0 | e21 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1.rst`, `runs/release_1.1_eco.rst` |
 | 1.0.1 | 7c26806 | r39 | 54805b9 | `runs/release_1.0.1.rst` |
