@@ -425,6 +425,47 @@ the one routed run.
      - 0
      - 3,874.1
      - release_1.1_eco.rst
+   * - r40 to r53
+     - top
+     - floorplan to routing, release 1.2's placement to regions
+     - see record
+     -
+     - see record
+     - see record
+     - see record
+     -
+     - release_1.2_layout.rst
+   * - r54
+     - top
+     - routed; release 1.2
+     - +9.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     -
+     - 0
+     - 3,944.8
+     - release_1.2_layout.rst, release_1.2.rst
+   * - r55 to r65
+     - top
+     - clock tree to routing on r54's placement, against the partition
+       budgets
+     - see record
+     -
+     - see record
+     -
+     - see record
+     -
+     - release_1.2.1_layout.rst
+   * - r66
+     - top
+     - routed; release 1.2.1
+     - +18.4 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     -
+     - 0
+     - 3,864.2
+     - release_1.2.1_layout.rst, release_1.2.1.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
 FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,
@@ -434,6 +475,10 @@ every routed run, and its figures are in the records.
 The ECO runs e01 to e21 start from r39's routed top and place and route
 only the change: they have no global placement, so no overflow, and their
 slack is sign-off's, not the flow's.
+
+Runs r55 to r66 reuse r54's placement, whose stage is not run again, so they
+have no overflow of their own; their slack is sign-off's for r66 and the
+flow's in the record for the others.
 
 The cell area counts standard cells without taps and fill. Each partition
 also holds three SRAMs (306 um2 by their LEF outlines), and the top's figure
