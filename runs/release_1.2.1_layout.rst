@@ -82,19 +82,21 @@ Runs
      - not read
      - Tree stage met (+0.32% of the period). The ECO's repair, sizing every
        cell together, inserted 1,850 buffers; SLVT 35.5%.
+   * - (r60, again)
+     - the partitions in the chain sorted west to east
+     - not read
+     - Stopped: the tree stage came out identical, the chain having been
+       rebuilt by the repair either way.
    * - r61
      - The ECO's repairs take routing's options (failing paths only)
      - 3 outside: ``corr_*`` max 27.7 (both modes), ``scan_en`` min 8.1
      - SLVT 25.2%. The hold repair stopped 8 ps short on copy 0's
        ``scan_en``: its SS bound and no room near the port.
-   * - (r61, again)
-     - the partitions in the chain sorted west to east
-     - not read
-     - Stopped: the tree stage came out identical, the chain having been
-       rebuilt by the repair either way.
    * - r62
      - ``scan_en`` to the mean plus 360 ps; the ECO's register swap at either
-       end of a near path, so that ``corr_data_q`` captures with less setup
+       end of a near path, so that ``corr_data_q`` captures with less setup;
+       the RVT swap found by walking back from the partitions' ``bin_data``
+       and ``coef_*`` pins
      - 2 outside: ``bin_data`` max 64.7, ``core_rst_n`` max 61.2
      - ``corr_*`` max 33.8, ``scan_en`` min 18.9. The RVT swap had found no
        pin (a pattern bug).
