@@ -157,6 +157,12 @@ What the final layout does
   one more BUFx4f beside it. corr_data_q (which holds the correlations'
   budget) and the ``tcorr_*`` port registers keep theirs. In r66 this
   delayed 20 registers, most of them the combiner's ``pair_sum``.
+- **Flat hold.** r54's worst flat hold paths were scan stitches between the
+  units (ring node into the combiner, +10.1 ps). The scan order was left as
+  it is: the ECO's hold repair asks 15 ps in this layout's view, since flat
+  timing and sign-off read these stitches 2 to 3 ps lower, and r66's worst
+  flat hold is +10.32 ps (a stitch from the combiner into the determinant),
+  +8.6 ps at sign-off.
 
 Before and after
 ----------------
