@@ -56,8 +56,14 @@ testbench are release 1.2's.
 Release 1.2.1 is layout run r66. On the working tree of commit ff50caf
 (layout inputs as committed), `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 exited 0: SIGNOFF PASS for `ted_partition` (29 checks) and `ted_top` (30
-checks), and every own check passed. The release runs from a fresh clone
-are in `runs/release_1.2.1.rst`.
+checks), and every own check passed. From a fresh clone of commit 63b3324
+with an empty build folder and an empty HOME, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` exited 0 (43 min) with the same verdicts, left the
+tree as committed, and `make release` (SIGNOFF PASS, 30 and 32 checks, the
+own checks' five faults caught) and `make handoff` followed with exit 0; a
+second clean build gave byte-equal GDS and DEF of both levels, and `.ci/run`
+passed 11 of 11 steps in 894 s on the same commit (`runs/release_1.2.1.rst`).
+Later commits change documents and run records only.
 
 | Figure | Target | 1.2.1 (r66) | 1.2 (r54) | 1.0.1 (r39) |
 |---|---|---|---|---|
