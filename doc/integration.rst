@@ -394,7 +394,7 @@ phase error and I the 24-bit integrator (*Band-edge timing-error detector:
 specification and plan*, section "Loop filter"). An unqualified block gives only
 I >> 8, so through a fade the interpolator keeps turning at the rate that the
 integrator has learned. For example, with the reset gains (``kp_shift`` 4,
-``ki_shift`` 10) and a steady error e = 1000, each qualified block adds 250 to
+``ki_shift`` 10) and a steady error e = 1003, each qualified block adds 250 to
 I, so the first correction is 62 and the one after 100 blocks 62 + 97 = 159.
 
 Timing model
@@ -448,10 +448,9 @@ bit low. The header holds the write bit (7), the node (6:4, partitions 0 to 5
 and the top 6) and the register (3:0). The stream passes the top's node,
 partitions 0 to 5 and an output register, so every byte leaves at
 ``ring_out`` 8 ring cycles after it enters. A read comes back in the same frame
-with its data bytes replaced. A write reaches the core one to two ring cycles
-after its high byte passes the node. The registers, and what happens when a
-frame meets a reset or another frame, are in *Interfaces of the timing-error
-detector*, section "Register ring".
+with its data bytes replaced. The registers, when a write reaches the core,
+and what happens when a frame meets a reset or another frame, are in
+*Interfaces of the timing-error detector*, section "Register ring".
 
 =============================  ====================================================================
 Frame at ``ring_in`` (hex)     Effect
@@ -510,7 +509,7 @@ The host can confirm the handover over the ring:
 
 At the pins, B's first correction after the close is exactly ``PRESET`` if
 its block is unqualified. For 0x00C8 that is 200. If it is qualified with
-e = 1000 at the reset gains, it adds 250 to I = 200 x 256, I >> 8 stays 200,
+e = 1003 at the reset gains, it adds 250 to I = 200 x 256, I >> 8 stays 200,
 and the correction is 200 + 62 = 262. From an integrator of 0 the same block
 would give 0 and 62.
 

@@ -233,8 +233,11 @@ whatever the data. The loop latency, from the pin cycle of a block's row 11 to
 the pin cycle in which its ``tcorr_valid`` is high, is a fixed number of cycles
 (the plan gives the figure), at most 45. A block is never withheld by a pause
 in the input. ``tcorr_data`` is the loop filter's increment and holds until the
-next ``tcorr_valid``. It is 0 for every block processed with the loop open
-(section "Loop enable and preset").
+next ``tcorr_valid``. A core reset sets it to 0. It is 0 for every block
+processed with the loop open (section "Loop enable and preset"). With bins from
+a forward DFT, a signal that lags the sampling instants by tau symbol periods
+turns det C by +4 pi tau, so e is positive, and a positive ``tcorr_data`` asks
+the interpolator to sample later.
 
 Register ring
 -------------
@@ -295,7 +298,8 @@ Addresses 7 to 15 are unused.
      - ``FLOOR``
      - RW
      - 0x0004
-     - Qualification floor on the determinant (plan, loop filter).
+     - Unsigned qualification floor on the determinant (plan, section
+       "Combiner, determinant and phase").
    * - 3
      - ``ERROR``
      - RO
@@ -311,8 +315,9 @@ Addresses 7 to 15 are unused.
      - ``STATUS``
      - RO
      - 0x0000
-     - bit 0 last block qualified, bit 1 all tables full, bits 15:8 count of
-       corrections sent (modulo 256), snapshot.
+     - bit 0 last block qualified, bit 1 every partition reported
+       ``corr_full`` for the last block, bits 15:8 count of corrections sent
+       (modulo 256), snapshot. Other bits read 0.
    * - 6
      - ``PRESET``
      - RW
@@ -338,13 +343,15 @@ Partition registers (node 0 to 5)
      - RW
      - 0x0001
      - bit 0 ``include``: when 0 the partition reports zero correlations.
-       Bits 15:1 are stored.
+       Bits 15:1 are stored. A change acts on the bin pairs that enter the
+       lanes after its reload lands, so the block in flight can count part of
+       the partition's pairs.
    * - 1
      - ``STATUS``
      - RO
      - 0x0000
      - bit 0 shadow table full, bits 15:8 count of blocks closed (modulo
-       256), snapshot.
+       256), snapshot. Other bits read 0.
 
 Master copies and snapshots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -352,8 +359,11 @@ Master copies and snapshots
 The RW registers live in the ring domain and are the master copy. The core
 domain works from its own copy, which a node reloads in full after every write
 and after either domain leaves reset. A reload reaches the core one to two ring
-cycles after the high byte of the write passes the node, and about five when
-the write met a reload already in flight. The RO registers are
+cycles after the high byte of the write passes the node. A node starts at most
+one reload every six ring cycles, so a write whose high byte passes less than
+five ring cycles after the node started a reload lands up to 6.5 ring cycles
+after it. The reload that follows the end of a reset reaches the core at most 8
+ring cycles after the later of E and R (section "Resets"). The RO registers are
 snapshots that the core domain takes on request, so a value read back is never
 a mix of two samples; it can be a few ring cycles old.
 
@@ -473,7 +483,8 @@ Where requests meet
        frame whose header has left loses the rest of its bytes, and one whose
        header has not is lost whole.
    * - A read of a snapshot while the core domain is in reset
-     - Returns the last snapshot taken before the reset. The core side takes
+     - Returns the last snapshot taken before the reset, or 0 if a ring reset
+       has cleared the snapshots since. The core side takes
        no snapshot while it is in reset, and its side of the snapshot
        handshake is not cleared by the core reset, so a snapshot copy in
        flight is never torn by one.
@@ -536,8 +547,9 @@ high. Coefficient pairs are accepted from the pin cycle that ends at edge E+3,
 and blocks whose ``bin_start`` is in the cycle ending at edge E+4 or later.
 While ``core_rst_n`` is low, ``tcorr_valid`` is low within three cycles, and a
 block whose correction has not left by then is lost. A core reset clears the
-coefficient tables' written flags, the accumulators, the loop filter and the
-core copies of the registers; the ring domain and the ring registers carry on.
+coefficient tables' written flags, the accumulators, the loop filter, the core
+copies of the registers and the status that ``ERROR``, ``STATUS`` and the
+partitions' ``STATUS`` report; the ring domain and the ring registers carry on.
 A core reset also clears the loop enable and the per-block enables. The
 integrator is 0 in reset, and after the release it follows P x 2^8 of the core
 copy, which is 0 until the reload that follows the release brings the master's
@@ -546,9 +558,11 @@ is.
 
 Likewise let R be the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is seen high. A frame whose header is presented in the ring
-cycle ending at edge R+3 or later is accepted by every node. A ring reset
-returns the RW registers to their reset values and clears the snapshots; the
-core domain carries on, and takes the reset values by the reload. A snapshot
+cycle ending at edge R+3 or later is accepted by every node. An earlier frame
+is taken by no node. Its bytes that reach the top's node before edge R+3 leave
+as zero bytes, later ones pass on unchanged, all with the frame bit low. A ring
+reset returns the RW registers to their reset values and clears the snapshots;
+the core domain carries on, and takes the reset values by the reload. A snapshot
 register reads 0 until the first snapshot after the reset: a read whose low
 byte the node sends at edge R+6 or earlier (the top's node) or R+7 or earlier
 (a partition) returns 0, and later reads follow the rule of the register ring

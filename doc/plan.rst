@@ -189,8 +189,9 @@ overflow), z is 16-bit and wraps. The angle unit is 2^-16 of a turn, so
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 
 The phase error e is the final z, a 16-bit signed angle. D = (0, 0) gives
-e = 8192 + 4836 + ... + 5 = 18177 from the iterations, but such a block is
-never qualified.
+e = 8192 + 4836 + ... + 5 = 18177 from the iterations, and such a block is
+qualified only when ``FLOOR`` is 0, so a ``FLOOR`` of at least 1 holds the
+integrator through a fade.
 
 Loop filter
 ^^^^^^^^^^^
@@ -224,7 +225,7 @@ reads I[23:8], so it reads P while the loop is open. For example, with
 P = 0x0400 and the reset gains (``kp_shift`` 4, ``ki_shift`` 10), I is held
 at 0x040000 and every correction is 0 while the loop is open. If the first
 closed block is unqualified its correction is 1024. If it is qualified with
-e = 1000 it adds 250 to I, which leaves I >> 8 at 1024, and its correction is
+e = 1003 it adds 250 to I, which leaves I >> 8 at 1024, and its correction is
 1024 + 62 = 1086. The cycle rules, and where requests meet, are in the
 interface document, section "Loop enable and preset".
 
@@ -238,32 +239,39 @@ Latency
      - Cycles (pin cycle of row 11 = 0)
    * - partition input register, SRAM write
      - 2
-   * - reads to row 11 (row 11 is read 7 cycles after it is written)
+   * - reads to row 11 and its SRAM read (row 11 is read 7 cycles after it is
+       written)
      - 7
-   * - SRAM read, staging of the row pair
-     - 2
+   * - row register, first and second bin pairs of the row pair to the lanes
+     - 3
    * - lane: Jones multiply and rounding
      - 3
    * - lane: correlation products
-     - 3
-   * - lane: accumulate and close, lane sum, ``corr_*`` register
-     - 3
+     - 2
+   * - lane: accumulate and close
+     - 1
+   * - lane sum, ``corr_*`` register
+     - 1
    * - top: capture, pair sums, centre sum
      - 3
-   * - top: normalization, determinant, qualification
-     - 5
-   * - top: second normalization, fold, CORDIC at 2 iterations a cycle
-     - 7
-   * - top: loop filter, ``tcorr_*`` register
+   * - top: normalization
+     - 2
+   * - top: determinant
      - 3
+   * - top: second normalization, fold, qualification
+     - 2
+   * - top: CORDIC at 2 iterations a cycle
+     - 6
+   * - top: loop filter, ``tcorr_*`` register
+     - 2
    * - total
-     - 38, against a bound of 45
+     - 37, against a bound of 45
 
-The table is the plan. The RTL's count is the one that the testbench measures
-and prints as ``FIGURE loop_latency_cycles``: 37 cycles, 19 from row 11 at the
-pins to ``corr_valid`` at the partition pins and 18 in the top, in the
-``workload`` run of the README's commit. Every stage is sized for about 500 ps of logic
-at SS, after clock-to-output, setup, uncertainty and derates.
+The loop latency is 37 cycles, 19 from row 11 at the pins to ``corr_valid`` at
+the partition pins and 18 in the top. The testbench measures it in its
+``workload`` run and prints it as ``FIGURE loop_latency_cycles``. Every stage
+is sized for about 500 ps of logic at SS, after clock-to-output, setup,
+uncertainty and derates.
 
 The loop enable and the block enable sit beside the loop filter's registers
 and add no stage. At full rate a correction leaves every 12 cycles.
