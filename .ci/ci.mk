@@ -21,7 +21,8 @@ CI_FLOW_TARGETS ?= route routed-views
 # the flow and the steps that read its layout: the flow at THREADS (8) and
 # the function checks at CI_CORES (4) on the 15 cores. Each step's output is
 # kept apart and printed whole once both lines have ended.
-CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad pins-moved regions-moved equivalence
+CI_STEPS = function flow slack early layout floorplan floorplan-bad scan-clocks-bad pins-moved clock-pin-crowded \
+	regions-moved equivalence
 CI_LAYOUT_STEPS = $(filter-out function,$(CI_STEPS))
 CI_LOGS = build/ci
 
@@ -121,6 +122,17 @@ ci-pins-moved:
 	@grep "^FAIL pins/release:" $(PINS_MOVED)/check.log | grep -qF -f $(PINS_MOVED)/expected.txt \
 	  || { cat $(PINS_MOVED)/check.log; echo "moved pin not caught"; exit 1; }
 	@grep "^FAIL pins/release:" $(PINS_MOVED)/check.log
+
+# The clock pin check must reject the routed top with coef_data[14] moved one
+# track east, onto the M5 track beside core_clk
+CLOCK_PIN_CROWDED = build/clock_pin_crowded
+ci-clock-pin-crowded:
+	@python3 tests/cases/pins_moved/make_bad.py build/ted_top/$(CI_STAGE_ted_top).def $(CLOCK_PIN_CROWDED) --pin 'coef_data[14]'
+	@! python3 scripts/check_floorplan.py ted_top $(CLOCK_PIN_CROWDED)/ted_top.def --synth build/ted_top/synth.v \
+	  --lef build/ted_partition/routed/ted_partition.lef > $(CLOCK_PIN_CROWDED)/check.log
+	@grep -F "FAIL pins/clock_spacing: within 2 tracks of a clock pin: coef_data[14] 48 nm from core_clk on M5" \
+	  $(CLOCK_PIN_CROWDED)/check.log || { cat $(CLOCK_PIN_CROWDED)/check.log; echo "crowded clock pin not caught"; exit 1; }
+	@grep "^FAIL pins/clock_spacing:" $(CLOCK_PIN_CROWDED)/check.log
 
 # The region check must pass the routed top with every unit's cells moved into
 # its region, reject the same top with one loop filter register moved out, and

@@ -23,6 +23,9 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 12.0
 EDGE_TOLERANCE_UM = 0.5
 CENTRE_TOLERANCE_UM = 2.0
+# Clock pins keep a free routing track on either side
+CLOCK_PINS = ["core_clk", "ring_clk"]
+CLOCK_CLEAR_TRACKS = 2
 # Chains 0-7 shift on the core clock and chain 8 on the ring clock, at both levels
 SCAN_CLOCKS = ["core_clk"] * 8 + ["ring_clk"]
 SCAN_CHAINS = len(SCAN_CLOCKS)
@@ -34,7 +37,7 @@ CLOCK_CELLS = [(r"(BUF|INV|CKINV|HB)", "A", "Y"), (r"ICG", "CLK", "GCLK")]
 SCAN_CELLS = [(r"SDFH", "SI", "QN", "flop"), (r"DLL", "D", "Q", "latch")]
 CHAIN_BUFFERS = r"(BUF|HB|INV)"
 
-# Release 1.2's pins and regions of the top, in its flow folder
+# Released pins and regions of the top, in its flow folder
 PIN_TABLE = "pins_release_1.1.txt"
 REGION_FILE = "regions.txt"
 PLACE_TOLERANCE_UM = 0.001
@@ -127,7 +130,8 @@ def def_sections(path):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000.0, "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000.0, "wire_layers": set(),
+              "tracks": {}}
     for section, text in def_sections(path):
         if section is None:
             words = text.split()
@@ -139,6 +143,8 @@ def read_def(path):
             elif words[0] == "ROW":
                 x, y, columns, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 design["rows"].append((x, y, x + columns * step))
+            elif words[0] == "TRACKS":
+                design["tracks"][words[1], words[-2]] = float(words[6])
         elif section == "COMPONENTS":
             match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
             if match:
@@ -168,6 +174,7 @@ def read_def(path):
                             for name, (master, x, y, orientation) in design["components"].items()}
     design["pins"] = {name: (layer, None if at is None else (at[0] / scale, at[1] / scale))
                       for name, (layer, at) in design["pins"].items()}
+    design["tracks"] = {key: step / scale for key, step in design["tracks"].items()}
     return design
 
 
@@ -320,6 +327,31 @@ def trace_chain(design, net_of, blocks, chain, known):
     return cells, None, f"no net after {cells[-1][0]}" if cells else "no net on the scan_in port"
 
 
+def check_clock_spacing(design, die, report):
+    """No pin on the clock pins' layer and edge within two tracks of them."""
+    crowded, nearest = [], []
+    for clock in CLOCK_PINS:
+        layer, at = design["pins"].get(clock, (None, None))
+        if at is None:
+            crowded.append(f"{clock} not placed")
+            continue
+        edge = pin_side(at, die)
+        along = 0 if edge in ("south", "north") else 1
+        pitch = design["tracks"].get(("X" if along == 0 else "Y", layer))
+        if pitch is None:
+            crowded.append(f"no {layer} tracks for {clock}")
+            continue
+        gaps = sorted((abs(other_at[along] - at[along]), name) for name, (other_layer, other_at) in design["pins"].items()
+                      if name != clock and other_layer == layer and other_at is not None and pin_side(other_at, die) == edge)
+        crowded += [f"{name} {1000 * gap:.0f} nm from {clock} on {layer}" for gap, name in gaps
+                    if gap < CLOCK_CLEAR_TRACKS * pitch - 1e-6]
+        if gaps:
+            nearest.append(f"{clock} {1000 * gaps[0][0]:.0f} nm from {gaps[0][1]} ({layer} pitch {1000 * pitch:.0f} nm)")
+    report.check("pins/clock_spacing", not crowded,
+                 f"within {CLOCK_CLEAR_TRACKS} tracks of a clock pin: {'; '.join(crowded)}" if crowded else
+                 f"every clock pin {CLOCK_CLEAR_TRACKS} tracks or more from its neighbours: {'; '.join(nearest) or 'no neighbours'}")
+
+
 def check_level(level, design, settings, macros, report, synthesized):
     plan = LEVELS[level]
     die = design["die"]
@@ -430,6 +462,7 @@ def check_level(level, design, settings, macros, report, synthesized):
     clock = design["pins"].get("core_clk", (None, None))[1]
     centred = clock is not None and abs(clock[0] - (die[0] + die[2]) / 2) <= CENTRE_TOLERANCE_UM
     report.check("pins/core_clk", centred, f"core_clk at x = {clock[0]:.2f} um, centre {(die[0] + die[2]) / 2:.2f}" if clock else "core_clk not placed")
+    check_clock_spacing(design, die, report)
 
     # Scan chains
     net_of = pin_nets(design)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a top DEF with one signal pin moved by one routing track along its edge, for the
-released pin check's bad input.
+bad inputs of the released pin and clock pin checks.
 
   make_bad.py build/ted_top/route.def build/pins_moved
 """
