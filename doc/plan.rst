@@ -600,10 +600,17 @@ pins within the 318 ps that the 340 ps output delay and the 20 ps of
 uncertainty leave of the period, and they must stay inside the port
 registers' 34 ps window.
 
-The pins keep the layer, position and order of release 1.1, because chip
-integration holds the top's LEF. The floorplan places each pin from the
-released pin table (``flow/ted_top/pins_release_1.1.txt``) and stops on a pin
-that the table lacks. The outline and the partitions' places are unchanged.
+The pins keep the layer and order of release 1.1, because chip integration
+holds the top's LEF. ``core_clk`` stands at the centre of the south edge with
+a free M5 track on either side, so that no signal pin is within 0.096 um of
+it. The released pin table is ``flow/ted_top/pins_release_1.3.txt``. The
+floorplan places each pin from release 1.1's table
+(``flow/ted_top/pins_release_1.1.txt``), with which the placement was made,
+and stops on a pin that the table lacks. The top's ECO on the routed database
+then moves ``core_clk`` one M5 track east and ``coef_data[15]`` to
+``coef_data[95]`` two tracks east, to the released table, and routes their
+nets again (``flow/ted_top/pin_eco.tcl``). The outline and the partitions'
+places are unchanged.
 
 Clocking
 --------
@@ -667,6 +674,11 @@ Releases
        sums close on the adder side (*Port budgets and constraints*, section
        "The bound of release 1.2.1"). The partition keeps the layout of
        release 1.0.1.
+   * - 1.3
+     - Release 1.2.1's layout with the pins of release 1.3: ``core_clk`` has
+       a free M5 track on either side, moved with 81 ``coef_data`` pins by an
+       ECO on the routed top. The partition keeps the layout of release
+       1.0.1.
 
 With ``PRESET`` = 0 the loop filter of 1.1 and 1.2 behaves as that of 1.0.1,
 except after a write of ``enable`` = 0 followed by ``enable`` = 1 within one

@@ -38,7 +38,7 @@ SCAN_CELLS = [(r"SDFH", "SI", "QN", "flop"), (r"DLL", "D", "Q", "latch")]
 CHAIN_BUFFERS = r"(BUF|HB|INV)"
 
 # Released pins and regions of the top, in its flow folder
-PIN_TABLE = "pins_release_1.1.txt"
+PIN_TABLE = "pins_release_1.3.txt"
 REGION_FILE = "regions.txt"
 PLACE_TOLERANCE_UM = 0.001
 # Units that the plan puts in the north strip, and the one above the centre channel

@@ -193,3 +193,6 @@ if {[layout_signature] ne $eco_before} {
 }
 
 filler_placement $fill_cells
+
+# Pins of release 1.3
+source flow/ted_top/pin_eco.tcl
