@@ -7,7 +7,7 @@
 # sign-off configuration differ. It is one of the own checks (check-budget-table).
 
 BUDGETS = $(BUILD)/budgets
-BUDGET_RUN ?= r66
+BUDGET_RUN ?= r68
 BUDGET_LEFS = $(foreach lef,$(CELL_LEFS) $(SRAM_LEF),--lef $(lef))
 BUDGET_INPUTS = --partition-netlist $(CHECKS)/ted_partition.v --top-netlist $(CHECKS)/ted_top.v \
 	--partition-spef $(CHECK_SPEF_ted_partition) --top-spef $(CHECK_SPEF_ted_top) $(BUDGET_LEFS)

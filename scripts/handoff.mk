@@ -24,7 +24,7 @@ HANDOFF_MODES = func shift
 # The layout run in runs/ that built each level, which the manifest names
 # against every view of the level.
 LAYOUT_RUN_ted_partition ?= r39
-LAYOUT_RUN_ted_top ?= r66
+LAYOUT_RUN_ted_top ?= r68
 
 # Sign-off's extracted parasitics of a level at a corner, for the copies
 handoff_spef = $(HANDOFF_SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
