@@ -42,7 +42,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
 PARTITION = $(BUILD)/ted_partition
 TOP = $(BUILD)/ted_top
 
-.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures region-picture early equivalence signoff release clean FORCE
+.PHONY: all synth floorplan place cts route routed-views abstract gds ir images run-pictures region-picture clock-pin-picture early equivalence signoff release clean FORCE
 .SECONDARY:
 
 all: place
@@ -253,6 +253,14 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/image.tcl
 region-picture: $(TOP)/place.def $(TOP)/synth.v
 	python3 scripts/region_picture.py $(TOP)/place.def --synth $(TOP)/synth.v \
 	  --lef $(CELL_LEFS) $(PARTITION)/routed/ted_partition.lef --out runs/$(RUN)_ted_top_regions.png
+
+# The routed top's south edge around core_clk, with the wires of the clock
+# and its neighbours, for a run's record: make clock-pin-picture RUN=r68
+CLOCK_PIN_DEF ?= $(TOP)/route.def
+clock-pin-picture: $(CLOCK_PIN_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CLOCK_PIN_DEF) IMAGE_FILE=runs/$(RUN)_ted_top_core_clk.png \
+	IMAGE_AREA="229.9 0 231.5 0.6" IMAGE_NETS='core_clk coef_data[13] coef_data[14] coef_data[15] coef_data[16]' LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS_ted_top)" \
+	openroad -no_init -no_splash -exit -threads 4 flow/image.tcl > $(TOP)/logs/image_core_clk.log 2>&1
 
 # Small copies for a run's record: make run-pictures RUN=r07 [PICTURE_STAGE=route]
 PICTURE_STAGE ?= place

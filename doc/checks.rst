@@ -213,17 +213,22 @@ Floorplan check
 CI runs one more script on the placed levels, ``scripts/check_floorplan.py``,
 which holds each level to the floorplan and scan targets (utilization,
 keep-outs, pin sides, macro places, routing layers, and every chain
-stitched and on one clock). CI also gives it floorplans with planted faults,
-each of which it must reject by name.
+stitched and on one clock). At both levels it also fails on any pin on a
+clock pin's layer and edge whose centre stands less than two routing tracks
+(the DEF's pitch) from ``core_clk`` or ``ring_clk``. CI also gives it
+floorplans with planted faults, each of which it must reject by name.
 
-At the top four more items hold the layout to release 1.1's pins and to the
-plan's section "Top placement". The units' cells are found from the
-synthesized netlist (``--synth``) and the channels from the partitions'
-placed boxes, and a cell counts where its centre stands. On the placed and
-routed top of run r54 all 22 items of the check pass, and on the routed top
-of run r66 (release 1.2.1, whose placement is r54's) too: all 16,826 unit
-cells in their regions, and 292 cells in the channels, 253 buffers and 39
-inverters.
+At the top four more items hold the layout to the released pins (release
+1.3's table) and to the plan's section "Top placement". The units' cells are
+found from the synthesized netlist (``--synth``) and the channels from the
+partitions' placed boxes, and a cell counts where its centre stands. On the
+routed top of run r68 (release 1.3, whose placement is r54's) all 23 items
+pass: all 16,826 unit cells in their regions, 292 cells in the channels (253
+buffers and 39 inverters), and ``core_clk`` 96 nm from its nearest
+neighbour, ``coef_data[14]``. On the routed top of run r66 (release 1.2.1)
+``pins/clock_spacing`` fails, with ``coef_data[14]`` and ``coef_data[15]``
+48 nm from ``core_clk``. The partition of run r39 passes it (``ring_clk``
+96 nm from ``corr_valid``).
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +236,16 @@ inverters.
 
    * - Item
      - Rule
-     - Run r54
+     - Run r68
      - Seen failing on
+   * - ``pins/clock_spacing`` (both levels)
+     - no pin on a clock pin's layer and edge within two tracks of it
+     - nearest to ``core_clk`` 96 nm, to ``ring_clk`` 4,320 nm
+     - run r66, and ``ci-clock-pin-crowded``: the CI build's top with
+       ``coef_data[14]`` moved one track east, 48 nm from ``core_clk``
+       (``tests/cases/pins_moved/make_bad.py``)
    * - ``pins/release``
-     - every signal pin on the layer and at the centre of release 1.1's pin
+     - every signal pin on the layer and at the centre of the released pin
        table, within 1 nm, and no pin missing or added
      - all 932 pins
      - ``ci-pins-moved``: the CI build's top with ``tcorr_valid``
@@ -248,7 +259,7 @@ inverters.
        filter region stands 60 um west of the centre channel
    * - ``regions/units``
      - every cell of a unit that has a region inside one of its boxes
-     - all 16,826 unit cells placed, 16,160 routed
+     - all 16,826 unit cells
      - release 1.0.1's placed top, 13,335 of 16,393 unit cells outside, and
        ``ci-regions-moved``: the CI build's top with every unit cell
        moved into its region, which must pass, and then one loop filter
@@ -257,7 +268,7 @@ inverters.
    * - ``regions/channels``
      - only buffers, inverters, clock cells and hold buffers in the channels
        between partitions, judged by the cell's Liberty function
-     - 272 cells in the routed channels, 230 buffers and 42 inverters
+     - 292 cells in the routed channels, 253 buffers and 39 inverters
      - release 1.0.1's placed top, where 6,134 of the 9,724 cells in the
        channels are of other kinds
 

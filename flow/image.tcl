@@ -13,4 +13,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1200 $::env(IMAGE_FILE)
+# Where nets are named, only their wires are drawn
+if {[info exists ::env(IMAGE_NETS)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [lsearch -exact $::env(IMAGE_NETS) [$net getName]] < 0} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {[info exists ::env(IMAGE_AREA)]} {
+  save_image -area $::env(IMAGE_AREA) -width 1200 $::env(IMAGE_FILE)
+} else {
+  save_image -width 1200 $::env(IMAGE_FILE)
+}
