@@ -21,7 +21,7 @@ built from the tree of commit 7c26806 with the RTL of commit 54805b9 (as in
 release 1.0, run r22). r39 is the last of sixteen layouts that moved the
 partition's port budgets until the top, now held to them in its own layout,
 measured within their rule (run record *Runs r23 to r39*). The figures of the
-top are of layout run r66, the top of release 1.2.1 (next sections). The Run
+top are of layout run r68, the top of release 1.3 (next sections). The Run
 column names the run and the source: its sign-off reports
 (``build/signoff/LEVEL/report.json``), its own checks (*Own checks*), or its
 views and models, and "constraints" for a setting that no run measures.
@@ -30,6 +30,26 @@ For r39, ``make signoff`` rebuilt both levels in a fresh clone of that commit,
 and both whole sign-off runs gave SIGNOFF PASS, with every own check passing,
 both timing-model checks among them. Both release runs (``make release``) in
 the same clone gave SIGNOFF PASS with the release bars.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the top's ``core_clk`` pin a free M5 track on either side.
+In earlier releases it stood between ``coef_data[14]`` and ``coef_data[15]``,
+48 nm from each centre to centre. ``core_clk`` moves one track east, to
+x = 230.700 um, and ``coef_data[15]`` to ``coef_data[95]`` two tracks east, so
+the bus keeps its order and pitch. No other pin moves, and the outline,
+layers and budgets are unchanged (section "Pins"). The chip must take the new
+LEF and pin table from ``views/``.
+
+The layout is release 1.2.1's (run r66), with the 82 pins moved and their
+nets routed again by an ECO on the routed top (layout run r68). Its netlist
+is byte-equal to r66's, and its timing, budget table, power, IR drop and
+clock figures equal r66's within 0.1 ps or the reports' last digit. The top's
+timing models change only in the ``core_clk`` pin's capacitance (2.50 fF at
+SS, from 2.51 fF) and in the last digits of some tables. ``make signoff`` on
+r68 exits 0: both whole sign-off runs give SIGNOFF PASS and every own check
+passes (the run record *Release 1.3* gives the fresh clone's runs).
 
 Release 1.2.1
 -------------
@@ -109,7 +129,7 @@ Views
 
 ``make handoff-views`` writes the text views of both levels into
 ``build/handoff/`` from the routed databases, and ``make views`` copies them
-into ``views/``. In the sign-off runs of r39, r54 and r66 the committed views
+into ``views/``. In the sign-off runs of r39, r54, r66 and r68 the committed views
 equalled the built ones (each level's ``rebuilt`` check). ``make handoff`` adds the GDS, DEF,
 netlists, sign-off's SPEF, the power feed table and a manifest with each
 file's checksum; the run record of release 1.0.1 gives the checksums of r39's.
@@ -150,7 +170,7 @@ halo outside its outline.
 Item                            Value                                          Run
 ==============================  =============================================  ============
 Outline                         461.328 x 154.170 um (71,122.9 um2)            r39 LEF
-Core                            459.162 x 152.010 um                           r66 sign-off
+Core                            459.162 x 152.010 um                           r68 sign-off
 Partition outline               62.208 x 125.820 um, six copies, all R0        r39 sign-off
 Partition origins               x = 14.064 + 74.208 k um (k = 0 to 5),         r39 DEF
                                 y = 8.128 um
@@ -161,7 +181,7 @@ The router takes signals on M2 to M6 in the partitions and M2 to M7 at the top,
 and clock nets on M4 and above. M1 carries only the cells' own pins and the
 supply rails, and M8 and M9 only the top's supply grid. Sign-off's wire lengths show
 exactly this use: no signal wire on M1, M8 or M9 at either level, none on M7
-in the partition (r39), and 12,297 um on M7 at the top (r66), which reaches
+in the partition (r39), and 12,297 um on M7 at the top (r68), which reaches
 the partitions' M6 pins from there.
 
 Pins
@@ -169,25 +189,27 @@ Pins
 
 Every signal pin stands on the outline, 84 nm deep, on M5 at the south edge and
 on M4 at the west edge. The north and east edges have none. South pins are
-spaced 0.096 um, every second M5 track. Each partition's 128 bin bits enter
-right below that partition in bit order, and the narrow core buses are grouped
-at the centre around ``core_clk``, which stands 12 nm west of the exact centre
-(230.664 um) on its track. ``views/ted_top_pins.txt`` lists every pin with its
-location and its budget in both modes. The floorplan places every pin from
-that table, so laying the top out again does not move them. The floorplan
-check's ``pins/release`` holds every pin to the table's layer and centre
-within 1 nm, and on r54 and r66 all 932 pins pass it (*Own checks*, section
-"Floorplan check").
+spaced 0.096 um or more, every second M5 track, so each has a free track on
+either side. Each partition's 128 bin bits enter right below that partition in
+bit order, and the narrow core buses are grouped at the centre around
+``core_clk``, which stands 36 nm east of the exact centre (230.664 um) on its
+track, 96 nm from ``coef_data[14]`` and ``coef_data[15]``, its neighbours.
+``views/ted_top_pins.txt`` lists every pin with its location and its budget in
+both modes. Every layout of the top places the pins of that table, so laying
+it out again does not move them. The floorplan check's ``pins/release`` holds
+every pin to the table's layer and centre within 1 nm, and
+``pins/clock_spacing`` keeps every pin two tracks or more from the clock pins;
+on r68 all 932 pins pass both (*Own checks*, section "Floorplan check").
 
 ========  =====  ==============================================  =====  ====================================
-Edge      Layer  Pins                                            Count  Position (um, r39 pin table)
+Edge      Layer  Pins                                            Count  Position (um, r68 pin table)
 ========  =====  ==============================================  =====  ====================================
 south     M5     ``bin_data[128p+127:128p]``, partition *p*      768    x = 46.860 to 59.052, plus 74.208 p
 south     M5     ``tcorr_data``, ``tcorr_valid``                 17     x = 218.700 to 220.140, 220.332
 south     M5     ``coef_valid``, ``coef_group``                  7      x = 220.236, 221.004 to 223.212
 south     M5     ``bin_valid``, ``bin_start``                    2      x = 229.068, 229.164
-south     M5     ``coef_data``                                   96     x = 229.260 to 238.380
-south     M5     ``core_clk``                                    1      x = 230.652
+south     M5     ``coef_data``                                   96     x = 229.260 to 230.604, 230.796 to 238.476
+south     M5     ``core_clk``                                    1      x = 230.700
 west      M4     ``test_mode``                                   1      y = 27.948
 west      M4     ``ring_in_data``, ``ring_in_frame``             9      y = 31.116 to 32.460, 34.284
 west      M4     ``scan_en``                                     1      y = 32.556
@@ -215,14 +237,14 @@ them.
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
 Period                                          677.97 ps (1.475 GHz) at SS, 0.63 V, 100 C          constraints
-Pin capacitance                                 2.51 fF SS, 2.71 fF TT, 3.01 fF FF                  r66 models
-Mean arrival at the top's registers             247.3 ps SS, 192.5 ps TT, 163.6 ps FF               r66 sign-off
-Top's port registers, off that mean             at most 7.1 ps at SS (limit 33.9 ps)                r66 sign-off
-Flops and SRAM clock pins, both levels          253.2 to 288.7 ps at SS, skew 35.5 ps               r66 clock table
-Arrival at the partitions' clock pins           126.6 to 129.0 ps at SS                             r66 clock table
-Clock tree path of the model, 20 ps at the pin  228.9 ps min, 275.0 ps max (rise, SS)               r66 SS model
-Minimum period of the model                     659.93 ps SS, 493.20 ps TT, 404.79 ps FF            r66 models
-Minimum pulse width of the model                93.4 ps high, 129.3 ps low (SS, 0 ps transition)    r66 SS model
+Pin capacitance                                 2.50 fF SS, 2.69 fF TT, 2.99 fF FF                  r68 models
+Mean arrival at the top's registers             247.3 ps SS, 192.5 ps TT, 163.6 ps FF               r68 sign-off
+Top's port registers, off that mean             at most 7.1 ps at SS (limit 33.9 ps)                r68 sign-off
+Flops and SRAM clock pins, both levels          253.2 to 288.7 ps at SS, skew 35.5 ps               r68 clock table
+Arrival at the partitions' clock pins           126.5 to 128.9 ps at SS                             r68 clock table
+Clock tree path of the model, 20 ps at the pin  228.9 ps min, 275.0 ps max (rise, SS)               r68 SS model
+Minimum period of the model                     659.93 ps SS, 493.20 ps TT, 404.79 ps FF            r68 models
+Minimum pulse width of the model                93.4 ps high, 129.3 ps low (SS, 0 ps transition)    r68 SS model
 ==============================================  ==================================================  ===============
 
 The clock table is ``make check-clock-table``, which takes every arrival from
@@ -233,7 +255,7 @@ the mean arrival of ``core_clk`` at the top's own registers, not from the pin,
 and the top's port registers are clocked within a few ps of that mean. The
 chip must therefore clock its registers at the far end of these buses (the
 equalizer's bin and coefficient registers and the interpolator's input
-register) at that same instant, 247.3 ps at SS and 163.6 ps at FF (r66) after
+register) at that same instant, 247.3 ps at SS and 163.6 ps at FF (r68) after
 its clock reaches our ``core_clk`` pin. Any error in that balance comes straight
 off a budget. For example, equalizer registers clocked 40 ps after ours leave
 230 ps of the 270 ps, and registers clocked 40 ps before ours need 40 ps of
@@ -252,8 +274,8 @@ west edge with the ring ports, and it is constrained like ``core_clk``.
 ==============================================  ==================================================  ===============
 Item                                            Value                                               Run
 ==============================================  ==================================================  ===============
-Mean arrival at the top's registers             272.9 ps SS, 213.9 ps TT, 182.1 ps FF               r66 sign-off
-Arrival at every flop of both levels            279.3 to 306.5 ps at SS, skew 27.2 ps               r66 clock table
+Mean arrival at the top's registers             272.9 ps SS, 213.9 ps TT, 182.1 ps FF               r68 sign-off
+Arrival at every flop of both levels            279.3 to 306.5 ps at SS, skew 27.2 ps               r68 clock table
 ==============================================  ==================================================  ===============
 
 In scan test the tester drives both clock pins at 10 ns (100 MHz), in phase.
@@ -271,20 +293,20 @@ the rising edge, 5% OCV included, counted from the block's clock pin: at each
 partition's clock pin, from that pin to the partition's own flops and SRAM
 clock pins, and at the top's own flops. ``make check-clock-latency`` checks
 every copy against them at SS and FF. The table gives each window in ps, with
-the range of r66's arrivals over the six copies in parentheses.
+the range of r68's arrivals over the six copies in parentheses.
 
 ============  ======  ===========================  ===========================  ===========================
 Clock         Corner  Partition clock pin          Partition's own tree         Top's flops
 ============  ======  ===========================  ===========================  ===========================
-``core_clk``  SS      85 to 135 (126.6 to 129.0)   110 to 165 (128.6 to 150.1)  225 to 295 (253.2 to 288.7)
-``core_clk``  FF      55 to 95 (83.0 to 88.7)      65 to 105 (81.6 to 97.2)     140 to 190 (166.0 to 187.7)
+``core_clk``  SS      85 to 135 (126.5 to 128.9)   110 to 165 (128.6 to 150.1)  225 to 295 (253.2 to 288.7)
+``core_clk``  FF      55 to 95 (83.0 to 88.7)      65 to 105 (81.6 to 97.2)     140 to 190 (166.0 to 187.6)
 ``ring_clk``  SS      175 to 240 (196.3 to 218.2)  58 to 100 (82.8 to 88.3)     270 to 330 (283.2 to 296.6)
 ``ring_clk``  FF      120 to 185 (132.6 to 155.2)  35 to 68 (55.9 to 60.3)      180 to 240 (187.2 to 203.8)
 ============  ======  ===========================  ===========================  ===========================
 
 Put together, the windows allow at most 105 ps of skew and 300 ps of
 insertion for ``core_clk`` at SS (80 ps and 200 ps at FF), inside the
-specification's 120 ps and 640 ps. In r54's and r66's ``make signoff`` the
+specification's 120 ps and 640 ps. In r54's, r66's and r68's ``make signoff`` the
 check found none of its 52 items outside these windows. The top windows, the ``core_clk`` pin
 windows and the ``ring_clk`` pin window at FF were widened by 5 to 15 ps
 after the layouts of r26 to r38, whose trees reached the top's own flops and
@@ -303,7 +325,7 @@ the top and once in each partition, and every functional flop takes it
 synchronously. The clock of a domain must therefore run while its reset is
 low. Each pin is bounded to 677.97 ps to its synchronizer with no removal
 check, so the chip can drive either reset from any clock or from none. The
-synchronizer's recovery check passed with 652.4 ps of slack at SS (r66
+synchronizer's recovery check passed with 652.4 ps of slack at SS (r68
 sign-off). The timing models cannot carry that bound (see Timing model).
 
 A power-on sequence is:
@@ -340,7 +362,7 @@ Every input is constrained as driven by a ``BUFx4_ASAP7_75t_L``. Budgets are
 in ps from the mean clock arrival at the top's own registers (see Clocks).
 
 ================================  =====  ===================  ===================  =====  ==============================
-Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r66)
+Ports                             Dir    ``func`` max / min   ``shift`` max / min  Load   Sign-off at the port (r68)
 ================================  =====  ===================  ===================  =====  ==============================
 ``bin_*``                         in     270 / 0              3200 / 0                    met
 ``coef_*``                        in     300 / 0              3200 / 0                    met
@@ -364,9 +386,9 @@ specification's minimum of 0, which the chip must meet.
 In functional operation the chip must tie ``scan_en`` and ``test_mode`` low,
 and it should tie the ``scan_in`` pins low or drive them from its test
 controller. At the worst paths the top has +18.4 ps of setup slack at SS and
-+8.6 ps of hold slack at FF (r66 sign-off), and the partition +19.6 ps and
++8.6 ps of hold slack at FF (r68 sign-off), and the partition +19.6 ps and
 +10.2 ps (r39 sign-off). Sign-off timed the top with the partition's timing
-model in ``views/``. Our flat timing of both levels in r66 passed in both
+model in ``views/``. Our flat timing of both levels in r68 passed in both
 modes at SS and FF, with +13.6 ps of setup and +10.3 ps of hold slack at the
 worst paths (a pair sum inside the top's combiner, and a scan stitch from the
 combiner into the determinant), and +72.2 ps and +40.9 ps between the
@@ -376,7 +398,7 @@ levels.
 ``bin_start``, with any gap or none between blocks (*Interfaces of the
 timing-error detector*, section "Bin port"). At full rate a correction leaves
 every 12 cycles, 37 cycles after row 11 of its block is at the pins (bench
-figures of r54's and r66's sign-off, against a bound of 45).
+figures of r54's, r66's and r68's sign-off, against a bound of 45).
 
 *Coefficients.* Each ``coef_valid`` cycle writes two groups, so a full refresh
 of all 72 groups takes 36 cycles. A group presented in pin cycle *t* applies to
@@ -411,12 +433,12 @@ against its own routed netlist. A model may be at most 8 ps optimistic (the
 hold uncertainty that every path carries) and 20 ps pessimistic (the setup
 uncertainty).
 
-Both pass. The top's model of r66 is at most 4.8 ps pessimistic
+Both pass. The top's model of r68 is at most 4.8 ps pessimistic
 (``scan_in`` setup at SS) and 4.9 ps optimistic (``scan_in`` hold at SS),
 over 38 groups and 3,714 port checks (r54's: 5.7 ps pessimistic, 2.1 ps
 optimistic). The partition's model of r39 is at most 11.9 ps pessimistic
 (``ring_in_data[4]`` setup at SS) and 1.5 ps optimistic, over 42 groups and
-1,930 port checks, and r54's and r66's sign-off found the same worst
+1,930 port checks, and r54's, r66's and r68's sign-off found the same worst
 difference. The models of r22 had been written from the
 layout tool's own extraction, which gives 8 to 11% more wire capacitance
 than sign-off's with the same rules; the top's then missed the check in 9
@@ -552,14 +574,14 @@ configuration) and the top's ``ir`` check run again.
 ======  =====  ========================================  ===========  ===================================  ============
 Rail    Bumps  Bump centres (um)                         Feed points  Current                              Run
 ======  =====  ========================================  ===========  ===================================  ============
-VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          459.6 mA, 17.0 mA a bump on average  r66 sign-off
+VDD     27     x = 25 + 50 i (i = 0 to 8), y = 25, 75,   360          459.6 mA, 17.0 mA a bump on average  r68 sign-off
                125
-VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          459.6 mA, 17.0 mA a bump on average  r66 sign-off
+VSS     27     x = 50 + 50 i (i = 0 to 8), y = 50, 100,  299          459.6 mA, 17.0 mA a bump on average  r68 sign-off
                150
 ======  =====  ========================================  ===========  ===================================  ============
 
 The current is the block's 321.7 mW on the testbench's workload at the typical
-corner, over the 0.70 V of the analysis (r66 sign-off; r54: 321.8 mW). Of that
+corner, over the 0.70 V of the analysis (r68 sign-off; r54: 321.8 mW). Of that
 power the six partitions draw 307.6 mW and the top's own cells 14.1 mW. Each partition
 counts with the 51.27 mW of its own sign-off in the same release run, 28.67 mW
 of it in the three SRAMs (r39's sign-off gave 51.35 mW on the same layout).
@@ -575,14 +597,14 @@ in these figures and must be budgeted by the chip on top of them.
 Level            Limit  VDD                      VSS                      Run
 ===============  =====  =======================  =======================  ==============
 Partition        1%     0.586% (4.1 mV)          0.598% (4.19 mV)         r39 sign-off
-Top              2%     1.514% (10.6 mV, at      1.671% (11.7 mV, at      r66 sign-off
+Top              2%     1.514% (10.6 mV, at      1.671% (11.7 mV, at      r68 sign-off
                         ``u_partition_4``)       ``u_partition_1``)
 Both levels      3%     2.100%                   2.269%                   sum of the two
 ===============  =====  =======================  =======================  ==============
 
 The top's worst places lie at mid-height over the partitions (y = 70 to
 71 um), between bumps. Our IR sum check (``make check-ir-drop-sum``) adds the
-worse rail of each level and gave 2.269% on r54 and 2.268% on r66. It took the partition's
+worse rail of each level and gave 2.269% on r54 and 2.268% on r66 and r68. It took the partition's
 0.597% from the partition's sign-off in the same release run, 0.001% below
 r39's.
 
@@ -613,7 +635,7 @@ Chain  Clock       Length  Odd    Top south  Each partition  Top north
 =====  ==========  ======  =====  =========  ==============  =========
 
 The lengths come from r54's chain reports through ``views/ted_top_scan.txt``,
-which r66 leaves unchanged,
+which r66 and r68 leave unchanged,
 which also names the first and last flop of every part and gives the
 protocol. They include the preset's flops (34 on ``ring_clk`` and 21 on
 ``core_clk``, *Band-edge timing-error detector: specification and plan*,
@@ -628,7 +650,7 @@ rises again before the next edge. ``scan_en`` is also the test enable of every
 clock gate.
 
 Our scan shift simulation (``make check-scan-shift``) of the routed netlists
-of r54, r66 and r39 shifted through all nine chains at once, captured once and
+of r54, r66, r68 and r39 shifted through all nine chains at once, captured once and
 unloaded, with no wrong bit among 4,462 shifted and 39,885 unloaded bits, and
 the enables of all 18 SRAMs stayed low. 768 of the unloaded bits were
 unknown. These are the flops that capture from the SRAMs, whose enables
@@ -638,7 +660,7 @@ Known limitations
 -----------------
 
 The rows come mostly from sign-off's notes in the reports of r39 (partition)
-and r54 and r66 (top), and each leaves something unchecked that a chip team would
+and r54, r66 and r68 (top), and each leaves something unchecked that a chip team would
 otherwise assume.
 
 .. list-table::
@@ -650,7 +672,7 @@ otherwise assume.
    * - DRC on sampled windows
      - The deck ran on 36 of the partition's 91 windows and 151 of the top's
        752. Markers in rules that stock blocks also break (24,836 in 12 rules
-       at the partition, 272,455 in 17 at the top) are not judged. The chip's
+       at the partition, 273,105 in 17 at the top, r68) are not judged. The chip's
        full DRC is the first to see every window.
    * - LVS without device extraction
      - ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to
@@ -668,8 +690,16 @@ otherwise assume.
      - Activity comes from a simulation without cell delays, so glitch power is
        left out. One set of RC rules serves both corners (see Timing model).
        The kit has no antenna rules, and none were checked.
+   * - Crosstalk
+     - Neither the flow nor sign-off analyses coupling between wires, so the
+       slack, skew and hold figures leave it out. Every clock pin of both
+       levels has a free routing track on either side, and the clock trees'
+       root nets carry the tree builder's non-default rule of double spacing
+       (sign-off holds them to the LEF's spacing only), but the chip's own
+       analysis is the first to see coupling onto the clocks and data.
    * - Equivalence with the RTL
-     - Every compare point was proved except 17 of the top's 14,312 (r66) and 1,741
+     - Every compare point was proved except 17 of the top's 14,312 (r66, whose
+       netlist r68 keeps byte for byte) and 1,741
        of the partition's 16,566, which rest on 64 random runs of 20,000
        cycles without a difference. Both comparisons held ``scan_en`` at 0 and
        left out the scan outputs.
@@ -686,19 +716,19 @@ otherwise assume.
 Open items
 ----------
 
-No target of the specification is missed on r66, both levels pass sign-off,
+No target of the specification is missed on r68, both levels pass sign-off,
 and every own check passes, the budget table included. Left for the chip to
 know:
 
-* The top's routed wire (352,086 um in r66) stays over release 1.1's
+* The top's routed wire (352,080 um in r68) stays over release 1.1's
   328,680 um, a target of the project's own and not of the specification; it
   is listed in ``signoff/pending``.
 * The top's hold slack at FF is +8.6 ps at sign-off and flat timing's
   +10.3 ps, 0.1 and 0.02 ps over the project's targets, both on scan
   stitches between the units of the north strip; a chip flow that reads the
   top's paths with other parasitics may find them a few ps lower.
-* Release 1.2's six budgets outside their rule are closed in r66, with
-  +15.8 ps the least margin (``ring_in_*`` min); ``corr_*`` max keeps
-  +30.8 ps, 0.8 ps inside the rule's 30 ps.
+* Release 1.2's six budgets outside their rule are closed in r66 and stay
+  closed in r68, with +15.8 ps the least margin (``ring_in_*`` min);
+  ``corr_*`` max keeps +30.8 ps, 0.8 ps inside the rule's 30 ps.
 * The release runs and the hand-off of release 1.2.1 are in the run record
   *Release 1.2.1* (``runs/release_1.2.1.rst``).

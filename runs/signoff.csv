@@ -30,4 +30,4 @@ ted_top,power_mw,321.694
 ted_top,setup_slack_ns,0.018363
 ted_top,synth_cells,17451
 ted_top,timed_endpoints,24213
-ted_top,wire_length_um,352086
+ted_top,wire_length_um,352080
