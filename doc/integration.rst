@@ -730,5 +730,6 @@ know:
 * Release 1.2's six budgets outside their rule are closed in r66 and stay
   closed in r68, with +15.8 ps the least margin (``ring_in_*`` min);
   ``corr_*`` max keeps +30.8 ps, 0.8 ps inside the rule's 30 ps.
-* The release runs and the hand-off of release 1.2.1 are in the run record
+* The release runs and the hand-off of release 1.3 are in the run record
+  *Release 1.3* (``runs/release_1.3.rst``), and those of release 1.2.1 in
   *Release 1.2.1* (``runs/release_1.2.1.rst``).

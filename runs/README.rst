@@ -466,6 +466,26 @@ the one routed run.
      - 0
      - 3,864.2
      - release_1.2.1_layout.rst, release_1.2.1.rst
+   * - r67
+     - top
+     - floorplan to routing with release 1.3's pins; not taken further
+     - +12.9 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0.094
+     - 0
+     - 3,817.7
+     - release_1.3_layout.rst
+   * - r68
+     - top
+     - r66 with 82 pins moved by ECO and their nets routed again; release 1.3
+     - +18.4 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     -
+     - 0
+     - 3,864.2
+     - release_1.3_layout.rst, release_1.3.rst
 
 From r13 on, every layout stage loads the slow and the fast corner (SS and
 FF): WNS and TNS are then at SS, and Hold is the worse of the two corners,
@@ -476,9 +496,10 @@ The ECO runs e01 to e21 start from r39's routed top and place and route
 only the change: they have no global placement, so no overflow, and their
 slack is sign-off's, not the flow's.
 
-Runs r55 to r66 reuse r54's placement, whose stage is not run again, so they
-have no overflow of their own; their slack is sign-off's for r66 and the
-flow's in the record for the others.
+Runs r55 to r66 and r68 reuse r54's placement, whose stage is not run again,
+so they have no overflow of their own; their slack is sign-off's for r66 and
+r68 and the flow's in the record for the others. r67 placed the top afresh,
+and its slack is that of sign-off's timing checks run alone.
 
 The cell area counts standard cells without taps and fill. Each partition
 also holds three SRAMs (306 um2 by their LEF outlines), and the top's figure

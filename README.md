@@ -15,7 +15,92 @@ three SRAMs), placed six times in a row along the south edge, and the top
 `ted_top`, which owns the clock and holds the combiner, determinant, CORDIC
 and loop filter along the north edge.
 
-![Top level, routed (run r66)](runs/r66_ted_top.png)
+![Top level, routed (run r68)](runs/r68_ted_top.png)
+
+## Release 1.3 (a free track on either side of the top's clock pin)
+
+Release 1.3 moves 82 of the top's south pins so that `core_clk` has a free
+M5 track on either side, and corrects the specification. Function, outline,
+placement, clock tree and partition are release 1.2.1's; the RTL and
+testbench are release 1.2's.
+
+- **Pins.** Release 1.1's pin table, which every later floorplan followed,
+  put `core_clk` at the M5 minimum spacing between `coef_data[14]` and
+  `coef_data[15]` (48 nm centre to centre), where every other south pin has
+  96 nm. Release 1.3's table (`flow/ted_top/pins_release_1.3.txt`) moves
+  `core_clk` one track east, to 230.700 um at the centre of the south edge,
+  and `coef_data[15]` to `coef_data[95]` two tracks east; the bus keeps its
+  order and pitch, and no other pin moves. `views/ted_top.lef` and
+  `views/ted_top_pins.txt` carry the new places.
+- **Layout.** The floorplan keeps release 1.1's table, and an ECO on the
+  routed top moves the 82 pins and routes their nets again
+  (`flow/ted_top/pin_eco.tcl`, the last step of the routing stage). That is
+  layout run r68: r66 with the pins moved, its netlist byte-equal to r66's.
+  A new floorplan with the new table (run r67) placed the top afresh and put
+  7 of the 42 partition budgets outside the rule, so it was not taken
+  further (`runs/release_1.3_layout.rst`, with pictures of the pins before
+  and after).
+- **Floorplan check.** `pins/clock_spacing` fails on any pin within two
+  routing tracks of a clock pin at either level. It fails on release
+  1.2.1's top (r66) and passes on r68 and on the partition, and CI shows it
+  failing on the top with `coef_data[14]` moved back beside the clock
+  (`ci-clock-pin-crowded`).
+- **Specification.** The plan's latency table now lists the design's stages
+  (19 cycles in the partition and 18 in the top, 37 in all, where it had
+  added up to 38), the plan no longer says that a block with D = 0 is never
+  qualified, the loop filter examples use an odd phase error, and the
+  interface states the rules that a testbench needs: when `include` acts,
+  what a core reset clears, the sense of the correction, frames before the
+  end of a ring reset, the reload bounds, and a snapshot read after a ring
+  reset during a core reset.
+
+Release 1.3 is layout run r68. On the working tree of commit 1d28749
+(layout inputs as committed), `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+exited 0: SIGNOFF PASS for `ted_partition` (29 checks) and `ted_top` (30
+checks), and every own check passed. From a fresh clone of commit 0362bac
+with an empty build folder and an empty HOME, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` exited 0 (46 min) with the same verdicts and left
+the tree as committed, and `make release` (SIGNOFF PASS, 30 and 32 checks,
+the own checks' five faults caught) and `make handoff` followed with exit 0;
+a second clean build gave byte-equal GDS and DEF of both levels
+(`runs/release_1.3.rst`). Later commits change documents and run records
+only.
+
+| Figure | Target | 1.3 (r68) | 1.2.1 (r66) | 1.0.1 (r39) |
+|---|---|---|---|---|
+| Nearest pin to `core_clk` (top) | 96 nm | 96 nm | 48 nm | 48 nm |
+| Partition budgets within the rule (flat timing) | 42 of 42 | 42 of 42, least margin +15.8 ps | 42 of 42, +15.8 ps | 42, +17.4 ps |
+| Setup at SS, top, sign-off | at least +11.1 ps | +18.4 ps | +18.4 ps | +11.1 ps |
+| Hold, worst corner, top, sign-off | at least +8.5 ps | +8.6 ps (FF) | +8.6 ps | +8.5 ps |
+| Flat timing, worst setup / hold | +8.2 / +10.3 ps | +13.6 / +10.3 ps | +13.6 / +10.3 ps | +8.2 / +10.3 ps |
+| Wire, top | at most 328,680 um | **352,080 um** | 352,086 um | 323,743 um |
+| Power at TT, six partitions included | at most 322.3 mW | 321.7 mW | 321.7 mW | 322.3 mW |
+| Core clock skew / insertion | 120 / 640 ps | 35.5 / 288.7 ps | 35.5 / 288.7 ps | 44.3 / 275.8 ps |
+| Clock-latency windows | 52 | 52 of 52 | 52 of 52 | 52 |
+| Hold buffers / SLVT, top | 7% / 35% | 2.79% / 26.22% | 2.79% / 26.22% | 1.82% / 27.62% |
+| IR drop, top / both levels | 2% / 3% | 1.671% / 2.268% | 1.671% / 2.268% | 1.68% / 2.28% |
+| Timing models against flat timing | 8 / 20 ps | top 4.9 / 4.8 ps, partition 1.5 / 11.9 ps | the same | |
+| Loop latency / correction interval | 45 / 12 cycles | 37 / 12 | 37 / 12 | 37 / 12 |
+| Cells placed, top | | 26,678 | 26,678 | 26,490 |
+
+The figures of r68 come from `make signoff` (sign-off reports and own
+checks) and the floorplan check; the figure in bold misses its target and is
+listed in `signoff/pending`. The pin spacing's target is that of every other
+south pin.
+
+Closed: `core_clk` with a free M5 track on either side at the top, held by
+the floorplan check at both levels, with the new LEF, pin table and timing
+models in `views/`; the specification's false and missing statements above.
+The pin ECO is part of the build, and no ECO script or patch is left outside
+it.
+
+Open (`signoff/pending`): the top's wire, 352,080 um against 328,680 um, for
+the reasons given under release 1.2.1 below; no layout of 1.3 aimed at it.
+Coupling is analysed nowhere in the flow or sign-off, so the clock pin's
+clearance shows in no timing figure (integration notes, "Known
+limitations"). The hold margins stand 0.1 ps (sign-off) and 0.02 ps (flat
+timing) over their targets, and `corr_*` max 0.8 ps inside the rule's 30 ps,
+as in r66.
 
 ## Release 1.2.1 (the top closed against the partition budgets)
 
@@ -319,6 +404,7 @@ and stays open in 1.2 where it is not named above:
 
 | Release | Tree built and signed off | Layout run | RTL | Record |
 |---|---|---|---|---|
+| 1.3 | 0362bac | r68 (top), r39 (partition) | 1.2's | `runs/release_1.3.rst`, `runs/release_1.3_layout.rst` |
 | 1.2.1 | 63b3324 | r66 (top), r39 (partition) | 1.2's | `runs/release_1.2.1.rst`, `runs/release_1.2.1_layout.rst`, `runs/budget_causes_r39_r54.rst` |
 | 1.2 | 25200da | r54 (top), r39 (partition) | 1.1's, folded into `rtl/` | `runs/release_1.2.rst`, `runs/release_1.2_layout.rst` |
 | 1.1 | ddb1fe0 | e21 (ECO on r39) | 54805b9 with `eco/integrator_preset/rtl.patch` | `runs/release_1.1.rst`, `runs/release_1.1_eco.rst` |
