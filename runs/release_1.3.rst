@@ -136,6 +136,10 @@ whose head reads:
   # sign-off run of ted_partition: PASS, version 1.6d, checks 5 n/a, 29 pass, ..., the files it read are unchanged
   # sign-off run of ted_top: PASS, version 1.6d, checks 4 n/a, 30 pass, ..., the files it read are unchanged
 
-Not run here: the equivalence check of CI's ``equivalence`` step, whose
-result stands from r66 because r68's routed netlist is byte-equal to r66's;
-CI on this tree runs it again (see the README).
+CI
+--
+
+``.ci/run`` in a fresh clone of 275d068 (0362bac with these records) with an
+empty HOME passed 12 of 12 steps in 1,001 s, ``clock-pin-crowded`` and
+``equivalence`` among them: the routed netlists of both levels were proved
+equivalent to the RTL (exit 0), with ``scan_en`` held at 0.

@@ -63,8 +63,9 @@ SIGNOFF_FLAGS=--record` exited 0 (46 min) with the same verdicts and left
 the tree as committed, and `make release` (SIGNOFF PASS, 30 and 32 checks,
 the own checks' five faults caught) and `make handoff` followed with exit 0;
 a second clean build gave byte-equal GDS and DEF of both levels
-(`runs/release_1.3.rst`). Later commits change documents and run records
-only.
+(`runs/release_1.3.rst`). `.ci/run` with an empty HOME passed 12 of 12
+steps in 1,001 s on commit 275d068, whose tree differs from 0362bac in
+documents and run records only, as do later commits.
 
 | Figure | Target | 1.3 (r68) | 1.2.1 (r66) | 1.0.1 (r39) |
 |---|---|---|---|---|
